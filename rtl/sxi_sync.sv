@@ -1,0 +1,27 @@
+// =============================================================================
+// sxi_sync.sv : multi-stage bit synchronizer
+// =============================================================================
+
+module sxi_sync #(
+  parameter int   STAGES    = 2,
+  parameter logic RESET_VAL = 1'b0
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+
+  logic [STAGES-1:0] stage;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage <= {STAGES{RESET_VAL}};
+    end else begin
+      stage <= {stage[STAGES-2:0], d};
+    end
+  end
+
+  assign q = stage[STAGES-1];
+
+endmodule
