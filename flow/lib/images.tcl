@@ -1,0 +1,21 @@
+# =============================================================================
+# images.tcl : pictures of the placed layout
+# =============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+read_db $build_dir/place.odb
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set area  [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+
+# Everything, supply grid included
+save_image -area $area -width 1200 $build_dir/images/place.png
+
+# Cells, macros and pins without the grid
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Shape Types/Routing/*" visible false
+save_image -area $area -width 1200 $build_dir/images/place_cells.png

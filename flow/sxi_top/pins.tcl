@@ -1,0 +1,96 @@
+# =============================================================================
+# pins.tcl : top pins by edge, clock at the centre channel
+# =============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc port_names {patterns} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return $names
+}
+
+proc scan_ports {bits} {
+  set patterns {}
+  foreach bit $bits {
+    lappend patterns "scan_in\\\[$bit\\\]" "scan_out\\\[$bit\\\]"
+  }
+  return [port_names $patterns]
+}
+
+# -----------------------------------------------------------------------------
+# Spine band and south channels from the placed lanes
+# -----------------------------------------------------------------------------
+
+set south {}
+set spine_y0 0
+set spine_y1 [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $blocks} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    lappend south [list [$box xMin] [$box xMax]]
+    set spine_y0 [expr {max($spine_y0, [$box yMax])}]
+  } else {
+    set spine_y1 [expr {min($spine_y1, [$box yMin])}]
+  }
+}
+set south [lsort -integer -index 0 $south]
+
+# Mouths of the three channels between the four south lanes, in um.
+set channels {}
+for {set index 0} {$index < 3} {incr index} {
+  set x0 [expr {[lindex $south $index 1] / double($dbu)}]
+  set x1 [expr {[lindex $south [expr {$index + 1}] 0] / double($dbu)}]
+  lappend channels [list $x0 $x1]
+}
+set spine [format "%.3f-%.3f" [expr {$spine_y0 / double($dbu)}] [expr {$spine_y1 / double($dbu)}]]
+
+# -----------------------------------------------------------------------------
+# Clock pin
+# -----------------------------------------------------------------------------
+
+# core_clk enters at the mouth of the centre channel and runs straight up to
+# the clock root in the middle of the spine.
+lassign [lindex $channels 1] x0 x1
+set clock_x [expr {round(($x0 + $x1) / 2 / 0.048) * 0.048 + 0.012}]
+place_pin -pin_name core_clk -layer M5 -location [list $clock_x 0] \
+  -pin_size {0.024 0.24} -force_to_die_boundary
+
+# -----------------------------------------------------------------------------
+# Pin groups by edge
+# -----------------------------------------------------------------------------
+
+clear_io_pin_constraints
+
+# Fill and descriptors on the west edge, results on the east edge, both
+# within the spine band since the lanes block M1 to M6 above and below it.
+set_io_pin_constraint -region left:$spine  -pin_names [port_names {fill_* desc_*}]
+set_io_pin_constraint -region right:$spine -pin_names [port_names {res*}]
+
+# South pins go to the channel that leads to their logic: the register port
+# and the reg_clk chain to the centre, lane scan bits to the channel of their
+# column pair, the top's core chains west to east.
+lassign [lindex $channels 0] west_x0 west_x1
+lassign [lindex $channels 1] centre_x0 centre_x1
+lassign [lindex $channels 2] east_x0 east_x1
+
+set_io_pin_constraint -region bottom:$centre_x0-$centre_x1 \
+  -pin_names [concat [port_names {reg_*}] [scan_ports {17 19}]]
+set_io_pin_constraint -region bottom:$west_x0-$west_x1 \
+  -pin_names [concat [port_names {core_rst_n test_mode scan_en}] [scan_ports {0 1 2 3 8 9 10 11 16}]]
+set_io_pin_constraint -region bottom:$east_x0-$east_x1 \
+  -pin_names [scan_ports {4 5 6 7 12 13 14 15 18}]
+
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
