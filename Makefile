@@ -44,6 +44,59 @@ top-place:      $(BUILD)/sxi_top/place.odb $(BUILD)/sxi_top/images/place.png
 ci-lane: $(BUILD)/sxi_lane/gplace.odb
 	$(call openroad,sxi_lane,check)
 
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+# Each part writes its verdict to $(BUILD)/ci/NAME.ok or NAME.fail, and the
+# summary line counts them. SIGNOFF OPEN and PARTIAL exit 0, FAIL exits 1.
+
+CI_PARTS = bench-lane bench-top flow-lane early-lane early-top checks
+SIGNOFF ?= signoff
+
+.PHONY: ci $(addprefix ci-,$(CI_PARTS))
+
+ci:
+	@rm -rf $(BUILD)/ci
+	@mkdir -p $(BUILD)/ci
+	-$(MAKE) --no-print-directory -k -j 3 $(addprefix ci-,$(CI_PARTS))
+	@passed=$$(ls $(BUILD)/ci/*.ok 2>/dev/null | wc -l); \
+	 failed=$$(( $(words $(CI_PARTS)) - passed )); \
+	 for part in $(CI_PARTS); do \
+	   if [ -e $(BUILD)/ci/$$part.ok ]; then echo "ci: $$part passed"; else echo "ci: $$part FAILED"; fi; \
+	 done; \
+	 echo "$$passed passed, $$failed failed"; \
+	 test $$failed -eq 0
+
+ci_verdict = && touch $(BUILD)/ci/$1.ok
+
+ci-bench-lane:
+	$(SIGNOFF) run signoff/sxi_lane.toml --only lock,design,bench,mutants -j 2 \
+	  --out $(BUILD)/signoff/ci_bench_lane $(call ci_verdict,bench-lane)
+
+ci-bench-top:
+	$(SIGNOFF) run signoff/sxi_top.toml --only lock,design,bench,mutants -j 2 \
+	  --out $(BUILD)/signoff/ci_bench_top $(call ci_verdict,bench-top)
+
+ci-flow-lane:
+	$(MAKE) --no-print-directory ci-lane $(call ci_verdict,flow-lane)
+
+ci-early-lane: ci-flow-lane
+	$(SIGNOFF) run signoff/sxi_lane.toml --early $(BUILD)/sxi_lane/gplace.odb \
+	  --out $(BUILD)/signoff/ci_early_lane $(call ci_verdict,early-lane)
+
+ci-early-top: $(BUILD)/sxi_top/synth.v
+	$(SIGNOFF) run signoff/sxi_top.toml --early $(BUILD)/sxi_top/synth.v \
+	  --out $(BUILD)/signoff/ci_early_top $(call ci_verdict,early-top)
+
+ci-checks: ci-flow-lane $(BUILD)/sxi_top/synth.v
+	python3 scripts/check_withdrawn.py --self-test
+	python3 scripts/check_withdrawn.py --flow sxi_lane --flow sxi_top \
+	  $(BUILD)/sxi_lane/synth.v $(BUILD)/sxi_top/synth.v $(BUILD)/sxi_lane/gplace.odb
+	python3 scripts/check_floorplan.py --level sxi_lane $(BUILD)/sxi_lane/gplace.odb
+	python3 scripts/check_slvt.py $(BUILD)/sxi_lane/synth.v $(BUILD)/sxi_top/synth.v \
+	  $(BUILD)/sxi_lane/gplace.odb $(call ci_verdict,checks)
+
 clean:
 	rm -rf $(BUILD)/sxi_lane $(BUILD)/sxi_top $(BUILD)/lib
 
