@@ -82,3 +82,9 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched after placement"
+
+# Lane-level bench, driving the partition's own ports
+[[extra_bench]]
+top      = "sxi_lane_tb"
+files    = ["tb/sxi_lane_tb.sv"]
+plusargs = ["+test=lane_workload", "+test=lane_random", "+test=lane_dense"]
