@@ -28,6 +28,10 @@ module sxi_coarse
   output logic [1:0]            pair_push,
   output pair_t                 pair_data,
 
+  // Fine stage state for the slot choice
+  input  logic [1:0]            job_done,
+  input  logic [1:0]            slot_held,
+
   output logic                  busy
 );
 
@@ -203,6 +207,28 @@ module sxi_coarse
   assign pair_push[1] = phase & push;
 
   // ---------------------------------------------------------------------------
+  // Slot choice
+  // ---------------------------------------------------------------------------
+
+  // A job counts as in progress from its take until its last beat is loaded
+  // into the output register. The slot in turn takes a job only with fewer
+  // jobs in progress than the other slot, or as many and not alone in being
+  // held for record room, so that no job queues behind one stalled at its port.
+  // The count is bounded by the places that can hold a job end: coarse step,
+  // pair queue, fine slot, match register and record FIFO.
+  localparam int JOBS_W = $clog2(RECORD_DEPTH + PAIR_DEPTH + 4);
+
+  logic [JOBS_W-1:0] jobs [2];
+  logic [1:0]        allowed;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      allowed[s] = (jobs[s] < jobs[1-s])
+                 | ((jobs[s] == jobs[1-s]) & ~(slot_held[s] & ~slot_held[1-s]));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Next read
   // ---------------------------------------------------------------------------
 
@@ -220,10 +246,26 @@ module sxi_coarse
   assign stall        = sum_write_busy | ~room;
   assign zero_job     = (job.a_count == '0) | (job.b_count == '0);
   assign proceed      = current_control.busy & ~job_end & ~stall;
-  assign take         = (~current_control.busy | job_end) & job_valid & ~stall;
+  assign take         = (~current_control.busy | job_end) & job_valid & ~stall & allowed[phase];
 
   assign job_take = take;
   assign sum_read = proceed | (take & ~zero_job);
+
+  // Jobs in progress
+  logic [1:0] slot_take;
+
+  assign slot_take[0] = take & ~phase;
+  assign slot_take[1] = take & phase;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (!rst_n) begin
+        jobs[s] <= '0;
+      end else begin
+        jobs[s] <= jobs[s] + JOBS_W'(slot_take[s]) - JOBS_W'(job_done[s]);
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Slot update

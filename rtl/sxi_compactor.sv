@@ -15,21 +15,30 @@ module sxi_compactor
   input  logic [1:0]        head_record_valid [2],
   input  logic [1:0]        head_last [2],
   input  logic [7:0]        head_tag [2],
-  input  logic [1:0]        head_port [2],
   input  record_t           head_record [2][2],
   output logic [1:0]        head_pop [2],
+
+  // Registered head port of each slot and its next value
+  input  logic [1:0]        head_port [2],
+  input  logic [1:0]        head_port_next [2],
 
   // Result beats
   output logic              out_valid,
   input  logic              out_ready,
   output logic [1:0]        out_port,
   output logic [BEAT_W-1:0] out_data,
-  input  logic [PORTS-1:0]  out_credit
+  input  logic [PORTS-1:0]  out_credit,
+
+  // Last beat of a job loaded, per slot
+  output logic [1:0]        job_done
 );
 
   localparam int CREDIT_W = $clog2(RES_CREDITS + 1);
 
   logic [CREDIT_W-1:0] credit [PORTS];
+  logic [CREDIT_W-1:0] credit_next [PORTS];
+  logic [PORTS-1:0]    taken;
+  logic [1:0]          credit_ready;
   logic [1:0]          eligible;
   logic [1:0]          two_records;
   logic                free;
@@ -37,11 +46,9 @@ module sxi_compactor
   logic                grant;
   logic                turn;
 
-  logic [1:0]          beat_port;
-  logic [7:0]          beat_tag;
-  logic                beat_last;
-  logic [1:0]          beat_valid;
-  record_t             beat_record [2];
+  logic [1:0]          slot_valid [2];
+  logic [1:0]          slot_last;
+  record_t             slot_record [2][2];
 
   logic                beat_clock;
   logic [1:0]          port_q;
@@ -54,11 +61,11 @@ module sxi_compactor
   // Slot choice
   // ---------------------------------------------------------------------------
 
-  // A record that does not end its job takes the next entry along with it
+  // The grant sees flops only: the head port and its credit test are kept in
+  // registers, and head_valid comes from registered FIFO and match state.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      two_records[s] = head_valid[s][0] & ~head_last[s][0] & head_valid[s][1];
-      eligible[s]    = head_valid[s][0] & (credit[head_port[s]] != '0);
+      eligible[s] = head_valid[s][0] & credit_ready[s];
     end
   end
 
@@ -70,24 +77,30 @@ module sxi_compactor
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       head_pop[s] = '0;
+      job_done[s] = 1'b0;
       if (load && grant == s[0]) begin
         head_pop[s] = two_records[s] ? 2'd2 : 2'd1;
+        job_done[s] = slot_last[s];
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Beat
+  // Beat of each slot
   // ---------------------------------------------------------------------------
 
+  // Both candidates are complete before the grant, which then drives a single
+  // 2:1 select into the output register.
+  // A record that does not end its job takes the next entry along with it.
   always_comb begin
-    beat_port     = head_port[grant];
-    beat_tag      = head_tag[grant];
-    beat_valid[0] = head_record_valid[grant][0];
-    beat_valid[1] = two_records[grant] & head_record_valid[grant][1];
-    beat_last     = two_records[grant] ? head_last[grant][1] : head_last[grant][0];
-    for (int k = 0; k < 2; k++) begin
-      beat_record[k] = beat_valid[k] ? head_record[grant][k] : '0;
+    for (int s = 0; s < 2; s++) begin
+      two_records[s]   = head_valid[s][0] & ~head_last[s][0] & head_valid[s][1];
+      slot_valid[s][0] = head_record_valid[s][0];
+      slot_valid[s][1] = two_records[s] & head_record_valid[s][1];
+      slot_last[s]     = two_records[s] ? head_last[s][1] : head_last[s][0];
+      for (int k = 0; k < 2; k++) begin
+        slot_record[s][k] = slot_valid[s][k] ? head_record[s][k] : '0;
+      end
     end
   end
 
@@ -115,11 +128,11 @@ module sxi_compactor
   );
 
   always_ff @(posedge beat_clock) begin
-    port_q   <= beat_port;
-    tag_q    <= beat_tag;
-    last_q   <= beat_last;
-    valid_q  <= beat_valid;
-    record_q <= beat_record;
+    port_q   <= head_port[grant];
+    tag_q    <= head_tag[grant];
+    last_q   <= slot_last[grant];
+    valid_q  <= slot_valid[grant];
+    record_q <= slot_record[grant];
   end
 
   assign out_port = port_q;
@@ -139,14 +152,21 @@ module sxi_compactor
   // Port credits
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      if (!rst_n) begin
-        credit[p] <= CREDIT_W'(RES_CREDITS);
-      end else begin
-        credit[p] <= credit[p]
-                   + CREDIT_W'(out_credit[p])
-                   - CREDIT_W'(load && beat_port == p[1:0]);
+      taken[p]       = load & (head_port[grant] == p[1:0]);
+      credit_next[p] = credit[p] + CREDIT_W'(out_credit[p]) - CREDIT_W'(taken[p]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit       <= '{default: CREDIT_W'(RES_CREDITS)};
+      credit_ready <= '1;
+    end else begin
+      credit <= credit_next;
+      for (int s = 0; s < 2; s++) begin
+        credit_ready[s] <= credit_next[head_port_next[s]] != '0;
       end
     end
   end

@@ -12,6 +12,7 @@ module sxi_fine
 
   // Pair queues
   input  logic [1:0]            pair_valid,
+  input  logic [1:0]            pair_matched,
   input  pair_t                 pair_data [2],
   output logic [1:0]            pair_pop,
 
@@ -29,6 +30,10 @@ module sxi_fine
   output logic [1:0]            out_port,
   output logic [BEAT_W-1:0]     out_data,
   input  logic [PORTS-1:0]      out_credit,
+
+  // Slot state for the coarse stage's slot choice
+  output logic [1:0]            job_done,
+  output logic [1:0]            slot_held,
 
   // Status
   output logic                  busy
@@ -77,6 +82,8 @@ module sxi_fine
   logic [1:0]            start;
   logic [1:0]            start_pair;
   logic [1:0]            start_token;
+  logic [1:0]            free_turn;
+  logic [1:0]            token_ready;
   logic [1:0]            load_pair;
   logic [1:0]            issue;
   logic [1:0]            align_now;
@@ -148,11 +155,11 @@ module sxi_fine
   logic                  next_pair;
   logic                  merge_end;
   logic                  compare_issue;
-  logic                  select_head;
 
   // Issue
-  logic [ROW_ADDR_W-1:0] head_row_a;
-  logic [ROW_ADDR_W-1:0] head_row_b;
+  logic                  start_slot;
+  logic [ROW_ADDR_W-1:0] compare_row_a;
+  logic [ROW_ADDR_W-1:0] compare_row_b;
   logic [ROW_ADDR_W-1:0] other_row_a;
   logic [ROW_ADDR_W-1:0] other_row_b;
   logic                  other_parity_a;
@@ -175,6 +182,9 @@ module sxi_fine
   logic                  match_last_q;
   logic [7:0]            match_tag_q;
   logic [1:0]            match_port_q;
+  logic [7:0]            step_tag;
+  logic [1:0]            step_port;
+  logic [1:0]            slot_step_port [2];
 
   // Records and FIFOs
   logic [BANK_W:0]       entry_count;
@@ -195,6 +205,7 @@ module sxi_fine
   logic [1:0]            head_last [2];
   logic [7:0]            head_tag [2];
   logic [1:0]            head_port [2];
+  logic [1:0]            head_port_next [2];
   record_t               head_record [2][2];
 
   // ===========================================================================
@@ -213,21 +224,20 @@ module sxi_fine
     end
   end
 
-  // An idle slot starts in any cycle that the other slot does not own
+  // An idle slot starts in any cycle that the other slot does not own.
+  // A pair start needs only pair_matched, which is early. The late
+  // pair_valid is left to end-only entries.
   always_comb begin
-    start[0] = slot_state[0] == SLOT_IDLE
-            && pair_valid[0]
-            && !(active[1] && own_turn[1])
-            && (pair_data[0].has_pair || room[0]);
-    start[1] = slot_state[1] == SLOT_IDLE
-            && pair_valid[1]
-            && !(active[0] && own_turn[0])
-            && !start[0]
-            && (pair_data[1].has_pair || room[1]);
     for (int s = 0; s < 2; s++) begin
-      start_pair[s]  = start[s] & pair_data[s].has_pair;
-      start_token[s] = start[s] & ~pair_data[s].has_pair;
+      free_turn[s]   = slot_state[s] == SLOT_IDLE && !(active[1-s] && own_turn[1-s]);
+      token_ready[s] = pair_valid[s] && !pair_data[s].has_pair && room[s];
     end
+    start_pair[0]  = free_turn[0] & pair_matched[0];
+    start_token[0] = free_turn[0] & token_ready[0];
+    start[0]       = start_pair[0] | start_token[0];
+    start_pair[1]  = free_turn[1] & pair_matched[1] & ~start[0];
+    start_token[1] = free_turn[1] & token_ready[1] & ~start[0];
+    start[1]       = start_pair[1] | start_token[1];
   end
 
   // Next state
@@ -525,7 +535,12 @@ module sxi_fine
   // Fine store read
   // ===========================================================================
 
-  // At most one slot issues in a cycle
+  // At most one slot issues in a cycle. The start row is taken from slot 1
+  // unless slot 0 holds a pair it could start. The blocking turn of slot 1 is
+  // left out of this select, since in that turn slot 1 retries, compares or
+  // reads nothing, and slot 0 cannot start.
+  assign start_slot = ~(slot_state[0] == SLOT_IDLE && pair_matched[0]);
+
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       issue[s] = retry[s]
@@ -546,8 +561,8 @@ module sxi_fine
       other_parity_a = read_parity_a[1];
       other_parity_b = read_parity_b[1];
     end else begin
-      other_row_a    = pair_data[start_pair[1]].a_row;
-      other_row_b    = pair_data[start_pair[1]].b_row;
+      other_row_a    = pair_data[start_slot].a_row;
+      other_row_b    = pair_data[start_slot].b_row;
       other_parity_a = 1'b0;
       other_parity_b = 1'b0;
     end
@@ -555,16 +570,19 @@ module sxi_fine
 
   // Next read row
   // Both candidate rows are prepared in the align stage, so the late compare
-  // results drive only the last mux level.
-  assign head_row_a  = compare_now ? compare_head.a_row : other_row_a;
-  assign head_row_b  = compare_now ? compare_head.b_row : other_row_b;
-  assign select_head = ~compare_now | pair_end;
+  // results drive only the last two mux levels. compare_now comes from the
+  // slot state flops and selects last.
+  assign compare_row_a = pair_end ? compare_head.a_row : window_row_a[cross_a];
+  assign compare_row_b = pair_end ? compare_head.b_row : window_row_b[cross_b];
 
-  assign fine_rd_en     = compare_now | (|retry) | (|start_pair);
-  assign fine_rd_addr_a = select_head ? head_row_a : window_row_a[cross_a];
-  assign fine_rd_addr_b = select_head ? head_row_b : window_row_b[cross_b];
-  assign issue_parity_a = select_head ? (~compare_now & other_parity_a) : window_parity_a ^ cross_a;
-  assign issue_parity_b = select_head ? (~compare_now & other_parity_b) : window_parity_b ^ cross_b;
+  // The read enable ignores a token start of slot 0 that holds back a pair
+  // start of slot 1. That case reads a row nobody uses, and the enable does
+  // not wait for pair_valid.
+  assign fine_rd_en     = compare_now | (|retry) | (|(free_turn & pair_matched));
+  assign fine_rd_addr_a = compare_now ? compare_row_a : other_row_a;
+  assign fine_rd_addr_b = compare_now ? compare_row_b : other_row_b;
+  assign issue_parity_a = compare_now ? ~pair_end & (window_parity_a ^ cross_a) : other_parity_a;
+  assign issue_parity_b = compare_now ? ~pair_end & (window_parity_b ^ cross_b) : other_parity_b;
 
   // ===========================================================================
   // Match register
@@ -591,24 +609,34 @@ module sxi_fine
     .clk_out (match_clock)
   );
 
+  assign step_tag  = compare_now ? compare_pair.tag : pair_data[start_token[1]].tag;
+  assign step_port = compare_now ? compare_pair.port : pair_data[start_token[1]].port;
+
+  // Port of the slot's next step, for the record FIFO head port. It is
+  // chosen per slot from the slot state, because start_token arrives late
+  // from the coarse compare.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      slot_step_port[s] = slot_state[s] == SLOT_COMPARE ? pair_q[s].port : pair_data[s].port;
+    end
+  end
+
   always_ff @(posedge match_clock) begin
     match_column_q <= match_column;
     match_rank_q   <= match_rank;
     match_coord_q  <= window_a;
     match_base_a_q <= compare_pair.a_base + INDEX_W'(pointer_a[compare_slot]);
     match_base_b_q <= compare_pair.b_base + INDEX_W'(pointer_b[compare_slot]);
+    match_tag_q    <= step_tag;
+    match_port_q   <= step_port;
     if (compare_now) begin
       match_q       <= match;
       match_count_q <= match_count;
       match_last_q  <= (pair_end & compare_pair.job_end) | merge_end;
-      match_tag_q   <= compare_pair.tag;
-      match_port_q  <= compare_pair.port;
     end else begin
       match_q       <= '0;
       match_count_q <= '0;
       match_last_q  <= 1'b1;
-      match_tag_q   <= pair_data[start_token[1]].tag;
-      match_port_q  <= pair_data[start_token[1]].port;
     end
   end
 
@@ -649,23 +677,28 @@ module sxi_fine
 
   for (genvar s = 0; s < 2; s++) begin : g_fifo
     sxi_record_fifo #(
-      .WIDTH (RESULT_W),
-      .BANKS (BANKS)
+      .WIDTH    (RESULT_W),
+      .BANKS    (BANKS),
+      .PORT_LSB (RESULT_PORT)
     ) u_fifo (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .scan_en     (scan_en),
-      .write       (match_valid_q && match_slot_q == s[0]),
-      .write_count (entry_count),
-      .bank_write  (bank_write),
-      .bank_data   (bank_entry),
-      .bypass_data (first_entry),
-      .write_bank  (write_bank[s]),
-      .head_valid  (head_valid[s]),
-      .head_data   (head_entry[s]),
-      .pop_count   (head_pop[s]),
-      .room        (room[s]),
-      .empty       (fifo_empty[s])
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .write          (match_valid_q && match_slot_q == s[0]),
+      .write_count    (entry_count),
+      .bank_write     (bank_write),
+      .bank_data      (bank_entry),
+      .bypass_data    (first_entry),
+      .write_bank     (write_bank[s]),
+      .write_port     (match_port_q),
+      .load_port      (slot_step_port[s]),
+      .head_valid     (head_valid[s]),
+      .head_data      (head_entry[s]),
+      .pop_count      (head_pop[s]),
+      .head_port      (head_port[s]),
+      .head_port_next (head_port_next[s]),
+      .room           (room[s]),
+      .empty          (fifo_empty[s])
     );
 
     always_comb begin
@@ -674,8 +707,7 @@ module sxi_fine
         head_record_valid[s][k] = head_entry[s][k][RESULT_VALID];
         head_last[s][k]         = head_entry[s][k][RESULT_LAST];
       end
-      head_tag[s]  = head_entry[s][0][RESULT_TAG +: 8];
-      head_port[s] = head_entry[s][0][RESULT_PORT +: 2];
+      head_tag[s] = head_entry[s][0][RESULT_TAG +: 8];
     end
   end
 
@@ -692,15 +724,19 @@ module sxi_fine
     .head_record_valid (head_record_valid),
     .head_last         (head_last),
     .head_tag          (head_tag),
-    .head_port         (head_port),
     .head_record       (head_record),
     .head_pop          (head_pop),
+    .head_port         (head_port),
+    .head_port_next    (head_port_next),
     .out_valid         (out_valid),
     .out_ready         (out_ready),
     .out_port          (out_port),
     .out_data          (out_data),
-    .out_credit        (out_credit)
+    .out_credit        (out_credit),
+    .job_done          (job_done)
   );
+
+  assign slot_held = ~room;
 
   assign busy = (|active) | match_valid_q | ~(&fifo_empty) | out_valid;
 

@@ -115,6 +115,8 @@ module sxi_lane
   logic [1:0]            pair_load;
   logic [1:0]            pair_push;
   pair_t                 pair_push_data;
+  logic [1:0]            job_done;
+  logic [1:0]            slot_held;
   logic                  coarse_busy;
 
   assign sum_write_busy = |sum_write;
@@ -136,6 +138,8 @@ module sxi_lane
     .pair_load      (pair_load),
     .pair_push      (pair_push),
     .pair_data      (pair_push_data),
+    .job_done       (job_done),
+    .slot_held      (slot_held),
     .busy           (coarse_busy)
   );
 
@@ -165,33 +169,36 @@ module sxi_lane
   // ---------------------------------------------------------------------------
 
   logic [1:0] pair_valid;
+  logic [1:0] pair_matched;
   pair_t      pair_data [2];
   logic [1:0] pair_pop;
 
   sxi_pair_queue u_pair_queue0 (
-    .clk        (core_clk),
-    .rst_n      (rst_n_q),
-    .scan_en    (scan_en),
-    .load       (pair_load[0]),
-    .push       (pair_push[0]),
-    .push_data  (pair_push_data),
-    .fill       (pair_fill[0]),
-    .head_valid (pair_valid[0]),
-    .head_data  (pair_data[0]),
-    .pop        (pair_pop[0])
+    .clk          (core_clk),
+    .rst_n        (rst_n_q),
+    .scan_en      (scan_en),
+    .load         (pair_load[0]),
+    .push         (pair_push[0]),
+    .push_data    (pair_push_data),
+    .fill         (pair_fill[0]),
+    .head_valid   (pair_valid[0]),
+    .head_matched (pair_matched[0]),
+    .head_data    (pair_data[0]),
+    .pop          (pair_pop[0])
   );
 
   sxi_pair_queue u_pair_queue1 (
-    .clk        (core_clk),
-    .rst_n      (rst_n_q),
-    .scan_en    (scan_en),
-    .load       (pair_load[1]),
-    .push       (pair_push[1]),
-    .push_data  (pair_push_data),
-    .fill       (pair_fill[1]),
-    .head_valid (pair_valid[1]),
-    .head_data  (pair_data[1]),
-    .pop        (pair_pop[1])
+    .clk          (core_clk),
+    .rst_n        (rst_n_q),
+    .scan_en      (scan_en),
+    .load         (pair_load[1]),
+    .push         (pair_push[1]),
+    .push_data    (pair_push_data),
+    .fill         (pair_fill[1]),
+    .head_valid   (pair_valid[1]),
+    .head_matched (pair_matched[1]),
+    .head_data    (pair_data[1]),
+    .pop          (pair_pop[1])
   );
 
   // ---------------------------------------------------------------------------
@@ -215,6 +222,7 @@ module sxi_lane
     .scan_en        (scan_en),
     .lane           (cfg_lane),
     .pair_valid     (pair_valid),
+    .pair_matched   (pair_matched),
     .pair_data      (pair_data),
     .pair_pop       (pair_pop),
     .fine_rd_en     (fine_read),
@@ -228,6 +236,8 @@ module sxi_lane
     .out_port       (out_port),
     .out_data       (out_data),
     .out_credit     (out_credit),
+    .job_done       (job_done),
+    .slot_held      (slot_held),
     .busy           (fine_busy)
   );
 

@@ -17,6 +17,7 @@ module sxi_pair_queue
   output logic [PAIR_DEPTH-1:0] fill,
 
   output logic                  head_valid,
+  output logic                  head_matched,
   output pair_t                 head_data,
   input  logic                  pop
 );
@@ -63,6 +64,10 @@ module sxi_pair_queue
 
   assign head_valid = fill[0] | push;
   assign head_data  = fill[0] ? stored_head : push_data;
+
+  // A matched pair is always pushed, so load qualifies a bypassed pair here
+  // in place of push, which comes late from the job end logic.
+  assign head_matched = fill[0] ? stored_head.has_pair : load & push_data.has_pair;
 
   // Pointers and occupancy
   assign bypass      = pop & ~fill[0];
