@@ -66,6 +66,8 @@ module sxi_fine
   pair_t                 pair_q [2];
   logic [POP_W-1:0]      pointer_a [2];
   logic [POP_W-1:0]      pointer_b [2];
+  logic [POP_W-1:0]      remain_a [2];
+  logic [POP_W-1:0]      remain_b [2];
   logic [ROW_ADDR_W-1:0] read_row_a [2];
   logic [ROW_ADDR_W-1:0] read_row_b [2];
   logic [1:0]            read_parity_a;
@@ -139,16 +141,22 @@ module sxi_fine
   pair_t                 compare_pair;
   pair_t                 compare_head;
   logic                  compare_head_valid;
-  logic [W-1:0]          retire_a;
-  logic [W-1:0]          retire_b;
+  logic [W:0]            retire_onehot_a;
+  logic [W:0]            retire_onehot_b;
   logic                  all_a;
   logic                  all_b;
   logic [W-1:0]          match;
   logic [COLUMN_W-1:0]   match_column [W];
   logic [COLUMN_W:0]     match_rank [W];
   logic [COLUMN_W:0]     match_count;
-  logic [POP_W-1:0]      retired_a;
-  logic [POP_W-1:0]      retired_b;
+  logic [POP_W-1:0]      step_pointer_a [W+1];
+  logic [POP_W-1:0]      step_pointer_b [W+1];
+  logic [POP_W-1:0]      step_remain_a [W+1];
+  logic [POP_W-1:0]      step_remain_b [W+1];
+  logic [POP_W-1:0]      next_pointer_a;
+  logic [POP_W-1:0]      next_pointer_b;
+  logic [POP_W-1:0]      next_remain_a;
+  logic [POP_W-1:0]      next_remain_b;
   logic                  cross_a;
   logic                  cross_b;
   logic                  pair_end;
@@ -292,18 +300,24 @@ module sxi_fine
     end
   end
 
-  // Pointers and issued rows
+  // Pointers, coordinates left and issued rows
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       if (!rst_n) begin
         pointer_a[s] <= '0;
         pointer_b[s] <= '0;
+        remain_a[s]  <= '0;
+        remain_b[s]  <= '0;
       end else if (load_pair[s]) begin
         pointer_a[s] <= '0;
         pointer_b[s] <= '0;
+        remain_a[s]  <= pair_data[s].a_pop;
+        remain_b[s]  <= pair_data[s].b_pop;
       end else if (compare_now && compare_slot == s[0]) begin
-        pointer_a[s] <= pointer_a[s] + retired_a;
-        pointer_b[s] <= pointer_b[s] + retired_b;
+        pointer_a[s] <= next_pointer_a;
+        pointer_b[s] <= next_pointer_b;
+        remain_a[s]  <= next_remain_a;
+        remain_b[s]  <= next_remain_b;
       end
     end
   end
@@ -419,8 +433,8 @@ module sxi_fine
     .read_data      (fine_rd_data_a),
     .read_half      (read_half_a),
     .first_row      (align_pair.a_row),
-    .population     (align_pair.a_pop),
     .pointer        (pointer_a[align_slot]),
+    .remaining      (remain_a[align_slot]),
     .window         (align_a),
     .window_valid   (align_valid_a),
     .window_last    (align_last_a),
@@ -436,8 +450,8 @@ module sxi_fine
     .read_data      (fine_rd_data_b),
     .read_half      (read_half_b),
     .first_row      (align_pair.b_row),
-    .population     (align_pair.b_pop),
     .pointer        (pointer_b[align_slot]),
+    .remaining      (remain_b[align_slot]),
     .window         (align_b),
     .window_valid   (align_valid_b),
     .window_last    (align_last_b),
@@ -487,35 +501,50 @@ module sxi_fine
   assign compare_head_valid = pair_valid[compare_slot];
 
   sxi_match_array u_match (
-    .window_a      (window_a),
-    .valid_a       (window_valid_a),
-    .last_a        (window_last_a),
-    .window_b      (window_b),
-    .valid_b       (window_valid_b),
-    .last_b        (window_last_b),
-    .cross_coord_a (window_cross_a),
-    .cross_valid_a (window_cross_valid_a),
-    .cross_coord_b (window_cross_b),
-    .cross_valid_b (window_cross_valid_b),
-    .retire_a      (retire_a),
-    .retire_b      (retire_b),
-    .all_a         (all_a),
-    .all_b         (all_b),
-    .cross_a       (cross_a),
-    .cross_b       (cross_b),
-    .match         (match),
-    .match_column  (match_column),
-    .match_rank    (match_rank),
-    .match_count   (match_count)
+    .window_a        (window_a),
+    .valid_a         (window_valid_a),
+    .last_a          (window_last_a),
+    .window_b        (window_b),
+    .valid_b         (window_valid_b),
+    .last_b          (window_last_b),
+    .cross_coord_a   (window_cross_a),
+    .cross_valid_a   (window_cross_valid_a),
+    .cross_coord_b   (window_cross_b),
+    .cross_valid_b   (window_cross_valid_b),
+    .retire_onehot_a (retire_onehot_a),
+    .retire_onehot_b (retire_onehot_b),
+    .all_a           (all_a),
+    .all_b           (all_b),
+    .cross_a         (cross_a),
+    .cross_b         (cross_b),
+    .match           (match),
+    .match_column    (match_column),
+    .match_rank      (match_rank),
+    .match_count     (match_count)
   );
 
-  // Retire counts
+  // Pointer update
+  // Every possible step is added from the registered pointers while the
+  // compare runs, and the one-hot retire counts only select among them.
   always_comb begin
-    retired_a = '0;
-    retired_b = '0;
-    for (int i = 0; i < W; i++) begin
-      retired_a = retired_a + POP_W'(retire_a[i]);
-      retired_b = retired_b + POP_W'(retire_b[i]);
+    for (int r = 0; r <= W; r++) begin
+      step_pointer_a[r] = pointer_a[compare_slot] + POP_W'(r);
+      step_pointer_b[r] = pointer_b[compare_slot] + POP_W'(r);
+      step_remain_a[r]  = remain_a[compare_slot] - POP_W'(r);
+      step_remain_b[r]  = remain_b[compare_slot] - POP_W'(r);
+    end
+  end
+
+  always_comb begin
+    next_pointer_a = '0;
+    next_pointer_b = '0;
+    next_remain_a  = '0;
+    next_remain_b  = '0;
+    for (int r = 0; r <= W; r++) begin
+      next_pointer_a = next_pointer_a | (retire_onehot_a[r] ? step_pointer_a[r] : '0);
+      next_pointer_b = next_pointer_b | (retire_onehot_b[r] ? step_pointer_b[r] : '0);
+      next_remain_a  = next_remain_a | (retire_onehot_a[r] ? step_remain_a[r] : '0);
+      next_remain_b  = next_remain_b | (retire_onehot_b[r] ? step_remain_b[r] : '0);
     end
   end
 

@@ -10,10 +10,10 @@ module sxi_fine_align
   input  logic [ROW_W-1:0]      read_data,
   input  logic [1:0]            read_half,
 
-  // Block and pointer
+  // Block, pointer and coordinates left in the block
   input  logic [ROW_ADDR_W-1:0] first_row,
-  input  logic [POP_W-1:0]      population,
   input  logic [POP_W-1:0]      pointer,
+  input  logic [POP_W-1:0]      remaining,
 
   // Window
   output logic [COORD_W-1:0]    window [CMP_WIDTH],
@@ -31,9 +31,8 @@ module sxi_fine_align
   localparam int W = CMP_WIDTH;
 
   logic [COORD_W-1:0] ring [2 * ROW_COORDS];
-  logic [POP_W-1:0]   remaining;
   logic [POP_W-1:0]   window_end;
-  logic [3:0]         last_slot;
+  logic [W-1:0]       last_select;
   logic [2:0]         cross_index;
   logic [3:0]         cross_slot;
 
@@ -58,18 +57,28 @@ module sxi_fine_align
   end
 
   // Valid coordinates and the last one
-  assign remaining  = population - pointer;
+  // The last coordinate is picked from the aligned window by a select decoded
+  // from registered state, which keeps any adder off the row data path.
   assign block_tail = remaining <= POP_W'(W);
   assign window_end = pointer + POP_W'(W - 1);
 
   always_comb begin
     for (int k = 0; k < W; k++) begin
       window_valid[k] = remaining > POP_W'(k);
+      if (k == W - 1) begin
+        last_select[k] = remaining >= POP_W'(W);
+      end else begin
+        last_select[k] = remaining == POP_W'(k + 1);
+      end
     end
   end
 
-  assign last_slot   = block_tail ? population[3:0] - 1'b1 : window_end[3:0];
-  assign window_last = ring[last_slot];
+  always_comb begin
+    window_last = '0;
+    for (int k = 0; k < W; k++) begin
+      window_last = window_last | (last_select[k] ? window[k] : '0);
+    end
+  end
 
   // Candidate read rows for the next step
   assign next_row[0] = first_row + ROW_ADDR_W'(window_end[POP_W-1:3]);

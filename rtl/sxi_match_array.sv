@@ -16,8 +16,8 @@ module sxi_match_array
   input  logic [COORD_W-1:0]           cross_coord_b,
   input  logic                         cross_valid_b,
 
-  output logic [CMP_WIDTH-1:0]         retire_a,
-  output logic [CMP_WIDTH-1:0]         retire_b,
+  output logic [CMP_WIDTH:0]           retire_onehot_a,
+  output logic [CMP_WIDTH:0]           retire_onehot_b,
   output logic                         all_a,
   output logic                         all_b,
   output logic                         cross_a,
@@ -32,6 +32,10 @@ module sxi_match_array
   localparam int COLUMN_W = $clog2(CMP_WIDTH);
   localparam int RANK_W   = COLUMN_W + 1;
 
+  logic [W-1:0] retire_a;
+  logic [W-1:0] retire_b;
+  logic [W-1:0] reach_a;
+  logic [W-1:0] reach_b;
   logic [W-1:0] equal [W];
 
   // Whole-window retirement
@@ -50,6 +54,28 @@ module sxi_match_array
       retire_a[i] = valid_a[i] & (all_a | (window_a[i] <= last_b));
       retire_b[i] = valid_b[i] & (all_b | (window_b[i] <= last_a));
     end
+  end
+
+  // Retire counts as one-hot vectors
+  // A count is the position of the last retiring coordinate, not a sum. Both
+  // agree on sorted windows, and the vector stays one-hot on unsorted ones.
+  always_comb begin
+    for (int i = 0; i < W; i++) begin
+      reach_a[i] = 1'b0;
+      reach_b[i] = 1'b0;
+      for (int j = i; j < W; j++) begin
+        reach_a[i] = reach_a[i] | retire_a[j];
+        reach_b[i] = reach_b[i] | retire_b[j];
+      end
+    end
+    retire_onehot_a[0] = ~reach_a[0];
+    retire_onehot_b[0] = ~reach_b[0];
+    for (int r = 1; r < W; r++) begin
+      retire_onehot_a[r] = reach_a[r-1] & ~reach_a[r];
+      retire_onehot_b[r] = reach_b[r-1] & ~reach_b[r];
+    end
+    retire_onehot_a[W] = reach_a[W-1];
+    retire_onehot_b[W] = reach_b[W-1];
   end
 
   // Equality array
