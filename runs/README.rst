@@ -1,0 +1,41 @@
+====
+Runs
+====
+
+Each row is one run of the flow or of sign-off that decided something. The
+records beside this file give the tool's own lines, the cause and the fix.
+Commits name the repository state that the run read. Timing is at SS
+(0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, ideal clocks before
+the clock tree, and placement estimates of the wires.
+
+1. Run table
+============
+
+The table lists the stage reached and the main figures of every recorded run.
+
+====  ========  ========  ===============  =========  ========  =======  ==========  =====  =========================
+Run   Commit    Level     Stage reached    WNS (ps)   TNS (ps)  Hold     Overflow    DRC    Cells, area, utilization
+====  ========  ========  ===============  =========  ========  =======  ==========  =====  =========================
+R1    af6fb11   sxi_lane  detailed place   +0.9       0         not run  0           n/a    31,766 cells, 51%
+R1    b84d8a7   sxi_top   detailed place   +3.5       0         not run  0           n/a    37,023 cells
+R2    5d1becd   sxi_lane  detailed place   +17.3      0         not run  0           n/a    31,675 cells, 4,640 um2, 51.1%
+R2    5d1becd   sxi_top   global place     -280.7     n/a       not run  39% tiles   n/a    32,925 cells (synthesis)
+====  ========  ========  ===============  =========  ========  =======  ==========  =====  =========================
+
+Sign-off runs of the function group are listed in the same way.
+
+====  ========  ========  ===========================  ==========================================
+Run   Commit    Level     Checks                       Result
+====  ========  ========  ===========================  ==========================================
+B1    b84d8a7   sxi_top   lock, design, bench          bench fails portstall and rowskew
+M1    9f39c2c   sxi_top   lock, design, bench, mutants mutants 25 of 30 (83.3%), control passed
+M1    9f39c2c   sxi_lane  lock, design, bench, mutants mutants pass in both draws
+====  ========  ========  ===========================  ==========================================
+
+2. Records
+==========
+
+- r1_outline.rst: the first placed lane, and the lane and top outlines.
+- r2_top_ports.rst: the top's input ports, counters and result switch.
+- b1_slots.rst: jobs queued behind each other in one lane slot.
+- m1_mutants.rst: the first mutant runs and their survivors.

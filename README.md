@@ -1,0 +1,89 @@
+# SXI: hierarchical sparse-index intersector
+
+The SXI finds the coordinates that two sparse operands have in common, so that
+the PE array of a compute cluster fetches only blocks that can produce a
+product. Eight identical lane partitions each run a two-level intersection: a
+coarse stage merges the block summaries of both operands and skips every block
+that the other operand lacks, and a fine stage compares eight 16-bit
+coordinates of each operand per step and emits a record for every match with
+both value indices. The top holds the fill distributor, the job dispatcher, a
+result crossbar from the eight lanes to four ports, and the registers. The
+block is built on ASAP7 at 900 MHz, with six SRAM macros in each lane (48 in
+all) and no use of the withdrawn 256x128 macro.
+
+<img src="runs/images/lane_place_cells.png" width="320" alt="Placed lane: fine stores west and east, summary stores at the north centre">
+
+The placed lane (run R2): fine stores A (west) and B (east) with their pins
+toward the compare logic, summary stores at the north centre, pins on the
+south edge.
+
+**Status: not signed off.** Both levels are placed; the clock tree, routing,
+GDS and the full sign-off run are not done yet. Open items stand in
+`signoff/pending`.
+
+## Targets and results
+
+The table gives each target of the specification against the latest measured
+figure and the run that measured it (runs/README.rst).
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| `core_clk` setup, lane, SS with OCV | 1.111 ns, slack >= 0 | +17.3 ps placed, ideal clocks | R2 |
+| `core_clk` setup, top, SS with OCV | 1.111 ns, slack >= 0 | -280.7 ps at global placement | R2 |
+| Hold at SS and FF | slack >= 0 | not run | |
+| First match, descriptor to record | at most 10 cycles | 10 | bench, workload |
+| Throughput per lane | 8 coordinates per operand per cycle | 8.064 | bench, workload |
+| Cells per lane (estimate 26,000) | synthesis at most 78,000 | 31,675 | R2 |
+| Cells at the top (estimate 16,000) | synthesis at most 48,000 | 32,925 | R2 |
+| SLVT share | at most 25% of cells | lane 8.9%, top 3.4% (synthesis) | R2 |
+| Lane outline, utilization | about 1.1:1, 52% | 139.3 x 126.6 um, 51.1% | R2 |
+| Top outline | about 2:1, channels at most 12 um | placed, channels 11.1 um | R2 |
+| Insertion delay, skew | 600 ps, 100 ps | not run | |
+| Static IR drop | 1.25% per level | not run | |
+| Withdrawn macro | in no netlist | absent at both levels | CI, check_withdrawn |
+| DRC, LVS | clean | not run | |
+
+## Use
+
+The test command is
+
+    bash .ci/run
+
+which runs `make ci`: the function checks of `signoff` on both levels
+(lock, design, bench and mutants), the lane flow through global placement
+with its constraint, macro and supply checks, `signoff run --early` on the
+placed lane and the synthesized top, and the project's scripts
+(`scripts/check_withdrawn.py`, `scripts/check_floorplan.py`,
+`scripts/check_slvt.py`). It ends with a line `N passed, N failed`.
+
+Other targets: `make lane-place`, `make top-place` (after the lane's abstract,
+`make lane-abstract`), `make clean`. The build folder is `build/`.
+
+## Tools
+
+The project needs the tools of the machine image and installs nothing from a
+registry:
+
+- `signoff`, the sign-off command: it judges every check of both levels
+  (`signoff/sxi_lane.toml`, `signoff/sxi_top.toml`). Only SIGNOFF PASS is
+  signed off.
+- Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus Verilog,
+  KLayout, GNU make and Python 3.
+- The ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`),
+  read where it is installed.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | top and lane testbenches, behavioural SRAM models |
+| `model/` | Python reference model and case generator |
+| `tests/cases/` | generated test cases and bad inputs of the scripts |
+| `constraints/` | SDC per level and mode |
+| `flow/` | Tcl flow library, level files, scan scripts |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configurations, locked limits, pending list |
+| `designs/` | design descriptions for `signoff` |
+| `doc/` | specification, interface, design review |
+| `runs/` | run table, run records, layout pictures |
