@@ -53,11 +53,13 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
-# Jobs from the dispatcher register at the west end of the spine. Column 3
-# sits about 450 um away: clock to output 60 ps, repeated wire about 330 ps,
-# lane decode 60 ps.
+# Jobs from the dispatcher register at the west end of the spine. The
+# dispatcher's send decision (credit, fill order, lane select) follows its
+# register, and column 3 sits about 450 um away: about 650 ps to the lane
+# pin after repair. Inside the lane the job goes straight into the job
+# queue's head register, which needs under 300 ps.
 set job_inputs [get_ports {job_valid job_data[*]}]
-set_input_delay {*}$core -max 450 $job_inputs
+set_input_delay {*}$core -max 750 $job_inputs
 set_input_delay {*}$core -min 0   $job_inputs
 
 # Fill writes from the column register, which sits in the spine right under
@@ -98,10 +100,11 @@ set_output_delay {*}$core -min 0   [get_ports evt_busy]
 set_output_delay {*}$core -max 830 [get_ports out_valid]
 set_output_delay {*}$core -min 0   [get_ports out_valid]
 
-# Beats go to the column merge register: 50 um of wire, a 2:1 select and
-# setup.
+# Beats go through the column merge's 2:1 select and up to 450 um of spine
+# wire to the merge register at the east end. They leave the lane's output
+# register directly, so the lane needs under 300 ps.
 set beat_outputs [get_ports {out_port[*] out_data[*]}]
-set_output_delay {*}$core -max 300 $beat_outputs
+set_output_delay {*}$core -max 600 $beat_outputs
 set_output_delay {*}$core -min 0   $beat_outputs
 
 set_output_delay {*}$core -max 444 [get_ports {scan_out[*]}]

@@ -7,7 +7,6 @@ module sxi_column_merge
 (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              scan_en,
 
   // North lane (column index) and south lane (column index + 4)
   input  logic              north_valid,
@@ -19,7 +18,7 @@ module sxi_column_merge
   input  logic [1:0]        south_port,
   input  logic [R_LANE-1:0] south_data,
 
-  // Link to the result switch
+  // Link to the merge register in the result switch
   output logic              link_valid,
   output logic              link_south,
   output logic [1:0]        link_port,
@@ -27,47 +26,32 @@ module sxi_column_merge
 );
 
   // The switch holds room for every beat a lane has a credit for, so the
-  // merge register never stalls and ready needs no downstream state.
+  // merge register never stalls and ready needs no downstream state. The
+  // grant is made here, next to the lanes, and the merge register sits at
+  // the east end. The long link wire then follows the lane output registers
+  // directly.
   logic prefer_south;
   logic grant_north;
   logic grant_south;
-  logic grant;
 
   assign grant_south = south_valid & (~north_valid | prefer_south);
   assign grant_north = north_valid & ~grant_south;
-  assign grant       = grant_north | grant_south;
 
   assign north_ready = grant_north;
   assign south_ready = grant_south;
 
-  // Merge register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prefer_south <= 1'b0;
-      link_valid   <= 1'b0;
-      link_south   <= 1'b0;
-      link_port    <= '0;
-    end else begin
-      link_valid <= grant;
-      if (grant) begin
-        prefer_south <= grant_north;
-        link_south   <= grant_south;
-        link_port    <= grant_south ? south_port : north_port;
-      end
+    end else if (north_valid | south_valid) begin
+      prefer_south <= grant_north;
     end
   end
 
-  logic link_clk;
-
-  sxi_clkgate u_link_gate (
-    .clk_in  (clk),
-    .enable  (grant | ~rst_n),
-    .scan_en (scan_en),
-    .clk_out (link_clk)
-  );
-
-  always_ff @(posedge link_clk) begin
-    link_data <= grant_south ? south_data : north_data;
-  end
+  // Selected beat
+  assign link_valid = grant_north | grant_south;
+  assign link_south = grant_south;
+  assign link_port  = grant_south ? south_port : north_port;
+  assign link_data  = grant_south ? south_data : north_data;
 
 endmodule

@@ -71,28 +71,13 @@ module sxi_dispatch
   end
 
   // ---------------------------------------------------------------------------
-  // Port decode
-  // ---------------------------------------------------------------------------
-
-  // The checks are made as a descriptor enters so that job_valid leaves the
-  // dispatcher register through a few gates only. The long spine wire to the
-  // lanes takes most of that cycle.
-  logic             port_bad;
-  logic [LANES-1:0] port_lane;
-
-  assign port_bad  = (|desc_data[DESC_W-1:D_RSVD])
-                   | ({2'b0, desc_data[D_A_FIRST +: 8]} + {1'b0, desc_data[D_A_COUNT +: 9]} > 10'd256)
-                   | ({2'b0, desc_data[D_B_FIRST +: 8]} + {1'b0, desc_data[D_B_COUNT +: 9]} > 10'd256);
-  assign port_lane = LANES'(1) << desc_data[D_LANE +: 3];
-
-  // ---------------------------------------------------------------------------
   // Descriptor entries: 0 is the dispatcher register, 1 the skid entry
   // ---------------------------------------------------------------------------
 
+  // Both entries hold the descriptor as it came from the pin. The checks of
+  // the head are made from the dispatcher register in the cycle it is sent.
   logic                          entry_valid   [2];
   logic [DESC_W-1:0]             entry_desc    [2];
-  logic                          entry_bad     [2];
-  logic [LANES-1:0]              entry_lane    [2];
   logic                          entry_fresh   [2];
   logic [2:0]                    entry_queued  [2];
   logic [1:0]                    entry_writing [2];
@@ -139,6 +124,23 @@ module sxi_dispatch
   // Head decision
   // ---------------------------------------------------------------------------
 
+  logic [7:0]       a_first;
+  logic [8:0]       a_count;
+  logic [7:0]       b_first;
+  logic [8:0]       b_count;
+  logic             head_bad;
+  logic [LANES-1:0] head_lane;
+
+  assign a_first = entry_desc[0][D_A_FIRST +: 8];
+  assign a_count = entry_desc[0][D_A_COUNT +: 9];
+  assign b_first = entry_desc[0][D_B_FIRST +: 8];
+  assign b_count = entry_desc[0][D_B_COUNT +: 9];
+
+  assign head_bad  = (|entry_desc[0][DESC_W-1:D_RSVD])
+                   | ({2'b0, a_first} + {1'b0, a_count} > 10'd256)
+                   | ({2'b0, b_first} + {1'b0, b_count} > 10'd256);
+  assign head_lane = LANES'(1) << entry_desc[0][D_LANE +: 3];
+
   logic [LANES-1:0] enable_q;
   logic [2:0]       job_slots [LANES];
   logic [LANES-1:0] slot_free;
@@ -150,13 +152,13 @@ module sxi_dispatch
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       fill_clear[l] = entry_fresh[0] ? (lane_idle[l] & ~beat_accepted[l]) : entry_clear[0];
-      job_valid[l]  = entry_valid[0] & ~entry_bad[0] & entry_lane[0][l]
+      job_valid[l]  = entry_valid[0] & ~head_bad & head_lane[l]
                     & enable_q[l] & slot_free[l] & fill_clear[l];
     end
   end
 
   assign head_send    = |job_valid;
-  assign head_drop    = entry_valid[0] & (entry_bad[0] | ~|(entry_lane[0] & enable_q));
+  assign head_drop    = entry_valid[0] & (head_bad | ~|(head_lane & enable_q));
   assign head_consume = head_send | head_drop;
 
   assign job_data = entry_desc[0][D_PORT +: JOB_W];
@@ -185,8 +187,8 @@ module sxi_dispatch
     end else begin
       enable_q       <= lane_enable;
       desc_dropped   <= head_drop;
-      desc_malformed <= head_drop & entry_bad[0];
-      desc_disabled  <= head_drop & ~entry_bad[0];
+      desc_malformed <= head_drop & head_bad;
+      desc_disabled  <= head_drop & ~head_bad;
     end
   end
 
@@ -224,8 +226,6 @@ module sxi_dispatch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int e = 0; e < 2; e++) begin
-        entry_bad[e]     <= 1'b0;
-        entry_lane[e]    <= '0;
         entry_fresh[e]   <= 1'b0;
         entry_queued[e]  <= '0;
         entry_writing[e] <= '0;
@@ -233,15 +233,11 @@ module sxi_dispatch
       end
     end else begin
       if (main_load && entry_valid[1]) begin
-        entry_bad[0]     <= entry_bad[1];
-        entry_lane[0]    <= entry_lane[1];
         entry_fresh[0]   <= 1'b0;
         entry_queued[0]  <= wait_queued_next[1];
         entry_writing[0] <= wait_writing_next[1];
         entry_clear[0]   <= wait_clear_next[1];
       end else if (main_load) begin
-        entry_bad[0]     <= port_bad;
-        entry_lane[0]    <= port_lane;
         entry_fresh[0]   <= 1'b1;
       end else begin
         entry_fresh[0]   <= 1'b0;
@@ -251,8 +247,6 @@ module sxi_dispatch
       end
 
       if (skid_load) begin
-        entry_bad[1]     <= port_bad;
-        entry_lane[1]    <= port_lane;
         entry_fresh[1]   <= 1'b1;
       end else begin
         entry_fresh[1]   <= 1'b0;

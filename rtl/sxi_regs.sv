@@ -114,53 +114,79 @@ module sxi_regs
   // Counters: JOBS, RECORDS, FILL_ROWS, DROPPED
   // ---------------------------------------------------------------------------
 
-  logic [31:0] count       [4];
-  logic [3:0]  count_event [4];
+  // Each counter is split at bit LOW_W. The low part adds the events and its
+  // carry is registered, and the high part then only selects its own value
+  // plus one, which is kept ready in high_inc. A read folds a pending carry
+  // in with one mux.
+  localparam int LOW_W = 12;
+
+  logic [31:0]     count [4];
+  logic [3:0]      count_event [4];
+  logic [31:LOW_W] wdata_high_inc;
 
   assign count_event[0] = {1'b0, jobs_done};
   assign count_event[1] = records_done;
   assign count_event[2] = rows_written;
   assign count_event[3] = {3'b0, desc_dropped};
 
-  // Counter step with a carry look-ahead over nibbles. A plain 32-bit add maps
-  // to a ripple chain that does not fit the core_clk cycle.
-  function automatic logic [31:0] count_step(logic [31:0] base, logic [3:0] step);
-    logic [4:0]  low;
-    logic [6:0]  nibble_ones;
-    logic [27:0] carry;
-    low = {1'b0, base[3:0]} + {1'b0, step};
-    for (int g = 0; g < 7; g++) begin
-      nibble_ones[g] = &base[4 + 4*g +: 4];
-    end
-    for (int k = 0; k < 28; k++) begin
-      carry[k] = low[4]
-               & (&(nibble_ones | ~7'((1 << (k / 4)) - 1)))
-               & (&(base[4 + 4*(k/4) +: 4] | ~4'((1 << (k % 4)) - 1)));
-    end
-    return {base[31:4] ^ carry, low[3:0]};
-  endfunction
+  // The bridge copies access_wdata a cycle ahead of the access, so the
+  // incremented upper part is ready for a write
+  always_ff @(posedge clk) begin
+    wdata_high_inc <= access_wdata[31:LOW_W] + 1'b1;
+  end
 
   for (genvar i = 0; i < 4; i++) begin : g_count
-    logic        count_clk;
-    logic [31:0] value;
+    logic              count_clk;
+    logic [4:0]        pending;
+    logic [LOW_W-1:0]  low;
+    logic [LOW_W:0]    low_sum;
+    logic              carry;
+    logic [31:LOW_W]   high;
+    logic [31:LOW_W]   high_inc;
+
+    // Events wait one cycle here, so the wires from both ends of the spine
+    // get a cycle of their own. A write keeps them for the written value.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pending <= '0;
+      end else if (write_count[i]) begin
+        pending <= pending + {1'b0, count_event[i]};
+      end else begin
+        pending <= {1'b0, count_event[i]};
+      end
+    end
 
     sxi_clkgate u_gate (
       .clk_in  (clk),
-      .enable  (write_count[i] | (|count_event[i]) | ~rst_n),
+      .enable  (write_count[i] | (|pending) | carry | ~rst_n),
       .scan_en (scan_en),
       .clk_out (count_clk)
     );
 
-    // A write takes the written value plus the events of its cycle
+    assign low_sum = {1'b0, low} + (LOW_W+1)'(pending);
+
     always_ff @(posedge count_clk) begin
       if (!rst_n) begin
-        value <= '0;
+        low      <= '0;
+        carry    <= 1'b0;
+        high     <= '0;
+        high_inc <= (32-LOW_W)'(1);
+      end else if (write_count[i]) begin
+        low      <= access_wdata[LOW_W-1:0];
+        carry    <= 1'b0;
+        high     <= access_wdata[31:LOW_W];
+        high_inc <= wdata_high_inc;
       end else begin
-        value <= count_step(write_count[i] ? access_wdata : value, count_event[i]);
+        low   <= low_sum[LOW_W-1:0];
+        carry <= low_sum[LOW_W];
+        if (carry) begin
+          high     <= high_inc;
+          high_inc <= high_inc + 1'b1;
+        end
       end
     end
 
-    assign count[i] = value;
+    assign count[i] = {carry ? high_inc : high, low};
   end
 
   // ---------------------------------------------------------------------------

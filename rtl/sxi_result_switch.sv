@@ -10,7 +10,7 @@ module sxi_result_switch
   input  logic                             port_rst_n,
   input  logic                             scan_en,
 
-  // Column links
+  // Column links, from the grant next to the lanes
   input  logic [COLUMNS-1:0]               link_valid,
   input  logic [COLUMNS-1:0]               link_south,
   input  logic [COLUMNS-1:0][1:0]          link_port,
@@ -32,13 +32,51 @@ module sxi_result_switch
   // Beats are held without the lane field, which is rebuilt from the column
   // and the south bit.
   localparam int BUFFER_W = R_LANE + 1;
-  localparam int PORT_W  = R_LANE + 3;
+  localparam int PORT_W   = R_LANE + 3;
+
+  // ---------------------------------------------------------------------------
+  // Merge registers, one per column
+  // ---------------------------------------------------------------------------
+
+  // The port is decoded before the register so that every request of the
+  // switch cycle comes straight from a flop.
+  logic [COLUMNS-1:0][PORTS-1:0]    link_hit;
+  logic [COLUMNS-1:0][BUFFER_W-1:0] link_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_hit <= '0;
+    end else begin
+      for (int c = 0; c < COLUMNS; c++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          link_hit[c][p] <= link_valid[c] & (link_port[c] == 2'(p));
+        end
+      end
+    end
+  end
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_link
+    logic                link_clk;
+    logic [BUFFER_W-1:0] beat;
+
+    sxi_clkgate u_gate (
+      .clk_in  (clk),
+      .enable  (link_valid[c] | ~rst_n),
+      .scan_en (scan_en),
+      .clk_out (link_clk)
+    );
+
+    always_ff @(posedge link_clk) begin
+      beat <= {link_south[c], link_data[c]};
+    end
+
+    assign link_beat[c] = beat;
+  end
 
   // ---------------------------------------------------------------------------
   // Buffers per column and port, 2 * RES_CREDITS deep
   // ---------------------------------------------------------------------------
 
-  logic [COLUMNS-1:0][PORTS-1:0]               link_hit;
   logic [COLUMNS-1:0][PORTS-1:0]               buffer_push;
   logic [COLUMNS-1:0][PORTS-1:0]               buffer_pop;
   logic [COLUMNS-1:0][PORTS-1:0]               buffer_valid;
@@ -46,17 +84,15 @@ module sxi_result_switch
 
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     for (genvar p = 0; p < PORTS; p++) begin : g_port
-      assign link_hit[c][p] = link_valid[c] & (link_port[c] == 2'(p));
-
       sxi_top_beat_buffer #(
         .WIDTH (BUFFER_W),
-        .PTR_W (2)
+        .DEPTH (2 * RES_CREDITS)
       ) u_buffer (
         .clk        (clk),
         .rst_n      (rst_n),
         .scan_en    (scan_en),
         .push       (buffer_push[c][p]),
-        .push_data  ({link_south[c], link_data[c]}),
+        .push_data  (link_beat[c]),
         .pop        (buffer_pop[c][p]),
         .head_valid (buffer_valid[c][p]),
         .head_data  (buffer_head[c][p])
@@ -81,11 +117,10 @@ module sxi_result_switch
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      // Candidates, the link bypasses an empty buffer
+      // Candidates, the merge register bypasses an empty buffer
       for (int c = 0; c < COLUMNS; c++) begin
         request[p][c] = buffer_valid[c][p] | link_hit[c][p];
-        offer[p][c]   = buffer_valid[c][p] ? buffer_head[c][p]
-                                           : {link_south[c], link_data[c]};
+        offer[p][c]   = buffer_valid[c][p] ? buffer_head[c][p] : link_beat[c];
       end
 
       // First request after the last grant
@@ -104,9 +139,8 @@ module sxi_result_switch
       port_valid[p] = |request[p];
       port_data[p]  = '0;
       for (int c = 0; c < COLUMNS; c++) begin
-        if (pick[p][c]) begin
-          port_data[p] = {offer[p][c][R_LANE], 2'(c), offer[p][c][R_LANE-1:0]};
-        end
+        port_data[p] = port_data[p]
+                     | ({offer[p][c][R_LANE], 2'(c), offer[p][c][R_LANE-1:0]} & {PORT_W{pick[p][c]}});
       end
     end
 

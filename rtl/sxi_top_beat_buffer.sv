@@ -4,7 +4,7 @@
 
 module sxi_top_beat_buffer #(
   parameter int WIDTH = 32,
-  parameter int PTR_W = 2
+  parameter int DEPTH = 4
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -17,27 +17,31 @@ module sxi_top_beat_buffer #(
   output logic [WIDTH-1:0] head_data
 );
 
-  localparam int DEPTH = 1 << PTR_W;
-
-  logic [PTR_W-1:0] write_ptr;
-  logic [PTR_W-1:0] read_ptr;
-  logic [PTR_W:0]   fill;
+  // Occupancy is a thermometer and the pointers are one-hot, so the head and
+  // its valid bit come from flops through one AND-OR level.
+  logic [DEPTH-1:0] fill;
+  logic [DEPTH-1:0] write_select;
+  logic [DEPTH-1:0] read_select;
   logic [WIDTH-1:0] entry [DEPTH];
 
-  // Pointers
+  // Pointers and occupancy
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr <= '0;
-      read_ptr  <= '0;
-      fill      <= '0;
+      fill         <= '0;
+      write_select <= DEPTH'(1);
+      read_select  <= DEPTH'(1);
     end else begin
       if (push) begin
-        write_ptr <= write_ptr + 1'b1;
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
       if (pop) begin
-        read_ptr <= read_ptr + 1'b1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
-      fill <= fill + (PTR_W+1)'(push) - (PTR_W+1)'(pop);
+      if (push & ~pop) begin
+        fill <= {fill[DEPTH-2:0], 1'b1};
+      end else if (pop & ~push) begin
+        fill <= {1'b0, fill[DEPTH-1:1]};
+      end
     end
   end
 
@@ -48,7 +52,7 @@ module sxi_top_beat_buffer #(
 
     sxi_clkgate u_gate (
       .clk_in  (clk),
-      .enable  ((push & (write_ptr == PTR_W'(i))) | ~rst_n),
+      .enable  ((push & write_select[i]) | ~rst_n),
       .scan_en (scan_en),
       .clk_out (entry_clk)
     );
@@ -60,7 +64,14 @@ module sxi_top_beat_buffer #(
     assign entry[i] = data;
   end
 
-  assign head_valid = |fill;
-  assign head_data  = entry[read_ptr];
+  // Head
+  assign head_valid = fill[0];
+
+  always_comb begin
+    head_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_data = head_data | (entry[i] & {WIDTH{read_select[i]}});
+    end
+  end
 
 endmodule

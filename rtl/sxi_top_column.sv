@@ -48,7 +48,7 @@ module sxi_top_column
   input  logic [1:0][1:0]             out_port,
   input  logic [1:0][BEAT_W-1:0]      out_data,
 
-  // Link to the result switch
+  // Link to the merge register in the result switch
   output logic                        link_valid,
   output logic                        link_south,
   output logic [1:0]                  link_port,
@@ -123,7 +123,6 @@ module sxi_top_column
   sxi_column_merge u_merge (
     .clk         (clk),
     .rst_n       (rst_n),
-    .scan_en     (scan_en),
     .north_valid (out_valid[0]),
     .north_ready (out_ready[0]),
     .north_port  (out_port[0]),

@@ -18,7 +18,12 @@ name = "fakeram7_256x32"
 
 # Lane port budgets, derived from the top's spine paths in constraints/sxi_lane.func.sdc
 [[timing.port]]
-name = ["job_*", "out_credit*"]
+name = ["job_*"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["out_credit*"]
 modes = ["func"]
 input_ns = [0.0, 0.45]
 
@@ -55,7 +60,7 @@ output_ns = [0.0, 0.83]
 [[timing.port]]
 name = ["out_port*", "out_data*"]
 modes = ["func"]
-output_ns = [0.0, 0.3]
+output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = ["scan_out*"]
