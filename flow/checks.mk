@@ -1,0 +1,53 @@
+# =============================================================================
+# checks.mk : scan shift, reset X and flat timing checks
+# =============================================================================
+
+# Stage whose database the scan and timing estimates read. Set it to the
+# routed stage once that exists.
+CHECK_STAGE ?= place
+
+SCAN_SIM    = python3 scripts/scan_sim.py --build $(BUILD) --stage $(CHECK_STAGE) --threads $(THREADS)
+XCHECK      = python3 scripts/xcheck.py
+FLAT_TIMING = python3 scripts/flat_timing.py --build $(BUILD) --threads $(THREADS)
+
+.PHONY: checks scan-sim-lane scan-sim-top xcheck-lane xcheck-top xcheck-lane-netlist \
+        flat-timing flat-timing-estimate
+
+checks: scan-sim-lane scan-sim-top xcheck-lane xcheck-top
+
+# -----------------------------------------------------------------------------
+# Scan shift
+# -----------------------------------------------------------------------------
+
+scan-sim-lane: $(BUILD)/sxi_lane/$(CHECK_STAGE).odb
+	$(SCAN_SIM) --level sxi_lane
+
+# The top runs with the lane netlist in every lane instance, so every one of
+# the 20 chains is shifted end to end.
+scan-sim-top: $(BUILD)/sxi_top/$(CHECK_STAGE).odb $(BUILD)/sxi_lane/$(CHECK_STAGE).odb
+	$(SCAN_SIM) --level sxi_top
+
+# -----------------------------------------------------------------------------
+# Reset X
+# -----------------------------------------------------------------------------
+
+xcheck-lane:
+	$(XCHECK) --level sxi_lane --work $(BUILD)/sxi_lane/xcheck
+
+xcheck-top:
+	$(XCHECK) --level sxi_top --work $(BUILD)/sxi_top/xcheck
+
+xcheck-lane-netlist: $(BUILD)/sxi_lane/synth.v
+	$(XCHECK) --level sxi_lane --netlist $< --work $(BUILD)/sxi_lane/xcheck_netlist
+
+# -----------------------------------------------------------------------------
+# Flat timing
+# -----------------------------------------------------------------------------
+
+# Routed netlists and parasitics of both levels. The script reports a missing
+# file itself, so they are not prerequisites here.
+flat-timing:
+	$(FLAT_TIMING)
+
+flat-timing-estimate: $(BUILD)/sxi_top/$(CHECK_STAGE).odb $(BUILD)/sxi_lane/$(CHECK_STAGE).odb
+	$(FLAT_TIMING) --estimate $(CHECK_STAGE)

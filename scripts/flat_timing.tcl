@@ -1,0 +1,183 @@
+# =============================================================================
+# flat_timing.tcl : lane and top timed flat, one corner
+# =============================================================================
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc elapsed {} {
+  return "[expr {[clock seconds] - $::start}] s"
+}
+
+proc fail {message} {
+  puts "FAIL flat_timing $::corner: $message"
+  exit 1
+}
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+
+set root  [file normalize [pwd]]
+set build [setting BUILD build]
+
+# Library lists as the flow builds them. At the top level they would also
+# hold the lane's abstract view, which a flat session must not read.
+set ::env(LEVEL)     sxi_top
+set ::env(BUILD_DIR) [setting BUILD_DIR $build/sxi_top]
+set ::env(LIB_CACHE) [setting LIB_CACHE $build/lib]
+set ::env(THREADS)   [setting THREADS 4]
+source $root/flow/lib/setup.tcl
+
+# Set after the flow's setup, which uses the name corner for its own loop
+set corner [setting CORNER ss]
+set clocks [setting CLOCKS propagated]
+
+set lane_netlist [setting LANE_NETLIST $build/sxi_lane/final.v]
+set top_netlist  [setting TOP_NETLIST  $build/sxi_top/final.v]
+set lane_spef    [setting LANE_SPEF    $build/sxi_lane/final_$corner.spef]
+set top_spef     [setting TOP_SPEF     $build/sxi_top/final_$corner.spef]
+set reports      [setting REPORTS      $build/sxi_top/reports/flat]
+set sdc          $root/constraints/sxi_top.func.sdc
+
+set lanes {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7}
+set insertion_limit 600
+set skew_limit      100
+
+if {$corner ni {ss ff}} {
+  fail "CORNER must be ss or ff"
+}
+set check [dict get {ss max ff min} $corner]
+
+foreach file [list $lane_netlist $top_netlist $lane_spef $top_spef $sdc] {
+  if {![file exists $file]} {
+    fail "missing $file"
+  }
+}
+if {$clocks ni {propagated ideal}} {
+  fail "CLOCKS must be propagated or ideal"
+}
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+suppress_msg 1212
+set start [clock seconds]
+
+define_corners $corner
+set liberty [concat $cell_libs($corner) $macro_libs]
+foreach lib $liberty {
+  read_liberty $lib
+}
+puts "flat_timing: [llength $cell_libs($corner)] cell and [llength $macro_libs] macro Liberty files of corner $corner"
+read_verilog $lane_netlist
+read_verilog $top_netlist
+link_design sxi_top
+puts "flat_timing: $lane_netlist as $lanes"
+puts "flat_timing: $top_netlist, linked at [elapsed]"
+
+foreach lane $lanes {
+  read_spef -path $lane $lane_spef
+}
+read_spef $top_spef
+puts "flat_timing: $lane_spef on each lane, $top_spef on the top, read at [elapsed]"
+
+# The SDC propagates the clocks and counts port budgets from the mean
+# register arrival once the tree is marked as built.
+set clock_tree_built [expr {$clocks eq "propagated"}]
+read_sdc $sdc
+puts "flat_timing: $sdc, corner $corner, $clocks clocks, read at [elapsed]"
+
+# Output loads set by the SDC reach annotated nets only when the parasitics
+# are read again, and only the top's nets end at ports.
+read_spef $top_spef
+
+# -----------------------------------------------------------------------------
+# Slack
+# -----------------------------------------------------------------------------
+
+file mkdir $reports
+set kind   [dict get {max setup min hold} $check]
+set report $reports/${corner}_$check.rpt
+report_checks -path_delay $check -group_path_count 20 -sort_by_slack \
+  -fields {slew cap fanout input_pins} -digits 1 > $report
+report_checks -path_delay $check -group_path_count 200 -sort_by_slack -format end -digits 1 >> $report
+
+set wns [worst_slack -$check]
+set tns [total_negative_slack -$check]
+puts "flat_timing: $kind paths reported at [elapsed]"
+puts [format "flat_timing: %-20s %9.1f ps" "$kind WNS" $wns]
+puts [format "flat_timing: %-20s %9.1f ps" "$kind TNS" $tns]
+
+set missed {}
+if {$wns < 0} {
+  lappend missed "$kind WNS [format %.1f $wns] ps"
+}
+
+# -----------------------------------------------------------------------------
+# core_clk insertion and skew
+# -----------------------------------------------------------------------------
+
+# Every register and macro clock pin on core_clk, lanes included, with the
+# latency that the port budgets use (the mean of early and late arrival).
+# With ideal clocks the arrival at a register pin still holds the wire delay
+# of the untreed clock net, so a database without a tree is timed for slack
+# alone.
+if {$clocks eq "propagated"} {
+  set latencies [dict create]
+  set sinks [::clock_arrival::latencies]
+  if {[dict exists $sinks core_clk]} {
+    dict for {pin corners} [dict get $sinks core_clk] {
+      dict set latencies [get_full_name $pin] [sta::time_sta_ui [dict get $corners $corner]]
+    }
+  }
+  if {![dict size $latencies]} {
+    fail "no register reached by core_clk"
+  }
+
+  set ordered [lsort -real -stride 2 -index 1 $latencies]
+  lassign [lrange $ordered 0 1] earliest_pin earliest
+  lassign [lrange $ordered end-1 end] latest_pin latest
+  set skew [expr {$latest - $earliest}]
+
+  set file [open $reports/${corner}_clock.rpt w]
+  puts $file "# core_clk latency at every register and macro clock pin, ps"
+  foreach {pin latency} $ordered {
+    puts $file [format "%8.1f  %s" $latency $pin]
+  }
+  close $file
+
+  puts [format "flat_timing: %-20s %9.1f ps  (%s)" "core_clk insertion" $latest $latest_pin]
+  puts [format "flat_timing: %-20s %9.1f ps  (%s)" "earliest register" $earliest $earliest_pin]
+  puts [format "flat_timing: %-20s %9.1f ps  over %d clock pins" "core_clk skew" $skew \
+    [expr {[llength $ordered] / 2}]]
+
+  if {$latest > $insertion_limit} {
+    lappend missed "insertion [format %.1f $latest] ps over $insertion_limit"
+  }
+  if {$skew > $skew_limit} {
+    lappend missed "skew [format %.1f $skew] ps over $skew_limit"
+  }
+} else {
+  puts "flat_timing: insertion and skew not checked with ideal clocks"
+}
+
+# -----------------------------------------------------------------------------
+# Verdict
+# -----------------------------------------------------------------------------
+
+puts "flat_timing: reports in $reports, done at [elapsed]"
+if {[llength $missed]} {
+  fail [join $missed ", "]
+}
+if {$clocks eq "propagated"} {
+  puts "PASS flat_timing $corner: $kind slack, insertion and skew within limits"
+} else {
+  puts "PASS flat_timing $corner: $kind slack met with ideal clocks"
+}
+exit 0
