@@ -442,17 +442,26 @@ class Fiber:
         self.rows = {}
         self.rows_end = row_start
 
-    def place(self, rng, garbage_reserved=False):
+    def place(self, rng, garbage_reserved=False, bait=None):
+        """Lay out the blocks. Coordinates of the other operand, given per block
+        in bait, fill the padding of the block's last row and one spare row after it."""
         row = self.row_start
         for number, (block, coords) in enumerate(self.blocks):
             entry = make_entry(block, row % ROWS, len(coords))
             if garbage_reserved:
                 entry |= rng.getrandbits(7) << 25
             self.entries[self.entry_start + number] = entry
+            lure = bait.get(block) if bait else None
             for first in range(0, max(len(coords), 1), ROW_COORDS):
                 chunk = coords[first:first + ROW_COORDS]
-                padding = [rng.getrandbits(16) for _ in range(ROW_COORDS - len(chunk))]
+                if lure:
+                    padding = [lure[k % len(lure)] for k in range(ROW_COORDS - len(chunk))]
+                else:
+                    padding = [rng.getrandbits(16) for _ in range(ROW_COORDS - len(chunk))]
                 self.rows[row % ROWS] = make_row(chunk + padding)
+                row += 1
+            if lure:
+                self.rows[row % ROWS] = make_row([lure[k % len(lure)] for k in range(ROW_COORDS)])
                 row += 1
         self.rows_end = row
         return self
@@ -533,9 +542,32 @@ def build_workload(root):
             case.job(Descriptor(lane, port, number, first, blocks_per_job, first, blocks_per_job),
                      sustained=True, gap=64 if number == 0 and lane == 0 else 0)
 
+    # First record latency on every lane while the other lane of its column
+    # sends from both slots. The column merge owes the idle lane the next
+    # link cycle, so the table holds. Fills wait for the sustained jobs.
+    case.fill_floor = len(case.descs)
+    probe_a = [(9, [9 * 64 + 4, 9 * 64 + 21, 9 * 64 + 22]), (11, [11 * 64 + 8])]
+    probe_b = [(9, [9 * 64 + 4, 9 * 64 + 22, 9 * 64 + 50]), (11, [11 * 64 + 8, 11 * 64 + 9])]
+    dense = [(block, [block * 64 + offset for offset in range(64)]) for block in (20, 22, 23, 27)]
+    for lane in range(LANES):
+        Fiber(probe_a, 248, 248).place(rng).fill(case, lane, 0)
+        Fiber(probe_b, 248, 248).place(rng).fill(case, lane, 1)
+        Fiber(dense, 100, 100).place(rng).fill(case, lane, 0)
+        Fiber(dense, 100, 100).place(rng).fill(case, lane, 1)
+    probe_gaps = [24, 3, 6, 1, 4, 9]
+    for column in range(LANES // 2):
+        for sender, idle in ((column, column + 4), (column + 4, column)):
+            ports = [(sender + offset) % PORTS for offset in range(3)]
+            settled = len(case.descs)
+            case.job(Descriptor(sender, ports[0], 0xD0, 100, 4, 100, 4), wait_jobs=settled)
+            case.job(Descriptor(sender, ports[1], 0xD1, 100, 4, 100, 4), wait_jobs=settled)
+            for number, gap in enumerate(probe_gaps):
+                case.job(Descriptor(idle, ports[2], 0xE0 + number, 248, 2, 248, 2), gap=gap, lane_limit=1,
+                         first_match=True)
+
     case.check_counters()
     case.figures = FIGURE_FIRST_MATCH | FIGURE_THROUGHPUT
-    case.cycle_limit = 15000
+    case.cycle_limit = 22000
     case.write(root)
 
 
@@ -633,7 +665,73 @@ def build_rowskew(root):
                                 count_b - first),
                      lane_limit=2, bound=True, gap=gap)
     case.check_counters()
-    case.cycle_limit = 10000
+
+    # Padding past the end of each block, and the row after it, hold
+    # coordinates that only the other operand has. The blocks sit high in
+    # the coordinate range, so the top coordinate bits are set.
+    pops = [1, 2, 3, 4, 5, 6, 7, 10, 13, 19, 28]
+    for lane in range(LANES):
+        blocks_a = []
+        blocks_b = []
+        bait_a = {}
+        bait_b = {}
+        for number, pop_a in enumerate(pops):
+            pop_b = pops[(number + 3 + lane) % len(pops)]
+            block = 0x3FF - 40 * lane - 2 * (len(pops) - 1 - number)
+            offsets = rng.sample(range(64), 64)
+            common = offsets[:min(pop_a, pop_b) // 2]
+            only_a = offsets[len(common):pop_a]
+            only_b = offsets[pop_a:pop_a + pop_b - len(common)]
+            coords_a = sorted(block * 64 + offset for offset in common + only_a)
+            coords_b = sorted(block * 64 + offset for offset in common + only_b)
+            blocks_a.append((block, coords_a))
+            blocks_b.append((block, coords_b))
+            bait_a[block] = [block * 64 + offset for offset in only_b]
+            bait_b[block] = [block * 64 + offset for offset in only_a]
+        Fiber(blocks_a, 64, 214).place(rng, bait=bait_a).fill(case, lane, 0)
+        Fiber(blocks_b, 64, 220).place(rng, bait=bait_b).fill(case, lane, 1)
+
+    # Every place past the end of a one-row block holds, over the blocks,
+    # each coordinate of the other full window in turn
+    for lane in range(LANES):
+        rows = ({}, {}, {}, {})
+        number = 0
+        for short in range(1, ROW_COORDS):
+            for shift in range(ROW_COORDS):
+                for side in range(2):
+                    block = 120 + 112 * lane + number
+                    full = sorted(block * 64 + offset for offset in rng.sample(range(64), ROW_COORDS))
+                    part = sorted(rng.sample(full, short))
+                    padding = [full[(place + shift) % ROW_COORDS] for place in range(short, ROW_COORDS)]
+                    coords = (part + padding, full) if side == 0 else (full, part + padding)
+                    counts = (short, ROW_COORDS) if side == 0 else (ROW_COORDS, short)
+                    for operand in range(2):
+                        rows[STORE_FINE_A + operand][100 + number] = make_row(coords[operand])
+                        rows[STORE_SUM_A + operand][100 + number] = make_entry(block, 100 + number, counts[operand])
+                    number += 1
+        for store in (STORE_FINE_A, STORE_FINE_B, STORE_SUM_A, STORE_SUM_B):
+            case.write_rows(lane, store, rows[store])
+    for lane in range(LANES):
+        case.job(Descriptor(lane, lane % PORTS, 0xB8, 100, 112, 100, 112), lane_limit=2)
+
+    # One operand holds still inside a row while the other moves on. The
+    # first coordinate of its next row must then not count as retired.
+    slow = [0, 1, 2, 20, 21, 22, 23, 24] + list(range(25, 33)) + list(range(40, 48))
+    fast = list(range(24))
+    blocks_a = [(1000, [1000 * 64 + offset for offset in fast]), (1002, [1002 * 64 + offset for offset in slow])]
+    blocks_b = [(1000, [1000 * 64 + offset for offset in slow]), (1002, [1002 * 64 + offset for offset in fast])]
+    for lane in range(LANES):
+        Fiber(blocks_a, 80, 60).place(rng).fill(case, lane, 0)
+        Fiber(blocks_b, 80, 60).place(rng).fill(case, lane, 1)
+        case.job(Descriptor(lane, (lane + 2) % PORTS, 0xBC, 80, 2, 80, 2), lane_limit=2)
+
+    for number in range(2):
+        for lane in range(LANES):
+            first = 64 + 3 * number
+            case.job(Descriptor(lane, (lane + number) % PORTS, 0xB0 + number, first, len(pops) - 3 * number,
+                                64 + number, len(pops) - number), lane_limit=2)
+    case.check_counters()
+    case.cycle_limit = 16000
     case.write(root)
 
 
@@ -722,7 +820,44 @@ def build_backpressure(root):
     first_descs = 8
     case.ports(0x1, False, wait_desc=first_descs, delay=2500)
     case.check_counters()
-    case.cycle_limit = 16000
+
+    # Record FIFOs filled behind one-record jobs held at a stalled port. Those
+    # records then leave one a cycle while the FIFOs are nearly full.
+    for lane in range(LANES):
+        light = [(50, [50 * 64 + 9 + lane])]
+        Fiber(light, 10, 80).place(rng).fill(case, lane, 0)
+        Fiber(light, 10, 80).place(rng).fill(case, lane, 1)
+    stall = case.ports(0x1, True, wait_jobs=len(case.descs), wait_fill=len(case.fills))
+    case.wait_ctl = stall + 1
+    for lane in range(LANES):
+        for number in range(10):
+            case.job(Descriptor(lane, 0, 0x40 + number, 10, 1, 10, 1))
+        case.job(Descriptor(lane, 1, 0x4A, 0, 3, 0, 3))
+        case.job(Descriptor(lane, 2, 0x4B, 0, 3, 0, 3))
+    case.wait_ctl = 0
+    case.ports(0x1, False, wait_desc=len(case.descs), delay=400)
+    case.check_counters()
+
+    # Value indices above 4095 through the port buffers. Seventy full blocks
+    # that the other operand lacks come first, so they are skipped but counted.
+    common = (500, [500 * 64 + offset for offset in range(64)])
+    skipped_a = [(block, [block * 64 + offset for offset in range(64)]) for block in range(70)]
+    skipped_b = [(block, [block * 64 + offset for offset in range(64)]) for block in range(100, 170)]
+    for lane in range(LANES):
+        for skipped, operand in ((skipped_a, 0), (skipped_b, 1)):
+            fiber = Fiber([common], 170, 120).place(rng)
+            fiber.entries.update({100 + number: make_entry(block, 120, 64)
+                                  for number, (block, _) in enumerate(skipped)})
+            fiber.fill(case, lane, operand)
+    stall = case.ports(0xF, True, wait_jobs=len(case.descs), wait_fill=len(case.fills))
+    case.wait_ctl = stall + 1
+    for lane in range(LANES):
+        for port in range(PORTS):
+            case.job(Descriptor(lane, port, 0x50 + port, 100, 71, 100, 71))
+    case.wait_ctl = 0
+    case.ports(0xF, False, wait_desc=len(case.descs), delay=300)
+    case.check_counters()
+    case.cycle_limit = 24000
     case.write(root)
 
 
@@ -911,6 +1046,13 @@ def build_regs(root):
     case.job(Descriptor(2, 0, 0x77, 0, 1, 0, 1, reserved=1))
     case.check_counters(REG_JOBS, REG_RECORDS, REG_FILL_ROWS, REG_DROPPED, REG_ERROR)
 
+    # Counter carries: all bits set but one
+    for bit in range(31):
+        value = MASK32 ^ (1 << bit)
+        case.reg_write(REG_DROPPED, value)
+        case.job(Descriptor(bit % LANES, 0, 0x79, 0, 1, 0, 1, reserved=1 << (bit % 17)))
+        case.reg_read(REG_DROPPED)
+
     # Error flags, write one to clear
     case.reg_write(REG_CTRL, 0xFB)
     case.job(Descriptor(2, 1, 0x78, 0, 1, 0, 1))
@@ -982,6 +1124,9 @@ def build_errors(root):
         Descriptor(3, 2, 7, 0, 1, 255, 2),
         Descriptor(4, 3, 8, 0, 511, 0, 511),
     ]
+    for lane in range(LANES):
+        bad.append(Descriptor(lane, lane % PORTS, 0x10 + lane, 0, 1, 0, 1, reserved=1 << (2 * lane)))
+        bad.append(Descriptor(lane, (lane + 1) % PORTS, 0x18 + lane, 250 - lane, 7 + lane, 0, 1))
     for desc in bad:
         case.job(desc)
     case.check_counters(REG_ERROR, REG_DROPPED, REG_JOBS)

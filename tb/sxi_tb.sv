@@ -127,6 +127,9 @@ module sxi_tb;
   localparam int ACK_CORE_EDGES   = 4;
   localparam int ACK_REG_EDGES    = 2;
 
+  // First record of a measured job at its port, from the latency table
+  localparam int FIRST_MATCH_LIMIT = 10;
+
   // reg_clk cycles outside reset within which every access is acknowledged
   localparam int ACCESS_LIMIT     = 32;
 
@@ -935,12 +938,19 @@ module sxi_tb;
           else if (beat != prev_data[port]) fail($sformatf("res%0d_data changed while not ready", port));
         end
 
-        // First beat with a record of the measured job, seen valid
+        // First beat with a record of a measured job, seen valid. The figure
+        // is taken from the first such job, and every one is held to the limit.
         if (res_valid[port] && beat[R_VALID0]) begin
           job = owner[int'(beat[R_LANE +: 3])][int'(beat[R_TAG +: 8])] - 1;
           if (job >= 0 && !job_matched[job]) begin
             job_matched[job] = 1'b1;
-            if (desc_mem[job][J_FIRST_MATCH] && match_cycles < 0) match_cycles = cycle - job_accept[job];
+            if (desc_mem[job][J_FIRST_MATCH]) begin
+              if (match_cycles < 0) match_cycles = cycle - job_accept[job];
+              if (cycle - job_accept[job] > FIRST_MATCH_LIMIT) begin
+                fail($sformatf("job %0d (lane %0d tag %02h) first record after %0d cycles, limit %0d", job,
+                               beat[R_LANE +: 3], beat[R_TAG +: 8], cycle - job_accept[job], FIRST_MATCH_LIMIT));
+              end
+            end
           end
         end
 
