@@ -20,6 +20,8 @@ R1    af6fb11   sxi_lane  detailed place   +0.9       0         not run  0      
 R1    b84d8a7   sxi_top   detailed place   +3.5       0         not run  0           n/a    37,023 cells
 R2    5d1becd   sxi_lane  detailed place   +17.3      0         not run  0           n/a    31,675 cells, 4,640 um2, 51.1%
 R2    5d1becd   sxi_top   global place     -280.7     n/a       not run  39% tiles   n/a    32,925 cells (synthesis)
+R3    26973d3   sxi_lane  detailed place   +16.3      0         not run  0           n/a    31,675 cells, 51.1%
+R3    26973d3   sxi_top   detailed place   +0.1       0         not run  0           n/a    29,568 cells (synthesis)
 ====  ========  ========  ===============  =========  ========  =======  ==========  =====  =========================
 
 Sign-off runs of the function group are listed in the same way.
@@ -30,6 +32,7 @@ Run   Commit    Level     Checks                       Result
 B1    b84d8a7   sxi_top   lock, design, bench          bench fails portstall and rowskew
 M1    9f39c2c   sxi_top   lock, design, bench, mutants mutants 25 of 30 (83.3%), control passed
 M1    9f39c2c   sxi_lane  lock, design, bench, mutants mutants pass in both draws
+M2    2af373c   sxi_top   lock, design, bench, mutants mutants 96.7% and 90% caught, pass
 ====  ========  ========  ===========================  ==========================================
 
 2. Records
@@ -39,3 +42,4 @@ M1    9f39c2c   sxi_lane  lock, design, bench, mutants mutants pass in both draw
 - r2_top_ports.rst: the top's input ports, counters and result switch.
 - b1_slots.rst: jobs queued behind each other in one lane slot.
 - m1_mutants.rst: the first mutant runs and their survivors.
+- r3_placed.rst: both levels placed with timing met at SS, ideal clocks.

@@ -13,7 +13,7 @@ all) and no use of the withdrawn 256x128 macro.
 
 <img src="runs/images/lane_place_cells.png" width="320" alt="Placed lane: fine stores west and east, summary stores at the north centre">
 
-The placed lane (run R2): fine stores A (west) and B (east) with their pins
+The placed lane (run R3): fine stores A (west) and B (east) with their pins
 toward the compare logic, summary stores at the north centre, pins on the
 south edge.
 
@@ -28,16 +28,16 @@ figure and the run that measured it (runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `core_clk` setup, lane, SS with OCV | 1.111 ns, slack >= 0 | +17.3 ps placed, ideal clocks | R2 |
-| `core_clk` setup, top, SS with OCV | 1.111 ns, slack >= 0 | -280.7 ps at global placement | R2 |
+| `core_clk` setup, lane, SS with OCV | 1.111 ns, slack >= 0 | +16.3 ps placed, ideal clocks | R3 |
+| `core_clk` setup, top, SS with OCV | 1.111 ns, slack >= 0 | +0.1 ps placed, ideal clocks | R3 |
 | Hold at SS and FF | slack >= 0 | not run | |
 | First match, descriptor to record | at most 10 cycles | 10 | bench, workload |
 | Throughput per lane | 8 coordinates per operand per cycle | 8.064 | bench, workload |
-| Cells per lane (estimate 26,000) | synthesis at most 78,000 | 31,675 | R2 |
-| Cells at the top (estimate 16,000) | synthesis at most 48,000 | 32,925 | R2 |
-| SLVT share | at most 25% of cells | lane 8.9%, top 3.4% (synthesis) | R2 |
-| Lane outline, utilization | about 1.1:1, 52% | 139.3 x 126.6 um, 51.1% | R2 |
-| Top outline | about 2:1, channels at most 12 um | placed, channels 11.1 um | R2 |
+| Cells per lane (estimate 26,000) | synthesis at most 78,000 | 31,675 | R3 |
+| Cells at the top (estimate 16,000) | synthesis at most 48,000 | 29,568 | R3 |
+| SLVT share | at most 25% of cells | lane 8.9%, top 4.4% (synthesis) | R3 |
+| Lane outline, utilization | about 1.1:1, 52% | 139.3 x 126.6 um, 51.1% | R3 |
+| Top outline | about 2:1, channels at most 12 um | 590.3 x 303.5 um, channels 11.0 um | R3 |
 | Insertion delay, skew | 600 ps, 100 ps | not run | |
 | Static IR drop | 1.25% per level | not run | |
 | Withdrawn macro | in no netlist | absent at both levels | CI, check_withdrawn |
