@@ -252,10 +252,10 @@ descriptor that is both malformed and for a disabled lane sets bit 0 only. A
 dropped descriptor gives no result beat. Jobs already sent to a lane complete
 normally when the lane is disabled.
 
-Each lane runs two jobs at a time and queues up to four more. A descriptor
-waits in the dispatcher only while its lane has no job credit or the fill beats
-that it must see are not yet written. Descriptors are handled in order, so a
-waiting descriptor also holds those behind it.
+Each lane queues up to four jobs beyond those its two slots have taken. A
+descriptor waits in the dispatcher only while its lane has no job credit or the
+fill beats that it must see are not yet written. Descriptors are handled in
+order, so a waiting descriptor also holds those behind it.
 
 5.3 Result beats
 ----------------
@@ -271,10 +271,11 @@ order, on one port or across ports. A job is identified by its ``lane`` and
 ``tag`` fields. The block does not check tags, so two jobs in flight with equal
 lane, tag and port cannot be told apart.
 
-A port whose ``resN_ready`` stays low holds the jobs for that port and the jobs
-queued behind them in the same lane. A lane runs two jobs at a time, so a job
-for another port waits only while both slots of its lane hold jobs for stalled
-ports. Jobs in other lanes, and jobs in a free slot, go on.
+A port whose ``resN_ready`` stays low holds its own jobs and the jobs that
+their lane slot took after them. A slot takes a new job only if it has fewer
+jobs in progress than the other slot of its lane, or as many and it is not the
+only slot held for record room (doc/plan.rst, section 5.2). Jobs for other
+ports therefore go on through the other slot, and jobs in other lanes go on.
 
 6. Register port
 ================
@@ -288,12 +289,12 @@ holds the read data (0 for a write). In other cycles ``reg_rdata`` has no
 meaning. If ``reg_req`` is high in the cycle after ``reg_ack``, that cycle
 starts a new transfer.
 
-The request crosses to ``core_clk``, the access takes one core cycle, and the
-acknowledge crosses back. With ``core_clk`` at 900 MHz and neither domain in
-reset, ``reg_ack`` is high 5 to 7 ``reg_clk`` cycles after the first cycle of
-``reg_req``, depending on the phase of the two clocks. The testbench must not
-depend on the count, and a watchdog of 32 ``reg_clk`` cycles outside reset is
-safe.
+The request crosses to ``core_clk``, where it is copied into the core domain
+and performed in the next cycle, and the acknowledge crosses back. With
+``core_clk`` at 900 MHz and neither domain in reset, ``reg_ack`` is normally
+high in the fifth ``reg_clk`` cycle after the first cycle of ``reg_req``. A
+synchronizer can resolve a cycle late, so the testbench must not depend on the
+count. A watchdog of 32 ``reg_clk`` cycles outside reset is safe.
 
 All accesses are acknowledged, including those to unmapped addresses. The
 address is decoded in full, so an address with bits 1:0 not zero is unmapped.
@@ -343,15 +344,33 @@ Register    Bits   Field
 ==========  =====  =========================================================================
 
 Writing 1 to an ``ERROR`` bit clears it. A set in the same cycle as a clear
-wins, so the bit stays 1. The counters ``JOBS``, ``RECORDS``, ``FILL_ROWS``
-and ``DROPPED`` are 32 bits and wrap. In a cycle with a write, a counter takes
-the written value plus the events of that cycle. A read returns the value of
-the register at the start of the core cycle of the access.
+wins, so the bit stays 1. ``STATUS`` is copied into a register every cycle, so
+a read shows the state of the cycle before the access. A descriptor handled in
+cycle ``w + 2`` or later sees a ``CTRL`` write made in cycle ``w``. Other
+registers read their value in the cycle of the access.
 
-``JOBS`` counts last beats and ``RECORDS`` counts valid records, both at the
-transfer on the result ports. ``FILL_ROWS`` counts at the fill distributor, a
-few cycles after the beat is accepted. ``DROPPED`` counts each dropped
-descriptor once.
+7.3 Counters
+------------
+
+The counters ``JOBS``, ``RECORDS``, ``FILL_ROWS`` and ``DROPPED`` are 32 bits
+and wrap. Every counter event waits one core cycle in a pending register before
+it is added. An event of cycle ``c`` is one held in the pending register in
+cycle ``c``. The table below gives the events, where edge ``k`` is the rising
+edge at which cycle ``k`` starts.
+
+=============  ========================================================
+Counter        Event of cycle ``c``
+=============  ========================================================
+``JOBS``       last beat transferred at a result port at edge ``c - 2``
+``RECORDS``    valid record transferred at a result port at edge
+               ``c - 2``, two for a beat with both records valid
+``FILL_ROWS``  row of a beat that the distributor sends in cycle ``c - 2``
+``DROPPED``    descriptor dropped by the dispatcher in cycle ``c - 2``
+=============  ========================================================
+
+A write in cycle ``w`` leaves the counter at the written value plus the events
+of cycle ``w``. A read in cycle ``r`` returns all events of cycle ``r - 1`` and
+earlier. No event is lost or counted twice.
 
 8. Reset
 ========
@@ -360,23 +379,27 @@ descriptor once.
 ----------------
 
 Both resets are active low and synchronous to their own clock, and a pulse must
-last at least 3 ``reg_clk`` cycles. A reset is registered at its pin, so the
-logic of its domain enters reset at the second rising edge at which the reset is
-sampled low. The reset reaches the other domain through a 2-stage synchronizer,
-up to 3 ``reg_clk`` cycles later. SRAM contents are kept through either reset.
+last at least 3 ``reg_clk`` cycles. SRAM contents are kept through either
+reset.
 
-From the second edge of a core reset until it ends, ``fill_tready``,
-``desc_ready`` and ``resN_valid`` are low. A transfer at the first two edges of
-the reset is lost, so a source must hold valid low while ``core_rst_n`` is low,
-as AXI4-Stream requires. ``fill_tready`` and ``desc_ready`` rise at most 8
-``core_clk`` cycles after ``core_rst_n`` is first sampled high, when the reset
-pipeline of the lanes has also released.
+The port registers of the fill, descriptor and result ports take
+``core_rst_n`` at the pin. ``fill_tready``, ``desc_ready`` and ``resN_valid``
+are therefore low from the first rising edge at which ``core_rst_n`` is sampled
+low until the reset ends. A transfer at that edge is lost, so a source must
+hold valid low while ``core_rst_n`` is low, as AXI4-Stream requires. The rest
+of the top enters reset at the fourth such edge, through the pin register and
+a two-stage pipeline, and the lanes at the fifth. ``fill_tready`` and
+``desc_ready`` rise at the fourth ``core_clk`` edge after the edge at which
+``core_rst_n`` is first sampled high, when the lanes have also left reset.
 
-``reg_ack`` gives no pulse from the second ``reg_clk`` edge of a reg reset, or
-from the fourth ``reg_clk`` edge after ``core_rst_n`` is first sampled low,
-until that reset ends. An acknowledge before then belongs to an access that the
-core performed before the reset, and a core reset returns the register it wrote
-to its reset value.
+``reg_ack`` is reset at the pin and gives no pulse from the first ``reg_clk``
+edge of a reg reset, and the rest of the reg side enters reset at the second
+edge. A reset reaches the other domain through a 2-stage synchronizer, up to 3
+``reg_clk`` cycles later. ``reg_ack`` gives no pulse from the fourth
+``reg_clk`` edge after ``core_rst_n`` is first sampled low until the core reset
+ends. An acknowledge before then belongs to an access that the core performed
+before the reset, and a core reset returns the register it wrote to its reset
+value.
 
 8.2 Reset of one domain
 -----------------------
@@ -427,11 +450,11 @@ resource.
 +------------------------------------+----------------------------------------------+
 | Two fill beats writing one row     | The beat accepted later leaves its data.     |
 +------------------------------------+----------------------------------------------+
-| Register write and a counter event | The counter takes the written value plus the |
-| in the same core cycle             | events of that cycle.                        |
+| Counter write and a counter event  | The counter takes the written value plus the |
+| of the same core cycle             | events of that cycle (section 7.3).          |
 +------------------------------------+----------------------------------------------+
-| Register read and a counter event  | The read returns the value before the        |
-| in the same core cycle             | events.                                      |
+| Counter read and a counter event   | The read returns the value before the        |
+| of the same core cycle             | events of that cycle (section 7.3).          |
 +------------------------------------+----------------------------------------------+
 | W1C clear and a set of the same    | The set wins and the bit reads 1.            |
 | ``ERROR`` bit in one cycle         |                                              |
@@ -482,8 +505,10 @@ resource.
 
 Each lane (``sxi_lane``) has the ports below, all on its south edge. The budget
 is the external delay at the lane pin in ``func``, planned so that the long
-wires to the west and east ends of the spine fit in one cycle. The flat timing
-script checks the sum across the boundary.
+wires to the west and east ends of the spine fit in one cycle. The job inputs
+go straight into the job queue registers and the beat outputs leave the output
+register directly, so they leave most of the cycle to the spine. The flat
+timing script checks the sum across the boundary.
 
 ==============  =====  ===  ================  =============================================
 Port            Width  Dir  Budget            Function
@@ -495,8 +520,8 @@ Port            Width  Dir  Budget            Function
 ``scan_in``     2      in   444 ps (40%)      chain inputs
 ``scan_out``    2      out  444 ps (40%)      chain outputs
 ``cfg_lane``    3      in   444 ps (40%)      lane index, tied
-``job_valid``   1      in   450 ps            one-cycle pulse with a job
-``job_data``    44     in   450 ps            job fields
+``job_valid``   1      in   750 ps            one-cycle pulse with a job
+``job_data``    44     in   750 ps            job fields
 ``job_credit``  1      out  500 ps            a job queue entry freed
 ``wr_valid``    1      in   250 ps            one-cycle pulse with a fill beat
 ``wr_store``    2      in   250 ps            store number
@@ -506,8 +531,8 @@ Port            Width  Dir  Budget            Function
 ``wr_credit``   1      out  500 ps            a write buffer entry freed
 ``out_valid``   1      out  830 ps            result beat valid
 ``out_ready``   1      in   400 ps            column merge takes the beat
-``out_port``    2      out  300 ps            result port of the beat
-``out_data``    128    out  300 ps            result beat
+``out_port``    2      out  600 ps            result port of the beat
+``out_data``    128    out  600 ps            result beat
 ``out_credit``  4      in   450 ps            one-cycle pulse per port, returns a credit
 ``evt_busy``    1      out  400 ps            a job is held that has not sent its last beat
 ==============  =====  ===  ================  =============================================

@@ -59,11 +59,12 @@ Parameter         Value  Meaning
 ``RES_CREDITS``   2      result credits per lane and port
 ================  =====  =================================================
 
-``CMP_WIDTH`` sets most of the lane size. It is planned at 8, with an estimate
-of 26,000 cells per lane. The first synthesis count will be recorded in runs/
-and ``CMP_WIDTH`` set then, within the range 6 to 8. The sustained rate equals
-``CMP_WIDTH`` coordinates per operand per cycle, so a width below 8 misses the
-throughput target of section 2.
+``CMP_WIDTH`` sets most of the lane size. It was planned at 8 with an
+estimate of 26,000 cells per lane, and the first synthesis of the lane gave
+31,486 cells (R1), 21% over the estimate. The width stays at 8, because the
+sustained rate equals ``CMP_WIDTH`` coordinates per operand per cycle and the
+throughput target of section 2 cannot be met at 6 or 7. The planned lane size
+is corrected to about 32,000 cells.
 
 2. Targets
 ==========
@@ -203,7 +204,7 @@ A lane is built from the units below, in data flow order.
 =====================  =================  =========================================
 Unit                   Size               Function
 =====================  =================  =========================================
-Job queue              4 jobs             jobs from the dispatcher, bypassed when empty
+Job queue              4 jobs             jobs from the dispatcher, one per entry
 Coarse stage           2 slots            merges the summaries, pushes matched pairs
 Pair queue             4 pairs per slot   matched block pairs, bypassed when empty
 Fine loop              2 slots            window compare and pointer advance
@@ -215,13 +216,25 @@ Write buffer           2 beats            fill beats, one row written per cycle
 5.2 Job slots
 -------------
 
-A lane runs two jobs at a time, one in each slot. The coarse stage and the fine
-loop are two-cycle loops for a slot, and the two slots use alternate cycles, so
-each stage completes one step per cycle. A new job takes whichever free slot
-gives it the earlier start, so that the latency of section 7 holds on an idle
-lane at either cycle parity. A slot takes its next job from
-the job queue without a bubble. Its first summary read issues in the step after
-the last coarse step of its previous job.
+A lane runs its jobs in two slots. The coarse stage and the fine loop are
+two-cycle loops for a slot, and the two slots use alternate cycles, so each
+stage completes one step per cycle. A slot takes its next job from the job
+queue without a bubble. Its first summary read issues in the step after the
+last coarse step of its previous job.
+
+The head of the job queue is offered to the slot whose turn it is. A job is in
+progress from the cycle it is taken until its last beat is loaded into the lane
+output register, so a slot can hold several jobs in progress, one in the coarse
+stage and the rest in the pair queue, the fine loop and the record FIFO. The
+slot in turn takes the next job only if it has fewer jobs in progress than the
+other slot, or as many and it is not the only slot held by the record-room rule
+of section 5.6. On an idle lane the slot in turn takes the job at once, so the
+latency of section 7 holds at either cycle parity.
+
+The rule keeps a new job out of a slot whose records wait for a stalled port
+while the other slot is free to take it. A stalled port therefore holds only
+the jobs in the slot behind its own job. The rule was added after the testbench
+found jobs queued behind a stalled port (run B1).
 
 5.3 Coarse stage
 ----------------
@@ -292,21 +305,30 @@ in the read cycle, as the rows arrive, so the compare cycle is no deeper. The
 compare cycle then evaluates the compare array, ``ra`` and ``rb``, the pointer
 update, the pair end and the next row address. The address, or the first row
 of the next pair taken from the pair queue, reaches the address pins of the
-four fine macros in the same cycle. This loop is the critical path of the lane,
-from two registered 128-bit windows through an 8 by 8 array of 16-bit compares
-to four macro address pins.
+four fine macros in the same cycle. This loop runs from two registered 128-bit
+windows through an 8 by 8 array of 16-bit compares to four macro address pins.
 
-A fill write to a fine store takes both macros of that operand for one cycle.
-The step whose read it displaces waits for the next turn of its slot, two
-cycles later. The decision to write is made from registered state, so that the
-loop knows early in the cycle.
+Each retire count is formed as the one-hot position of the last retiring
+coordinate of its window. The pointers and remaining counts for every possible
+count are formed from registered state while the compare runs, so the count
+only selects among them. The loop set the critical path of the first placed
+lane (R1), and with this form the lane placed with positive slack before any
+repair (R2, R3).
+
+A fill write to either fine store cancels the fine read of that cycle, because
+a step reads both operands together. The step whose read is displaced waits for
+the next turn of its slot, two cycles later. The decision to write is made from
+registered state, so that the loop knows early in the cycle.
 
 5.6 Records and result beats
 ----------------------------
 
 A compare starts only while the record FIFO of its slot has room for
 ``2 x CMP_WIDTH`` records, counted from registered state, because two steps are
-in flight when the test acts. The compactor moves up to two records of one job
+in flight when the test acts. The test is made as the window register is
+loaded, a cycle ahead of the compare, and a slot without room keeps its rows
+and aligns again two cycles later. Such a slot is held by the record-room rule
+of section 5.2. The compactor moves up to two records of one job
 per cycle into the output register, pairing records of the same job across
 steps. After the last record of a job it emits the last beat of that job, which
 may also carry records. The lane offers a beat from either slot whose port has
@@ -325,65 +347,86 @@ a beat is written, its entry frees and the lane pulses ``wr_credit``.
 6. Top units
 ============
 
-The top holds the four units below along the spine.
+The top holds the four units below along the spine. Every port is registered
+before any logic, so each unit starts from the raw pin bits held in its skid
+buffer.
 
 6.1 Fill distributor
 --------------------
 
-The fill port feeds a skid buffer. The head beat is decoded against the state
-of its packet (lane, store and next row) and its keep bytes are checked. The
-distributor sends one beat per cycle when the target lane has a write credit.
-Each lane has ``WR_DEPTH`` credits. A beat at the head without a credit blocks
-the beats behind it. Beats travel east on a 256-bit spine bus that is
-registered once per lane column, so column ``c`` receives a beat after
-``c + 1`` registers. The bus carries a lane select, the store, the first row,
-one keep bit per row and the data to the two lanes of the column. A malformed
-beat is dropped at the distributor, sets ``ERROR`` bit 2 and counts as
-completed at once. ``FILL_ROWS`` counts the rows of well-formed beats at the
-distributor.
+The fill port feeds a skid buffer that holds the raw pin bits. In the stage
+after its head register, the keep bytes of the beat are checked for both
+layouts and its rows are counted, and the result is registered. The packet
+state (lane, store and next row) is then applied, and the beat enters the issue
+register. The distributor sends one beat per cycle from the issue register
+when the target lane has a write credit. Each lane has ``WR_DEPTH`` credits. A
+beat at the head without a credit blocks the beats behind it. The check stage
+delays a fill beat to its lane by one cycle and leaves the fill ordering below
+unchanged.
 
-For the dispatcher, the distributor keeps two beat counts per lane. The
-accepted count rises when the fill port accepts a beat, using the lane of its
-packet. The completed count rises with each ``wr_credit`` pulse and with each
-dropped beat.
+Beats travel east on a 256-bit spine bus that is registered once per lane
+column, so column ``c`` receives a beat after ``c + 1`` registers. The bus
+carries a valid bit, the lane, the store, the first row, one keep bit per row
+and the data to the two lanes of the column. A malformed beat, or a beat with
+no row to write, is dropped at the distributor and counts as completed at once.
+A malformed beat also sets ``ERROR`` bit 2. ``FILL_ROWS`` counts the rows of the
+beats that the distributor sends.
+
+For the dispatcher, the distributor reports per lane the beats accepted at the
+fill port (using the lane of their packet), the beats that leave the issue
+register, and the beats sent to a lane. The dispatcher keeps two counts per
+lane from them: the beats accepted but not yet past the issue register, and the
+beats sent whose ``wr_credit`` has not yet returned.
 
 6.2 Dispatcher
 --------------
 
 The descriptor port feeds a skid buffer whose main register is the dispatcher
-register (cycle 0 of section 7). When a descriptor is accepted, the dispatcher
-takes a snapshot of the accepted count of its lane, including a beat accepted
-in the same cycle. Each lane has ``JOB_DEPTH`` job credits. In each cycle the
-descriptor in the dispatcher register is handled as follows.
+register (cycle 0 of section 7). Both entries hold the descriptor as it came
+from the pins. In its first cycle in an entry, a descriptor copies the two fill
+counts of its lane, including a beat accepted at the same edge as the
+descriptor. It then counts them down on the events of that lane. Beats leave
+the distributor in order and credits return in order, so the first events of a
+lane always belong to the beats counted. Each lane has ``JOB_DEPTH`` job
+credits. In each cycle the descriptor in the dispatcher register is handled as
+follows.
 
-#. It is dropped if it is malformed or if its lane is disabled in ``CTRL`` in
-   that cycle, as doc/interface.rst section 5.2 describes.
-#. Otherwise it is sent when its lane has a job credit and the completed count
-   of the lane has reached the snapshot.
+#. It is dropped if it is malformed or if its lane is disabled, as
+   doc/interface.rst section 5.2 describes.
+#. Otherwise it is sent when its lane has a job credit and both of its fill
+   counts have reached zero.
 
-Sending drives a one-cycle ``job_valid`` and ``job_data`` to the lane directly
-from the dispatcher register (cycle 1). The lane pulses ``job_credit`` when a
-job queue entry frees. With no fill pending the hold costs no cycle.
+The checks are made from the dispatcher register in the cycle in which the
+descriptor is sent or dropped. The lane enables are taken from a registered
+copy of ``CTRL``. Sending drives a one-cycle ``job_valid`` and ``job_data`` to
+the lane directly from the dispatcher register (cycle 1). The lane pulses
+``job_credit`` when a job leaves its job queue. With no fill pending the hold
+costs no cycle.
 
 6.3 Result crossbar
 -------------------
 
 The column merge of column ``c`` takes beats from lane ``c`` (north) and lane
-``c + 4`` (south) in round-robin order, one beat per cycle, into a merge
-register. It sends the beat east on a 128-bit link with the lane bit and the
-port. The ready to a lane is computed from registered state and the
-``out_valid`` of the two lanes only.
+``c + 4`` (south) in round-robin order, one beat per cycle. Its grant and 2:1
+select stand next to the lanes, and the ready to a lane is computed from one
+register and the ``out_valid`` of the two lanes only. The selected beat goes
+east on a link of 107 beat bits with the valid bit, the south bit and the port.
+The merge registers stand in the switch at the east end, so the link wire is in
+the merge cycle (cycle 8). The switch rebuilds the lane field of the beat from
+the column and the south bit.
 
-The switch at the east end has a buffer for each column and port, of depth
-``2 x RES_CREDITS`` (4). Each lane starts with ``RES_CREDITS`` credits per
-port. It takes one when it loads its output register with a beat for that
-port, and gets it back (a one-cycle ``out_credit`` pulse) when that beat leaves
-the switch buffer. The two lanes of a column can hold at most four beats for
-one port, so a loaded beat always leaves and a stalled port holds only beats
-for itself. Each port takes beats from the columns in round-robin order into
-its output skid buffer, whose main register is the port register. All queues
-and buffers on the path are bypassed when empty, so that the latency of section
-7 holds. All beats of one job take one path and leave in order.
+The switch decodes the port of each link before its merge register, and it has
+a buffer for each column and port, of depth ``2 x RES_CREDITS`` (4). Each lane
+starts with ``RES_CREDITS`` credits per port. It takes one when it loads its
+output register with a beat for that port, and gets it back (a one-cycle
+``out_credit`` pulse) when that beat leaves the switch buffer. The two lanes of
+a column can hold at most four beats for one port, so a loaded beat always
+leaves and a stalled port holds only beats for itself. Each port takes beats
+from the columns in round-robin order into its output skid buffer, whose main
+register is the port register. The round-robin works on registered requests
+(the buffer heads and the merge registers). Each buffer is bypassed by its
+merge register when empty, so that the latency of section 7 holds. All beats of
+one job take one path and leave in order.
 
 6.4 Registers and register bridge
 ---------------------------------
@@ -391,17 +434,26 @@ and buffers on the path are bypassed when empty, so that the latency of section
 The registers sit at the centre of the spine in the ``core_clk`` domain. The
 register port runs on ``reg_clk``. The reg side captures a request into
 holding registers and flips a request toggle. The core side sees the toggle
-through a 3-stage ``sxi_sync``, performs the access in one core cycle,
-registers the read data and flips an acknowledge toggle. The reg side sees that
-toggle through a 3-stage ``sxi_sync`` and pulses ``reg_ack`` with the held read
-data.
+through a 3-stage ``sxi_sync``, copies the request into the core domain and
+registers the address decode, and performs the access in the next cycle. It
+then registers the read data and flips an acknowledge toggle. The reg side sees
+that toggle through a 3-stage ``sxi_sync`` and pulses ``reg_ack`` with the held
+read data.
 
 Each domain sends its registered reset to the other through a 2-stage
 ``sxi_sync``. While the synchronized core reset is asserted, the reg side
 clears its request toggle and busy state and gives no acknowledge. While the
 synchronized reg reset is asserted, the core side clears its acknowledge toggle
-and takes no request. Together with the stage counts of section 3.2 this keeps
-a reset of one domain from producing a false acknowledge or a false access.
+and takes no request. After either reset the core side takes a request only
+once the toggles agree. Together with the stage counts of section 3.2 this
+keeps a reset of one domain from producing a false acknowledge or a false
+access.
+
+Each counter adds its events one cycle after they arrive, from a pending
+register, so that the wires from both ends of the spine have a cycle of their
+own. The counter is split at bit 12, and the carry into the upper part is
+registered. The rule that a read or write sees is given in doc/interface.rst,
+section 7.3.
 
 7. Latency
 ==========
@@ -416,15 +468,15 @@ cycle.
 Cycle  Step
 =====  ===================================================================
 0      descriptor handshake, dispatcher register loaded
-1      dispatcher register to the lane job register
+1      checks, dispatcher register to the lane job queue entry
 2      summary address to the two coarse macros
 3      summary entries registered
 4      coarse compare, fine address to the four fine macros
 5      fine rows arrive, windows aligned and registered
 6      compare, match vector registered
 7      compactor, lane output register loaded
-8      ``out_valid`` high, column merge register loaded
-9      switch, port register loaded
+8      ``out_valid`` high, column grant, link east, merge register loaded
+9      switch arbitration on registered requests, port register loaded
 10     ``resN_valid`` high with the first record
 =====  ===================================================================
 
@@ -485,6 +537,9 @@ the rate of that lane, between 0.22 and 0.33 beats per cycle, because a beat
 without credit blocks the port. The fill source should interleave packets over
 several lanes to use the whole port.
 
+The fillrate run measures ``fill_limited_coords_per_cycle`` at 0.747 with all
+eight lanes loaded in turn, against the bound of 0.8 with summary entries.
+
 8.3 Result bandwidth
 --------------------
 
@@ -505,109 +560,137 @@ nor the crossbar sets the rate.
 9.1 Lane outline
 ----------------
 
-The lane outline is sized from the cell estimate and the macro areas, and will
-be set from the first placed lane, see runs/. Utilization counts standard
-cells, taps and macros over the core area. The estimate is as follows.
+The lane outline was set again from the first placed lane (R1). At the planned
+115 x 104 um the synthesized cells and the six macros filled 69% of the core
+before scan and repair, against the target of 52%. The outline is derived
+below from the measured cell area after synthesis (31,675 cells, R2) and the
+footprints of the macros. Utilization counts standard cells, taps and macros
+over the core area.
 
-=============================================  ================
-Item                                           Area (um²)
-=============================================  ================
-4 ``fakeram_256x64`` at 16.72 x 42.0 um        2,809
-2 ``fakeram7_256x32`` at 8.36 x 42.0 um        702
-Cells after synthesis, 26,000 at 0.09 um²      2,340 (estimate)
-Growth from scan, hold buffers, tree, repair   187 to 562 (8 to 24%)
-Total                                          6,038 to 6,413
-=============================================  ================
+=====================================================  ======================
+Item                                                   Area (um²)
+=====================================================  ======================
+4 ``fakeram_256x64`` at 16.72 x 42.0 um                2,809
+2 ``fakeram7_256x32`` at 8.36 x 42.0 um                702
+Cells after synthesis (R2)                             4,640
+Growth from scan, taps, hold buffers, tree and repair  371 to 1,114 (8 to 24%)
+Total                                                  8,522 to 9,265
+=====================================================  ======================
 
-At 52% this needs a core of 11,612 to 12,332 um², and 11,970 um² at the middle
-of the growth range. At 1.1:1 that is about 115 x 104 um. With rows of 0.27 um
-the core is 115.0 x 103.95 um (385 rows, 11,954 um²), which gives 50.5% to
-53.6% over the growth range. Tap and end-cap cells add about 100 um², under one
-point. The die equals the core.
+The synthesis report gives 3,440 um² for the macros, which is their library
+area. The table uses their footprints, which is what placement sees.
+
+At 52% the total needs a core of 16,389 to 17,817 um², and 17,103 um² at the
+middle of the growth range. At 1.1:1 that is about 137 x 125 um. On the site
+grid (0.054 x 0.27 um) the core is 2,560 sites by 465 rows, 138.24 x 125.55 um
+(17,356 um²), which gives 49.1% to 53.4% over the growth range. A margin of two
+rows (0.54 um) on every side makes the outline 139.32 x 126.63 um (1.10:1).
+The placed lane measures 51.1% (R2, R3). The growth at placement, with the scan
+flops and taps in, is therefore about 15%, and about 9 points of the range are
+left for the clock tree and hold repair.
 
 All lane pins lie on the south edge, which faces the spine. The four fine
-macros stand in two columns against the west and east edges, A on the west and
-B on the east, low half above high half, with their pins facing the compare
-array and pointer logic between them. The two summary macros stand side by side
-at the centre of the north edge, pins facing each other across a 12 um channel
-that holds the coarse stage. The job queue, write buffer, compactor and output
-register lie along the south edge, below the fine macros. The origins below
-are the lower-left corners in the lane, with the south edge at y = 0.
+macros stand in two columns against the west and east edges of the core, A on
+the west and B on the east, low half above high half, flush with the north
+edge. Their pins face the compare array and pointer logic between them. The two
+summary macros stand side by side at the centre of the north edge, pins facing
+each other across a 14.04 um channel that holds the coarse stage. The channel
+is wide enough for its rows to carry tap cells. The job queue, write buffer,
+compactor and output register lie along the south edge, below the fine macros.
+The macro origins are given below, as lower-left corners in the lane with the
+south edge at y = 0.
 
-================  ===================  ======  ==============  ========
-Macro             Cell                 Orient  Origin (um)     Pin edge
-================  ===================  ======  ==============  ========
-Fine A low        ``fakeram_256x64``   MY      0.00, 61.95     east
-Fine A high       ``fakeram_256x64``   MY      0.00, 19.95     east
-Fine B low        ``fakeram_256x64``   R0      98.28, 61.95    west
-Fine B high       ``fakeram_256x64``   R0      98.28, 19.95    west
-Summary A         ``fakeram7_256x32``  MY      43.14, 61.95    east
-Summary B         ``fakeram7_256x32``  R0      63.50, 61.95    west
-================  ===================  ======  ==============  ========
+================  ===================  ======  ===============  ========
+Macro             Cell                 Orient  Origin (um)      Pin edge
+================  ===================  ======  ===============  ========
+Fine A low        ``fakeram_256x64``   MY      0.54, 84.048     east
+Fine A high       ``fakeram_256x64``   MY      0.54, 42.048     east
+Fine B low        ``fakeram_256x64``   R0      122.06, 84.048   west
+Fine B high       ``fakeram_256x64``   R0      122.06, 42.048   west
+Summary A         ``fakeram7_256x32``  MY      54.28, 84.048    east
+Summary B         ``fakeram7_256x32``  R0      76.68, 84.048    west
+================  ===================  ======  ===============  ========
 
-Each macro has a 2 um keep-out on the sides that face the core. A fine macro
-has 74 signal inputs, and five hold buffers per input (``HB1xp67_ASAP7_75t_R``,
-0.058 um²) come to about 22 um². At 50% density they fit in a strip of about
-1 um along the 42 um pin edge, outside the keep-out.
+Each macro is moved down onto the 0.048 um pitch of M4, so that its pins sit on
+the routing tracks. Every macro has a keep-out of 0.54 um. Along each macro pin
+edge a soft blockage 1.62 um wide keeps global placement away, to leave room
+for hold buffers after the clock tree. A fine macro has 74 signal inputs, and
+five ``BUFx2_ASAP7_75t_R`` (0.073 um²) per input fill 40% of the strip along
+its 42 um pin edge.
 
-The lane has 470 signal pins. They lie on M5 along the south edge, grouped by
-interface, with the ``core_clk`` pin at the centre of the edge. At one pin per
-four M5 tracks (0.192 um) they need about 90 um of the 115 um edge. The supply
-pins are on M6.
+The lane has 470 signal pins on M5 along the south edge, with the ``core_clk``
+pin at the centre of the edge. They are placed at least two M5 tracks apart
+(0.096 um), so they need at least 45 um of the 139 um edge. The supply pins are
+on M6.
 
 9.2 Top outline
 ---------------
 
 The top outline follows from the lane outline, the channels and the spine.
+The column pitch is the lane width plus a channel of 10.8 um, rounded up to a
+multiple of 0.432 um. That grid is a multiple of both the site width and the M5
+pitch, so every lane keeps its pins on the tracks of the top. The lanes are
+flush with the die edges.
 
-=======  ============================================  ==========
-Axis     Parts                                         Size (um)
-=======  ============================================  ==========
-Width    4 lanes of 115.0, 3 channels of 12.0,         505.0
-         2 edge margins of 4.5
-Height   2 lanes of 103.95, spine of 50.22,            261.9
-         2 edge margins of 1.89
-=======  ============================================  ==========
+=======  ==============================================  ==========
+Axis     Parts                                           Size (um)
+=======  ==============================================  ==========
+Width    3 column pitches of 150.336 (lane 139.32 and    590.328
+         channel 11.016), 1 lane of 139.32
+Height   2 lanes of 126.63, spine of 50.22               303.480
+=======  ==============================================  ==========
 
-The outline is 1.93:1 and 970 rows high, with the lanes and the spine on whole
+The die is 1.95:1 and 1,124 rows high, with the lanes and the spine on whole
 rows. Lanes 0 to 3 form the north row and lanes 4 to 7 the south row, west to
 east, so column ``c`` holds lanes ``c`` and ``c + 4``. North lanes are placed
-R0 and south lanes MX, so that all lane pin edges face the spine.
+R0 and south lanes MX, so that all lane pin edges face the spine. The lane
+origins are listed below.
 
-=============  ======  ===============  ======
-Instance       Orient  Origin (um)      Column
-=============  ======  ===============  ======
-``u_lane0``    R0      4.50, 156.06     0
-``u_lane1``    R0      131.50, 156.06   1
-``u_lane2``    R0      258.50, 156.06   2
-``u_lane3``    R0      385.50, 156.06   3
-``u_lane4``    MX      4.50, 1.89       0
-``u_lane5``    MX      131.50, 1.89     1
-``u_lane6``    MX      258.50, 1.89     2
-``u_lane7``    MX      385.50, 1.89     3
-=============  ======  ===============  ======
+=============  ======  =================  ======
+Instance       Orient  Origin (um)        Column
+=============  ======  =================  ======
+``u_lane0``    R0      0.000, 176.85      0
+``u_lane1``    R0      150.336, 176.85    1
+``u_lane2``    R0      300.672, 176.85    2
+``u_lane3``    R0      451.008, 176.85    3
+``u_lane4``    MX      0.000, 0.00        0
+``u_lane5``    MX      150.336, 0.00      1
+``u_lane6``    MX      300.672, 0.00      2
+``u_lane7``    MX      451.008, 0.00      3
+=============  ======  =================  ======
 
-The spine runs from y = 105.84 to 156.06 um. It holds, from west to east, the
-fill and descriptor inputs with the distributor and dispatcher, the column
-stages (spine bus register and column merge) at each column, the registers
-and clock root at the centre, and the result switch with the port registers.
+The spine runs from y = 126.63 to 176.85 um, and its rows keep 0.54 um clear of
+the lane edges. It holds, from west to east, the fill and descriptor inputs
+with the distributor and dispatcher, the column stages (spine bus register,
+credit registers and the column merge grant) at each column, the registers and
+clock root at the centre, and the result switch with the merge registers and
+the port registers. The rest of the die outside the lanes is blocked for
+placement, so the channels are plain routing channels.
 
-The three channels are 12 um wide. The south half of the centre channel
-(x = 246.5 to 258.5 um) carries the 129 south-edge signals and the clock up
-to the spine. At half use of the M3 and M5 tracks (48.6 per um) the signals
-need about 5.3 um, and the rest leaves room for repeaters along the 104 um run.
-The other channels carry only the power grid and are kept at the same width,
-so the columns stand on one pitch of 127 um.
+The top measures 29,568 cells after synthesis (R3), against the estimate of
+16,000. The switch buffers, one per column and port (16 buffers of 4 beats of
+108 bits), hold 6,912 of its 11,592 flip-flops, and the credit scheme of
+section 6.3 needs them. The 5,109 um² of top cells fill about 18% of the spine,
+whose height is set by its tracks (section 9.3).
 
+The three channels are 11.016 um wide, under the limit of 12 um. The south pins
+enter at the mouths of the channels, each group at the channel that leads to
+its logic. The centre channel (x = 289.656 to 300.672 um) carries 90 signals up
+126.63 um to the spine, the largest group. At half use of the M3 and M5 tracks
+(48.6 per um) they need about 3.7 um, and the rest leaves room for repeaters.
 The top pins are placed as below.
 
-=====  =========================================  ====  ===========================
-Edge   Ports                                      Pins  Placement
-=====  =========================================  ====  ===========================
-West   ``fill_*``, ``desc_*``                     370   spine height, M4 and M6
-East   ``res0_*`` to ``res3_*``                   520   spine height, M4 and M6
-South  register port, clocks, resets, test, scan  129   centre channel, M3 and M5
-=====  =========================================  ====  ===========================
+=================  =============================================  ====  =====================
+Edge               Ports                                          Pins  Placement
+=================  =============================================  ====  =====================
+West               ``fill_*``, ``desc_*``                         370   spine height, M4, M6
+East               ``res0_*`` to ``res3_*``                       520   spine height, M4, M6
+South, west        ``core_rst_n``, ``test_mode``, ``scan_en``,    21    west channel, M5
+                   scan bits 0 to 3, 8 to 11 and 16
+South, centre      ``core_clk``, ``reg_clk``, ``reg_rst_n``, the  90    centre channel, M5
+                   register port, scan bits 17 and 19
+South, east        scan bits 4 to 7, 12 to 15 and 18              18    east channel, M5
+=================  =============================================  ====  =====================
 
 9.3 Spine height
 ----------------
@@ -615,18 +698,19 @@ South  register port, clocks, resets, test, scan  129   centre channel, M3 and M
 The spine height is set by the horizontal tracks at its east end, where the
 four result links reach the switch beside the last stage of the fill bus. The
 signals that cross a vertical cut just west of the switch are counted below.
-The fill bus control is the keep bits (8), the first row (8), the store (2) and
-the lane select (2).
+A link carries 107 beat bits, because the switch rebuilds the lane field. The
+fill bus control is the valid bit, the lane (3), the store (2), the first row
+(8) and the keep bits (8).
 
 =================================================  =======
 Group                                              Signals
 =================================================  =======
-Result links, 4 x (128 data, valid, lane, port)    528
+Result links, 4 x (107 beat, valid, south, port)   444
 Result credits to the lanes, 8 x 4                 32
-Fill bus, 256 data and 20 control                  276
+Fill bus, 256 data and 22 control                  278
 Job bus and credits for column 3                   50
 Clock, reset and status                            10
-Total                                              896
+Total                                              814
 =================================================  =======
 
 The ASAP7 routing pitches are taken from the technology LEF.
@@ -645,8 +729,10 @@ M7     V          0.064
 M2 serves the cell pins and rails of the spine logic and is not counted, and
 M8 carries power. M4 and M6 give 36.5 horizontal tracks per um. With half of
 them left for the local wiring of the switch, the column stages and the lane
-pin escapes, the 896 signals need 896 / 18.2 = 49 um. The spine is therefore
-50.22 um (186 rows), and the estimate is checked at global route of the top.
+pin escapes, the 814 signals need 814 / 18.2 = 45 um. The spine is 50.22 um
+(186 rows), which leaves about 10% for the clock trunk and repeaters. Global
+routing of the placed top (R3) ended with no overflow, with M4 the fullest
+layer at 40%.
 
 9.4 Routing layers
 ------------------
@@ -666,12 +752,13 @@ clock pins. The top balances its registers against the mean arrival at the
 lane registers, using the lane insertion delay from the lane abstract.
 
 The 600 ps insertion delay and the 100 ps skew are shared as below. The
-budgets are estimates, and the measured split will be recorded in runs/.
+budgets are estimates. The clock tree has not been built at either level, so
+insertion delay and skew are not yet measured.
 
 ================================================  ==========  ================
 Segment                                           Delay (ps)  Skew (ps)
 ================================================  ==========  ================
-Block pin to a lane clock pin (about 350 um)      300         30 between lanes
+Block pin to a lane clock pin (about 400 um)      300         30 between lanes
 Lane clock pin to a lane register or macro        250         40 within a lane
 Top registers against the mean lane arrival       (balanced)  30
 Margin                                            50
@@ -703,8 +790,8 @@ top analysis must load the supply pins of each lane instance with the full
 power of the lane, which is its 13 mW of macros plus its cell power from the
 lane workload run. This is set in the power settings of the top, and the
 analysed total must equal the top power plus eight lanes. Without this load the
-top analysis sees only the 16,000 top cells and can pass on a grid far too weak
-for the lanes.
+top analysis sees only the 29,568 top cells and can pass on a grid far too weak
+for the lanes. IR drop is not yet measured at either level.
 
 12. Cells and scan
 ==================
@@ -712,9 +799,10 @@ for the lanes.
 12.1 Threshold voltage
 ----------------------
 
-Synthesis maps to the RVT library (``_R`` cells). LVT cells may be used freely.
-SLVT cells are limited to 25% of the cells at each level, for the leakage
-budget of the cluster, and a project script counts them on the final netlist.
+Synthesis maps to the LVT, RVT and SLVT libraries together, and flip-flops
+take the LVT view, the fastest for clock-to-output. SLVT cells are limited to
+25% of the cells at each level, for the leakage budget of the cluster, and a
+project script counts them on the final netlist.
 
 12.2 Scan
 ---------
@@ -733,35 +821,46 @@ Chains       Level  Clock         Top port bits
 
 In RTL the lane ties its ``scan_out`` to 0 and the top ties ``scan_out`` bits
 16 to 19 to 0, and the flow connects them when it stitches. The
-``cfg_lane`` input of each lane is tied to its index. Chain lengths will be
-recorded in runs/.
+``cfg_lane`` input of each lane is tied to its index. Chain lengths are not yet
+recorded.
 
 13. Budgets
 ===========
 
 The budgets below share the targets out between the levels and name the check
-that measures each.
+that measures each. The status gives the latest recorded figure, with the run
+that made it.
 
-=======================  ==============================  ==============================
-Quantity                 Budget                          Measured by
-=======================  ==============================  ==============================
-Cells per lane           26,000 (estimate), limit        synthesis, ``signoff`` size
-                         ``cells = 52000``
-Cells at the top         16,000 (estimate), limit        synthesis, ``signoff`` size
-                         ``cells = 32000``
-Lane utilization         52% on 115.0 x 103.95 um        utilization script, placed and
-                                                         routed lane
-Setup and hold           section 2 corners and           ``signoff`` slack at both
-                         uncertainty                     levels, flat timing script
-Insertion delay          600 ps (300 + 250 + 50 margin)  flat timing script
-Skew                     100 ps (30 + 40 + 30)           flat timing script
-SLVT share               25% of cells per level          project script
-Static IR drop           1.25% per level                 ``signoff`` ir at each level
-First match              10 cycles                       ``bench_first_match_cycles``
-Throughput               8 coordinates per operand per   ``bench_coords_per_cycle``
-                         cycle per lane
-Withdrawn macro          absent at both levels           netlist script
-=======================  ==============================  ==============================
+================  ============================  ============================  ==================================
+Quantity          Budget                        Measured by                   Status
+================  ============================  ============================  ==================================
+Cells per lane    about 32,000, limit           synthesis, ``signoff`` size   31,675 after synthesis (R2, R3)
+                  ``cells = 52000``
+Cells at the top  16,000 (estimate), limit      synthesis, ``signoff`` size   29,568 after synthesis (R3)
+                  ``cells = 32000``
+Lane utilization  52% on 138.24 x 125.55 um     utilization script, placed    51.1% placed (R2, R3), routed lane
+                                                and routed lane               not yet measured
+Setup             section 2 corners and         ``signoff`` slack at both     lane +16.3 ps and top +0.1 ps,
+                  uncertainty                   levels, flat timing script    placed at SS with ideal clocks
+                                                                              (R3)
+Hold              section 2 corners and         ``signoff`` slack at both     not yet measured
+                  uncertainty                   levels, flat timing script
+Routing           no overflow                   global and detailed route of  top global route without overflow
+                                                each level                    (R3), detailed route not yet
+                                                                              measured
+Insertion delay   600 ps (300 + 250 + 50        flat timing script            not yet measured
+                  margin)
+Skew              100 ps (30 + 40 + 30)         flat timing script            not yet measured
+SLVT share        25% of cells per level        project script                not yet measured on the final
+                                                                              netlists
+Static IR drop    1.25% per level               ``signoff`` ir at each level  not yet measured
+DRC and LVS       clean at both levels          ``signoff``                   not yet measured
+First match       10 cycles                     ``bench_first_match_cycles``  10 (B1)
+Throughput        8 coordinates per operand     ``bench_coords_per_cycle``    8.064 (B1)
+                  per cycle per lane
+Withdrawn macro   absent at both levels         netlist script                not yet measured on the final
+                                                                              netlists
+================  ============================  ============================  ==================================
 
 14. Verification
 ================
@@ -820,8 +919,7 @@ Run                     What it shows
                         ``FILL_ROWS`` and that dropped descriptors give no beat.
 ``test=fillrate``       Operands loaded through the fill port on all lanes in turn just
                         before use. Checks all records and prints the measured rate as
-                        ``FIGURE fill_limited_coords_per_cycle``, which is recorded in
-                        runs/ against section 8.2.
+                        ``FIGURE fill_limited_coords_per_cycle`` (section 8.2).
 ======================  ==============================================================
 
 14.2 Bench figures

@@ -8,12 +8,13 @@ alone is about 25,000 cells: two record FIFOs of 32 entries (about 3,800
 flip-flops), the held rows of both slots (1,024 flip-flops) and the two
 window aligners. ``CMP_WIDTH`` stays at 8, because the lane's throughput goal
 of 8 coordinates per operand per cycle cannot be met at 6 or 7, and the count
-is 12% over the estimate, well inside the ceiling of 52,000.
+is 21% over the estimate, well inside the ceiling of 52,000.
 
 At the planned outline of 115 x 104 um the synthesized cells and the six macros
 (3,440 um2) fill 69% of the core before scan, the tree and repair. The outline
-was set again from this netlist to 2,560 sites by 465 rows, a core of
-139.3 x 126.6 um (1.10:1), which placed at 51% utilization.
+was set again from this netlist to a core of 2,560 sites by 465 rows
+(138.24 x 125.55 um) in a die of 139.3 x 126.6 um (1.10:1), which placed at
+51% utilization.
 
 The lane placed with no overflow (M3 at 36%, the fullest layer). Setup closed
 only after ``repair_timing``, which was added to the placement stage::
