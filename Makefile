@@ -15,6 +15,7 @@ SDC_FUNC  ?=
 
 YOSYS    ?= yosys
 OPENROAD ?= openroad
+SIGNOFF  ?= signoff
 
 export FLOW_HOME THREADS RTL SDC_FUNC
 export LIB_CACHE := $(BUILD)/lib
@@ -24,15 +25,22 @@ export LIB_CACHE := $(BUILD)/lib
 # -----------------------------------------------------------------------------
 
 .PHONY: all synth-lane synth-top lane-floorplan lane-pdn lane-gplace lane-place \
-        lane-abstract ci-lane top-floorplan top-pdn top-gplace top-place clean
+        lane-cts lane-grt lane-route lane-final lane-gds lane-abstract ci-lane \
+        top-floorplan top-pdn top-gplace top-place top-cts top-grt top-route \
+        top-final top-gds top-abstract views signoff clean
 
-all: lane-place
+all: top-gds
 
 synth-lane:     $(BUILD)/sxi_lane/synth.v
 lane-floorplan: $(BUILD)/sxi_lane/floorplan.odb
 lane-pdn:       $(BUILD)/sxi_lane/pdn.odb
 lane-gplace:    $(BUILD)/sxi_lane/gplace.odb
 lane-place:     $(BUILD)/sxi_lane/place.odb $(BUILD)/sxi_lane/images/place.png
+lane-cts:       $(BUILD)/sxi_lane/cts.odb
+lane-grt:       $(BUILD)/sxi_lane/grt.odb
+lane-route:     $(BUILD)/sxi_lane/route.odb
+lane-final:     $(BUILD)/sxi_lane/final.odb $(BUILD)/sxi_lane/images/final.png
+lane-gds:       $(BUILD)/sxi_lane/final.gds
 lane-abstract:  $(BUILD)/sxi_lane/abstract/sxi_lane.lef
 
 synth-top:      $(BUILD)/sxi_top/synth.v
@@ -40,9 +48,17 @@ top-floorplan:  $(BUILD)/sxi_top/floorplan.odb
 top-pdn:        $(BUILD)/sxi_top/pdn.odb
 top-gplace:     $(BUILD)/sxi_top/gplace.odb
 top-place:      $(BUILD)/sxi_top/place.odb $(BUILD)/sxi_top/images/place.png
+top-cts:        $(BUILD)/sxi_top/cts.odb
+top-grt:        $(BUILD)/sxi_top/grt.odb
+top-route:      $(BUILD)/sxi_top/route.odb
+top-final:      $(BUILD)/sxi_top/final.odb $(BUILD)/sxi_top/images/final.png
+top-gds:        $(BUILD)/sxi_top/final.gds
+top-abstract:   $(BUILD)/sxi_top/abstract/sxi_top.lef
 
 ci-lane: $(BUILD)/sxi_lane/gplace.odb
 	$(call openroad,sxi_lane,check)
+
+include flow/checks.mk
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -51,8 +67,7 @@ ci-lane: $(BUILD)/sxi_lane/gplace.odb
 # Each part writes its verdict to $(BUILD)/ci/NAME.ok or NAME.fail, and the
 # summary line counts them. SIGNOFF OPEN and PARTIAL exit 0, FAIL exits 1.
 
-CI_PARTS = bench-lane bench-top flow-lane early-lane early-top checks
-SIGNOFF ?= signoff
+CI_PARTS = bench-lane bench-top flow-lane early-lane early-top checks scripts
 
 .PHONY: ci $(addprefix ci-,$(CI_PARTS))
 
@@ -71,11 +86,11 @@ ci:
 ci_verdict = && touch $(BUILD)/ci/$1.ok
 
 ci-bench-lane:
-	$(SIGNOFF) run signoff/sxi_lane.toml --only lock,design,bench,mutants -j 2 \
+	$(SIGNOFF) run signoff/sxi_lane.toml --only lock,design,bench,mutants -j 3 \
 	  --out $(BUILD)/signoff/ci_bench_lane $(call ci_verdict,bench-lane)
 
 ci-bench-top:
-	$(SIGNOFF) run signoff/sxi_top.toml --only lock,design,bench,mutants -j 2 \
+	$(SIGNOFF) run signoff/sxi_top.toml --only lock,design,bench,mutants -j 4 \
 	  --out $(BUILD)/signoff/ci_bench_top $(call ci_verdict,bench-top)
 
 ci-flow-lane:
@@ -97,8 +112,46 @@ ci-checks: ci-flow-lane $(BUILD)/sxi_top/synth.v
 	python3 scripts/check_slvt.py $(BUILD)/sxi_lane/synth.v $(BUILD)/sxi_top/synth.v \
 	  $(BUILD)/sxi_lane/gplace.odb $(call ci_verdict,checks)
 
+# The four-state reset check on the RTL of both levels, and the scan shift
+# through both chains of the lane placed by ci-flow-lane.
+ci-scripts: ci-flow-lane
+	$(MAKE) --no-print-directory xcheck-lane xcheck-top
+	$(MAKE) --no-print-directory scan-sim-lane CHECK_STAGE=gplace $(call ci_verdict,scripts)
+
 clean:
-	rm -rf $(BUILD)/sxi_lane $(BUILD)/sxi_top $(BUILD)/lib
+	rm -rf $(BUILD)/sxi_lane $(BUILD)/sxi_top $(BUILD)/lib $(BUILD)/handoff
+
+# -----------------------------------------------------------------------------
+# Hand-off and sign-off
+# -----------------------------------------------------------------------------
+
+handoff_files = $(BUILD)/$1/final.gds $(BUILD)/$1/final.v \
+                $(foreach corner,ss ff,$(BUILD)/$1/final_$(corner).spef) \
+                $(BUILD)/$1/abstract/$1.lef \
+                $(foreach corner,ss ff tt,$(BUILD)/$1/abstract/$1_$(corner).lib) \
+                $(wildcard constraints/$1.*.sdc)
+
+# Views and layout of both levels, gathered for the chip.
+views: $(foreach level,sxi_lane sxi_top,$(call handoff_files,$(level)))
+	@for level in sxi_lane sxi_top; do \
+	  rm -rf $(BUILD)/handoff/$$level; \
+	  mkdir -p $(BUILD)/handoff/$$level; \
+	  cp $(BUILD)/$$level/final.gds $(BUILD)/handoff/$$level/$$level.gds; \
+	  cp $(BUILD)/$$level/final.v   $(BUILD)/handoff/$$level/$$level.v; \
+	  for corner in ss ff; do \
+	    cp $(BUILD)/$$level/final_$$corner.spef $(BUILD)/handoff/$$level/$${level}_$$corner.spef; \
+	  done; \
+	  cp $(BUILD)/$$level/abstract/$$level.lef $(BUILD)/$$level/abstract/$${level}_*.lib \
+	     constraints/$$level.*.sdc $(BUILD)/handoff/$$level/; \
+	done
+	@ls -l $(BUILD)/handoff/*
+
+# The sign-off configurations read build/, so this target runs only there.
+signoff: views
+	@test "$$(realpath $(BUILD))" = "$$(realpath build)" || \
+	  { echo "signoff reads build/LEVEL: run with BUILD=build"; exit 1; }
+	$(SIGNOFF) run signoff/sxi_lane.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/sxi_top.toml -j $(THREADS)
 
 # -----------------------------------------------------------------------------
 # Stage inputs
@@ -121,28 +174,29 @@ inputs_pdn       = $(call session,$1) $(BUILD)/$1/floorplan.odb flow/lib/pdn.tcl
 inputs_gplace    = $(call session,$1) $(BUILD)/$1/pdn.odb flow/lib/gplace.tcl \
                    flow/$1/pins.tcl $(wildcard flow/scan/stitch.tcl)
 inputs_place     = $(call session,$1) $(BUILD)/$1/gplace.odb flow/lib/place.tcl
-inputs_images    = $(BUILD)/$1/place.odb flow/lib/images.tcl
-inputs_abstract  = $(call session,$1) $(BUILD)/$1/place.odb flow/lib/abstract.tcl
+inputs_cts       = $(call session,$1) $(BUILD)/$1/place.odb flow/lib/cts.tcl flow/$1/clock.tcl
+inputs_grt       = $(call session,$1) $(BUILD)/$1/cts.odb flow/lib/grt.tcl
+inputs_route     = $(call session,$1) $(BUILD)/$1/grt.odb flow/lib/route.tcl
+inputs_final     = $(call session,$1) $(BUILD)/$1/route.odb flow/lib/final.tcl
+inputs_gds       = flow/lib/setup.tcl flow/$1/setup.tcl flow/lib/gds.tcl \
+                   $(BUILD)/$1/final.odb $(layout_$1)
+inputs_abstract  = $(call session,$1) $(BUILD)/$1/final.odb flow/lib/abstract.tcl
 
-stages = synth floorplan pdn gplace place images abstract
+layout_sxi_top = $(BUILD)/sxi_lane/final.gds
 
-# Named here so that make keeps them as ordinary files
-$(foreach level,sxi_lane sxi_top,$(foreach stage,$(stages),$(BUILD)/$(level)/hash/$(stage))):
+inputs_images_place = $(BUILD)/$1/place.odb flow/lib/images.tcl
+inputs_images_final = $(BUILD)/$1/final.odb flow/lib/images.tcl
 
-$(BUILD)/%/hash/synth:     $$(call inputs_synth,$$*) FORCE
-	$(hash)
-$(BUILD)/%/hash/floorplan: $$(call inputs_floorplan,$$*) FORCE
-	$(hash)
-$(BUILD)/%/hash/pdn:       $$(call inputs_pdn,$$*) FORCE
-	$(hash)
-$(BUILD)/%/hash/gplace:    $$(call inputs_gplace,$$*) FORCE
-	$(hash)
-$(BUILD)/%/hash/place:     $$(call inputs_place,$$*) FORCE
-	$(hash)
-$(BUILD)/%/hash/images:    $$(call inputs_images,$$*) FORCE
-	$(hash)
-$(BUILD)/%/hash/abstract:  $$(call inputs_abstract,$$*) FORCE
-	$(hash)
+stages = synth floorplan pdn gplace place cts grt route final gds abstract \
+         images_place images_final
+
+# Each rule names its files for both levels, so that make keeps every one
+# as an ordinary target.
+levels = sxi_lane sxi_top
+each   = $(foreach level,$(levels),$(BUILD)/$(level)/$1)
+
+$(foreach stage,$(stages),$(eval \
+  $(call each,hash/$(stage)): $(BUILD)/%/hash/$(stage): $$$$(call inputs_$(stage),$$$$*) FORCE ; $$(hash)))
 
 define hash
 @mkdir -p $(@D)
@@ -162,37 +216,47 @@ LEVEL=$1 BUILD_DIR=$(BUILD)/$1 $(OPENROAD) -no_init -no_splash -exit -threads $(
   flow/lib/$2.tcl 2>&1 | tee $(BUILD)/$1/logs/$2.log
 endef
 
-$(BUILD)/%/synth.v: $(BUILD)/%/hash/synth
+$(call each,synth.v): $(BUILD)/%/synth.v: $(BUILD)/%/hash/synth
 	@mkdir -p $(@D)/logs
 	LEVEL=$* BUILD_DIR=$(@D) $(YOSYS) -c flow/synth/synth.tcl > $(@D)/logs/synth.log 2>&1
 	@cat $(@D)/reports/synth_cells.rpt
 
-$(BUILD)/%/floorplan.odb: $(BUILD)/%/hash/floorplan
-	$(call openroad,$*,floorplan)
+$(foreach stage,floorplan pdn gplace place cts grt route final,$(eval \
+  $(call each,$(stage).odb): $(BUILD)/%/$(stage).odb: $(BUILD)/%/hash/$(stage) ; \
+    $$(call openroad,$$*,$(stage))))
 
-$(BUILD)/%/pdn.odb: $(BUILD)/%/hash/pdn
-	$(call openroad,$*,pdn)
+# The final stage also writes final.def, final.v and the SPEF of each corner.
+$(foreach file,final.v final.def final_ss.spef final_ff.spef,$(eval \
+  $(call each,$(file)): $(BUILD)/%/$(file): $(BUILD)/%/final.odb ;))
 
-$(BUILD)/%/gplace.odb: $(BUILD)/%/hash/gplace
-	$(call openroad,$*,gplace)
-
-$(BUILD)/%/place.odb: $(BUILD)/%/hash/place
-	$(call openroad,$*,place)
+$(call each,final.gds): $(BUILD)/%/final.gds: $(BUILD)/%/hash/gds
+	$(call openroad,$*,gds)
 
 # The layout pictures need the GUI build of OpenROAD, run without a display.
-$(BUILD)/%/images/place.png: $(BUILD)/%/hash/images
-	@mkdir -p $(@D) $(BUILD)/$*/logs
-	LEVEL=$* BUILD_DIR=$(BUILD)/$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -exit \
-	  flow/lib/images.tcl 2>&1 | tee $(BUILD)/$*/logs/images.log
-	@test -s $@
+$(call each,images/place.png): $(BUILD)/%/images/place.png: $(BUILD)/%/hash/images_place
+	$(call images,$*,place)
+
+$(call each,images/final.png): $(BUILD)/%/images/final.png: $(BUILD)/%/hash/images_final
+	$(call images,$*,final)
+
+define images
+@mkdir -p $(BUILD)/$1/images $(BUILD)/$1/logs
+STAGE=$2 LEVEL=$1 BUILD_DIR=$(BUILD)/$1 QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -exit \
+  flow/lib/images.tcl 2>&1 | tee $(BUILD)/$1/logs/images_$2.log
+@test -s $(BUILD)/$1/images/$2.png
+endef
 
 # Timing models are written one corner per session. With several corners
 # loaded, every view would get the slow corner's clock to output.
-$(BUILD)/sxi_lane/abstract/sxi_lane.lef: $(BUILD)/sxi_lane/hash/abstract
-	@mkdir -p $(@D) $(BUILD)/sxi_lane/logs
+define abstract
+$(BUILD)/$1/abstract/$1.lef: $(BUILD)/$1/hash/abstract
+	@mkdir -p $$(@D) $(BUILD)/$1/logs
 	for corner in ss ff tt; do \
-	  CORNERS=$$corner LEVEL=sxi_lane BUILD_DIR=$(BUILD)/sxi_lane $(OPENROAD) -no_init -no_splash -exit \
-	    -threads $(THREADS) flow/lib/abstract.tcl 2>&1 | tee $(BUILD)/sxi_lane/logs/abstract_$$corner.log; \
+	  CORNERS=$$$$corner LEVEL=$1 BUILD_DIR=$(BUILD)/$1 $(OPENROAD) -no_init -no_splash -exit \
+	    -threads $(THREADS) flow/lib/abstract.tcl 2>&1 | tee $(BUILD)/$1/logs/abstract_$$$$corner.log; \
 	done
 
-$(BUILD)/sxi_lane/abstract/sxi_lane_%.lib: $(BUILD)/sxi_lane/abstract/sxi_lane.lef ;
+$(BUILD)/$1/abstract/$1_%.lib: $(BUILD)/$1/abstract/$1.lef ;
+endef
+
+$(foreach level,$(levels),$(eval $(call abstract,$(level))))

@@ -7,6 +7,9 @@ source [file dirname [info script]]/setup.tcl
 # The kit's SIMPLE libraries carry a timing group on an output pin, which
 # OpenSTA reports once per cell and corner.
 suppress_message STA 1212
+# The kit's fast RVT SIMPLE library is a later release whose arcs are grouped
+# unlike the slow one's, which OpenSTA reports once per cell and arc.
+suppress_message STA 1111
 
 set_thread_count $threads
 
@@ -41,6 +44,9 @@ proc open_stage {stage} {
   read_constraints
   set_routing_layers -signal $::min_route_layer-$::max_route_layer \
     -clock $::min_clock_layer-$::max_route_layer
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 proc read_constraints {} {
@@ -79,6 +85,52 @@ proc report_timing_summary {stage} {
     {report_wns -digits 1}
     {report_check_types -max_slew -max_capacitance -max_fanout -violators}
     {report_design_area}
+  } {
+    tee -file $file -append -quiet $command
+  }
+  if {$::clock_tree_built} {
+    foreach command {
+      {report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout input_pins} -digits 1}
+      {report_checks -path_delay min -group_path_count 40 -sort_by_slack -format end}
+      {report_tns -min -digits 1}
+      {report_wns -min -digits 1}
+    } {
+      tee -file $file -append -quiet $command
+    }
+  }
+  puts [format "%s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $stage \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+}
+
+# Register latencies at each corner, then the timer's own reports, whose
+# latency counts the hardened blocks' tree from their timing views.
+proc report_clock_tree {stage} {
+  set file $::build_dir/reports/${stage}_clock.rpt
+  set report [open $file w]
+  puts $report [format "%-10s %-6s %10s %10s %10s %10s %10s" clock corner registers min mean max skew]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set times [dict create]
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        dict lappend times $corner [sta::time_sta_ui $time]
+      }
+    }
+    dict for {corner values} $times {
+      set min  [tcl::mathfunc::min {*}$values]
+      set max  [tcl::mathfunc::max {*}$values]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set line [format "%-10s %-6s %10d %10.1f %10.1f %10.1f %10.1f" \
+        $clock $corner [llength $values] $min $mean $max [expr {$max - $min}]]
+      puts $report $line
+      puts "$stage: $line"
+    }
+  }
+  close $report
+  foreach command {
+    {report_clock_latency -include_internal_latency -digits 1}
+    {report_clock_skew -setup -include_internal_latency -digits 1}
+    {report_clock_skew -hold -include_internal_latency -digits 1}
   } {
     tee -file $file -append -quiet $command
   }

@@ -18,8 +18,10 @@ set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 
 set vt_tags  {L R SL}
 set cell_lefs {}
+set cell_gds  {}
 foreach tag $vt_tags {
   lappend cell_lefs $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  lappend cell_gds  $platform/gds/asap7sc7p5t_28_${tag}_220121a.gds
 }
 
 set corner_tags {ss SS ff FF tt TT}
@@ -112,7 +114,16 @@ set tie_high_cell  {TIEHIx1_ASAP7_75t_L H}
 set tie_low_cell   {TIELOx1_ASAP7_75t_L L}
 set buffer_cell    {BUFx2_ASAP7_75t_L A Y}
 set tap_cell       TAPCELL_ASAP7_75t_L
+set fill_cells     {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set site           asap7sc7p5t
+
+# -----------------------------------------------------------------------------
+# Corners from the clock tree on
+# -----------------------------------------------------------------------------
+
+# Repair and the final reports load the slow and the fast corner together.
+# Views and sign-off reports are written one corner per session.
+set repair_corners {ss ff}
 
 # -----------------------------------------------------------------------------
 # Level
@@ -124,10 +135,12 @@ if {[info exists ::env(SDC_FUNC)] && $::env(SDC_FUNC) ne ""} {
   set sdc_func [file normalize $::env(SDC_FUNC)]
 }
 
-# Hardened levels enter as their own abstract views.
+# Hardened levels enter as their own abstract views and layout.
+set block_gds {}
 foreach block $blocks {
   set abstract_dir [file dirname $build_dir]/$block/abstract
   lappend macro_lefs $abstract_dir/$block.lef
+  lappend block_gds [file dirname $build_dir]/$block/final.gds
   foreach {corner tag} $corner_tags {
     lappend libs($corner) $abstract_dir/${block}_$corner.lib
   }

@@ -51,10 +51,28 @@ set strap_pitch_m7 10.8
 set strap_pitch_m9 21.6
 
 # -----------------------------------------------------------------------------
-# Placement and routing
+# Placement
 # -----------------------------------------------------------------------------
 
 set place_density   0.55
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+
+set clock_buffer    BUFx12_ASAP7_75t_L
+set trunk_buffer    BUFx24_ASAP7_75t_L
+set delay_buffer    BUFx2_ASAP7_75t_L
+set delay_step      18
+set clock_layer     M5
+set setup_margin    0
+set hold_margin     5
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
 set min_route_layer M2
 set max_route_layer M7
 set min_clock_layer M4
+set route_adjustment 0.25

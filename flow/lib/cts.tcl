@@ -1,0 +1,43 @@
+# =============================================================================
+# cts.tcl : clock tree and repair at both corners
+# =============================================================================
+
+source [file dirname [info script]]/session.tcl
+
+set corners $repair_corners
+open_stage place
+
+# Tree
+source $root/flow/$level/clock.tcl
+global_connect
+detailed_placement
+
+# Port budgets count from the mean arrival at the registers, which exists
+# only once the tree is built, so the constraints are read again.
+set clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_tree cts_tree
+report_timing_summary cts_tree
+
+# Repair at both corners
+# Functional mode holds scan_en at 0, which leaves every shift path untimed.
+# It is freed here so that hold repair covers the scan chains too.
+unset_case_analysis [get_ports scan_en]
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+  -max_buffer_percent 40 -verbose
+set_case_analysis 0 [get_ports scan_en]
+
+# Supplies of the repair buffers
+global_connect
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_tree cts
+report_timing_summary cts
+save_stage cts

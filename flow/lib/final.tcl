@@ -1,0 +1,38 @@
+# =============================================================================
+# final.tcl : fill, final database, netlist and parasitics
+# =============================================================================
+
+source [file dirname [info script]]/session.tcl
+
+set corners $repair_corners
+set clock_tree_built 1
+open_stage route
+
+# Fill
+filler_placement $fill_cells
+check_placement -verbose
+
+# Supplies of every cell added since placement
+global_connect
+
+# Database, layout and netlist
+# Extraction drops the router's patches from the open database, so the
+# database and the DEF are written ahead of it.
+save_stage final
+write_def $build_dir/final.def
+write_verilog -remove_cells [concat $tap_cell $fill_cells] $build_dir/final.v
+
+# Parasitics
+# The kit has a single set of extraction rules, so both corners get the
+# same SPEF.
+define_process_corner -ext_model_index 0 rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/final_ss.spef
+file copy -force $build_dir/final_ss.spef $build_dir/final_ff.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/final_$corner.spef
+}
+
+report_clock_tree final
+report_timing_summary final
+report_cell_usage -file $build_dir/reports/final_cells.rpt

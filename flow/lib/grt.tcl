@@ -1,0 +1,45 @@
+# =============================================================================
+# grt.tcl : global route and repair on its parasitics
+# =============================================================================
+
+source [file dirname [info script]]/session.tcl
+
+set corners $repair_corners
+set clock_tree_built 1
+open_stage cts
+
+# Route
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+global_route -verbose -congestion_report_file $build_dir/reports/grt_congestion.rpt
+
+estimate_parasitics -global_routing
+report_timing_summary grt_before_repair
+
+# Electrical repair
+repair_design -slew_margin 10 -cap_margin 10
+global_connect
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Timing repair
+# In the lane, legalization and the new routes after one round took hold
+# slack from +5 ps down to -24 ps, so a second round runs on those routes.
+foreach round {1 2} {
+  estimate_parasitics -global_routing
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+    -max_buffer_percent 40 -verbose
+  set_case_analysis 0 [get_ports scan_en]
+  global_connect
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -verbose \
+    -congestion_report_file $build_dir/reports/grt_congestion_repair.rpt
+}
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_clock_tree grt
+report_timing_summary grt
+save_stage grt

@@ -1,0 +1,22 @@
+# =============================================================================
+# route.tcl : detailed route from the global guides
+# =============================================================================
+
+source [file dirname [info script]]/session.tcl
+
+set clock_tree_built 1
+open_stage grt
+
+set drc_report $build_dir/reports/route_drc.rpt
+detailed_route -output_drc $drc_report -drc_report_iter_step 8 -verbose 1
+
+set markers 0
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+puts "route: $markers violations left"
+
+report_design_area
+save_stage route

@@ -1,0 +1,259 @@
+# =============================================================================
+# clock.tcl : core_clk trunk, column taps, reg_clk tree
+# =============================================================================
+
+set block [ord::get_db_block]
+
+set_wire_rc -clock -layer $clock_layer
+
+# -----------------------------------------------------------------------------
+# Repair buffers off the clock nets
+# -----------------------------------------------------------------------------
+
+# Electrical repair after placement buffers the long clock nets as if they
+# were data. Those buffers would sit ahead of the trunk, so they are removed.
+set repair_buffers {}
+foreach port {core_clk reg_clk} {
+  set frontier [list [[$block findBTerm $port] getNet]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          lappend repair_buffers [$inst getName]
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+}
+if {[llength $repair_buffers]} {
+  remove_buffers {*}$repair_buffers
+}
+
+# -----------------------------------------------------------------------------
+# Columns and spine from the placed lanes
+# -----------------------------------------------------------------------------
+
+# Column c holds lanes c (north) and c+4 (south), so the lanes of one column
+# share their x range.
+set columns {}
+set spine_y0 0
+set spine_y1 [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $blocks} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict set columns [$box xMin] [$box xMax]
+  if {[$inst getOrient] eq "MX"} {
+    set spine_y0 [expr {max($spine_y0, [$box yMax])}]
+  } else {
+    set spine_y1 [expr {min($spine_y1, [$box yMin])}]
+  }
+}
+set column_x {}
+foreach x0 [lsort -integer [dict keys $columns]] {
+  lappend column_x [expr {($x0 + [dict get $columns $x0]) / 2}]
+}
+if {[llength $column_x] != 4} {
+  error "clock: expected four lane columns, found [llength $column_x]"
+}
+set spine_y [expr {($spine_y0 + $spine_y1) / 2}]
+
+# -----------------------------------------------------------------------------
+# Trunk
+# -----------------------------------------------------------------------------
+
+# An H of three levels: root at the spine centre above the clock pin, one
+# branch buffer between each pair of columns, and two taps at every column
+# centre. Every leg of a level is equally long, so the taps are balanced by
+# construction. One tap of a column drives its two lane pins straight, the
+# other the tree of the spine registers around it, since the lanes bring
+# their own tree.
+set trunk_master [[ord::get_db] findMaster $trunk_buffer]
+
+proc trunk_buffer {name x y input} {
+  set inst [odb::dbInst_create $::block $::trunk_master $name]
+  set width  [$::trunk_master getWidth]
+  set height [$::trunk_master getHeight]
+  $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $::block ${name}_out]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+set clock_net [[$block findBTerm core_clk] getNet]
+set sinks [$clock_net getITerms]
+
+set root_x [expr {([lindex $column_x 1] + [lindex $column_x 2]) / 2}]
+set root   [trunk_buffer clock_root $root_x $spine_y $clock_net]
+
+set lane_taps  {}
+set spine_taps {}
+foreach {side first second} {west 0 1 east 2 3} {
+  set branch_x [expr {([lindex $column_x $first] + [lindex $column_x $second]) / 2}]
+  set branch   [trunk_buffer clock_branch_$side $branch_x $spine_y $root]
+  foreach column [list $first $second] {
+    set x [lindex $column_x $column]
+    lappend lane_taps  [trunk_buffer clock_lanes_$column $x $spine_y $branch]
+    lappend spine_taps [trunk_buffer clock_spine_$column $x $spine_y $branch]
+  }
+}
+
+# Each sink moves to a tap of the column it stands in. Channel edges lie
+# halfway between the column centres.
+foreach iterm $sinks {
+  lassign [$iterm getAvgXY] found x y
+  set column 0
+  for {set index 1} {$index < 4} {incr index} {
+    if {$x > ([lindex $column_x [expr {$index - 1}]] + [lindex $column_x $index]) / 2} {
+      set column $index
+    }
+  }
+  $iterm disconnect
+  if {[[[$iterm getInst] getMaster] getName] in $blocks} {
+    $iterm connect [lindex $lane_taps $column]
+  } else {
+    $iterm connect [lindex $spine_taps $column]
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Trees below the taps
+# -----------------------------------------------------------------------------
+
+# Every spine tap gets a tree of its own. Nets behind clock gates are built
+# only when listed, and the reg_clk domain has no trunk.
+set tree_nets $spine_taps
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+lappend tree_nets [[$block findBTerm reg_clk] getNet]
+
+set tree_names {}
+foreach net $tree_nets {
+  lappend tree_names [$net getName]
+}
+clock_tree_synthesis -clk_nets [join $tree_names] -root_buf $clock_buffer -buf_list $clock_buffer \
+  -sink_clustering_enable -repair_clock_nets
+
+# -----------------------------------------------------------------------------
+# Balance against the lanes
+# -----------------------------------------------------------------------------
+
+# The trees below the spine taps come out early against the lanes' flops,
+# and their gated branches late against the ungated ones, since the tree
+# builder balances neither. Delay buffers are added in three passes: ahead of
+# each spine tap for the column's latest register, ahead of each clock gate
+# or ungated leaf driver for its branch's median, and ahead of each leaf
+# driver for what is left.
+set_propagated_clock [all_clocks]
+set slow [lindex $corners 0]
+
+set file [open [lsearch -inline $libs($slow) *sxi_lane_$slow.lib]]
+regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} [read $file] -> lane_tree
+close $file
+
+set delay_master [[ord::get_db] findMaster $delay_buffer]
+set delay_count 0
+
+proc add_delay {iterm count} {
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $::block $::delay_master clock_delay_$::delay_count]
+    set net [odb::dbNet_create $::block clock_delay_$::delay_count]
+    incr ::delay_count
+    $net setSigType CLOCK
+    $buffer setLocation {*}[[$iterm getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$iterm getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+proc latency {iterm} {
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $times core_clk $::slow]]
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# Clock input of the first clock gate above a net, else of its driver
+proc branch_input {net} {
+  set leaf [[$net getFirstOutput] getInst]
+  set inst $leaf
+  while {[string match BUF* [[$inst getMaster] getName]] && ![string match clock_spine_* [$inst getName]]} {
+    set inst [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$inst eq "NULL"} {
+      break
+    }
+    set inst [$inst getInst]
+  }
+  if {$inst ne "NULL" && [string match ICG* [[$inst getMaster] getName]]} {
+    return [$inst findITerm CLK]
+  }
+  return [$leaf findITerm [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+foreach pass {column branch leaf} {
+  estimate_parasitics -placement
+
+  # Register latencies by the input that the pass delays
+  set groups [dict create]
+  dict for {pin times} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set latency [sta::time_sta_ui [dict get $times $slow]]
+    switch $pass {
+      column {
+        lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        set column 0
+        for {set index 1} {$index < 4} {incr index} {
+          if {$x > ([lindex $column_x [expr {$index - 1}]] + [lindex $column_x $index]) / 2} {
+            set column $index
+          }
+        }
+        set input [[[lindex $spine_taps $column] getFirstOutput] getInst]
+        set input [$input findITerm A]
+      }
+      branch {
+        set input [branch_input $net]
+      }
+      leaf {
+        set leaf [[$net getFirstOutput] getInst]
+        set input [$leaf findITerm [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]]
+      }
+    }
+    dict lappend groups $input $latency
+  }
+
+  # The lanes' flops set the target
+  set targets {}
+  foreach net $lane_taps {
+    lappend targets [expr {[latency [$net getFirstOutput]] + $lane_tree}]
+  }
+  set target [median $targets]
+
+  set added 0
+  dict for {input values} $groups {
+    set reference [expr {$pass eq "column" ? [tcl::mathfunc::max {*}$values] : [median $values]}]
+    set count [expr {round(($target - $reference) / $delay_step)}]
+    if {$count > 0} {
+      add_delay $input $count
+      incr added $count
+    }
+  }
+  puts [format "clock: %d delay buffers ahead of each %s, lanes at %.1f ps" $added $pass $target]
+}
