@@ -86,11 +86,11 @@ ci:
 ci_verdict = && touch $(BUILD)/ci/$1.ok
 
 ci-bench-lane:
-	$(SIGNOFF) run signoff/sxi_lane.toml --only lock,design,bench,mutants -j 3 \
+	$(SIGNOFF) run signoff/sxi_lane.toml --only lock,design,bench,coverage,mutants -j 3 \
 	  --out $(BUILD)/signoff/ci_bench_lane $(call ci_verdict,bench-lane)
 
 ci-bench-top:
-	$(SIGNOFF) run signoff/sxi_top.toml --only lock,design,bench,mutants -j 4 \
+	$(SIGNOFF) run signoff/sxi_top.toml --only lock,design,bench,coverage,mutants -j 4 \
 	  --out $(BUILD)/signoff/ci_bench_top $(call ci_verdict,bench-top)
 
 ci-flow-lane:

@@ -22,6 +22,9 @@ R2    5d1becd   sxi_lane  detailed place   +17.3      0         not run  0      
 R2    5d1becd   sxi_top   global place     -280.7     n/a       not run  39% tiles   n/a    32,925 cells (synthesis)
 R3    26973d3   sxi_lane  detailed place   +16.3      0         not run  0           n/a    31,675 cells, 51.1%
 R3    26973d3   sxi_top   detailed place   +0.1       0         not run  0           n/a    29,568 cells (synthesis)
+C1    9f39c2c   sxi_lane  global route     -13.0      -32.8     -23.7    0           n/a    4,819 hold buffers, 55%
+C1    9f39c2c   sxi_lane  detailed route   n/a        n/a       n/a      0           11,030 first pass 90%, stopped by session end
+C1    b84d8a7   sxi_top   clock tree       -46.4      -291      -0.7     n/a         n/a    9,644 hold, 757 delay buffers
 ====  ========  ========  ===============  =========  ========  =======  ==========  =====  =========================
 
 Sign-off runs of the function group are listed in the same way.
@@ -33,6 +36,8 @@ B1    b84d8a7   sxi_top   lock, design, bench          bench fails portstall and
 M1    9f39c2c   sxi_top   lock, design, bench, mutants mutants 25 of 30 (83.3%), control passed
 M1    9f39c2c   sxi_lane  lock, design, bench, mutants mutants pass in both draws
 M2    2af373c   sxi_top   lock, design, bench, mutants mutants 96.7% and 90% caught, pass
+V1    18348bf   sxi_lane  coverage                     lines 100%, branches 100%, pass
+V1    18348bf   sxi_top   coverage                     lines 100%, branches 99.4%, pass
 ====  ========  ========  ===========================  ==========================================
 
 2. Records

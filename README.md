@@ -17,9 +17,11 @@ The placed lane (run R3): fine stores A (west) and B (east) with their pins
 toward the compare logic, summary stores at the north centre, pins on the
 south edge.
 
-**Status: not signed off.** Both levels are placed; the clock tree, routing,
-GDS and the full sign-off run are not done yet. Open items stand in
-`signoff/pending`.
+**Status: not signed off.** Both levels are placed with setup met at SS
+(ideal clocks). The clock trees have been built and repaired once on an
+earlier RTL (run C1); the lane's detailed routing did not converge within that
+run, so there is no routed database, GDS, parasitics or whole sign-off run
+yet. Every open check stands in `signoff/pending` with its reason.
 
 ## Targets and results
 
@@ -30,7 +32,7 @@ figure and the run that measured it (runs/README.rst).
 |---|---|---|---|
 | `core_clk` setup, lane, SS with OCV | 1.111 ns, slack >= 0 | +16.3 ps placed, ideal clocks | R3 |
 | `core_clk` setup, top, SS with OCV | 1.111 ns, slack >= 0 | +0.1 ps placed, ideal clocks | R3 |
-| Hold at SS and FF | slack >= 0 | not run | |
+| Hold at SS and FF | slack >= 0 | lane +0.8 ps, top -0.7 ps after the tree (earlier RTL) | C1 |
 | First match, descriptor to record | at most 10 cycles | 10 | bench, workload |
 | Throughput per lane | 8 coordinates per operand per cycle | 8.064 | bench, workload |
 | Cells per lane (estimate 26,000) | synthesis at most 78,000 | 31,675 | R3 |
@@ -38,10 +40,14 @@ figure and the run that measured it (runs/README.rst).
 | SLVT share | at most 25% of cells | lane 8.9%, top 4.4% (synthesis) | R3 |
 | Lane outline, utilization | about 1.1:1, 52% | 139.3 x 126.6 um, 51.1% | R3 |
 | Top outline | about 2:1, channels at most 12 um | 590.3 x 303.5 um, channels 11.0 um | R3 |
-| Insertion delay, skew | 600 ps, 100 ps | not run | |
+| Insertion delay, skew | 600 ps, 100 ps | lane 240 to 340 ps, top registers 550 to 600 ps (earlier RTL) | C1 |
 | Static IR drop | 1.25% per level | not run | |
 | Withdrawn macro | in no netlist | absent at both levels | CI, check_withdrawn |
-| DRC, LVS | clean | not run | |
+| Routing, DRC, LVS | clean | lane route not converged (11,030 violations at 90% of the first pass) | C1 |
+
+Timing figures rest on the SRAM macros' typical-only Liberty with a 10%
+derate, and the top's on the lane's abstract, so they are estimates until the
+whole sign-off run. Placement figures use ideal clocks and estimated wires.
 
 ## Use
 
@@ -56,8 +62,12 @@ placed lane and the synthesized top, and the project's scripts
 (`scripts/check_withdrawn.py`, `scripts/check_floorplan.py`,
 `scripts/check_slvt.py`). It ends with a line `N passed, N failed`.
 
-Other targets: `make lane-place`, `make top-place` (after the lane's abstract,
-`make lane-abstract`), `make clean`. The build folder is `build/`.
+Other targets: `make lane-place`, `make lane-gds`, `make lane-abstract`,
+`make top-place`, `make top-gds`, `make views` (the hand-off set of both
+levels under `build/handoff/`), `make signoff` (every level from a clean
+checkout to GDS, then `signoff run` on both levels), `make checks` (scan
+shift, four-state reset check) and `make flat-timing`, and `make clean`. The
+build folder is `build/`.
 
 ## Tools
 
