@@ -25,6 +25,7 @@ R3    26973d3   sxi_top   detailed place   +0.1       0         not run  0      
 C1    9f39c2c   sxi_lane  global route     -13.0      -32.8     -23.7    0           n/a    4,819 hold buffers, 55%
 C1    9f39c2c   sxi_lane  detailed route   n/a        n/a       n/a      0           11,030 first pass 90%, stopped by session end
 C1    b84d8a7   sxi_top   clock tree       -46.4      -291      -0.7     n/a         n/a    9,644 hold, 757 delay buffers
+C2    58aff7e   sxi_lane  global route     +2.7       0         0.0      0           n/a    5,170 hold buffers
 ====  ========  ========  ===============  =========  ========  =======  ==========  =====  =========================
 
 Sign-off runs of the function group are listed in the same way.

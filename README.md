@@ -18,10 +18,10 @@ toward the compare logic, summary stores at the north centre, pins on the
 south edge.
 
 **Status: not signed off.** Both levels are placed with setup met at SS
-(ideal clocks). The clock trees have been built and repaired once on an
-earlier RTL (run C1); the lane's detailed routing did not converge within that
-run, so there is no routed database, GDS, parasitics or whole sign-off run
-yet. Every open check stands in `signoff/pending` with its reason.
+(ideal clocks). The lane has its clock tree and global route with setup and
+hold met (run C2); the top's tree was built once on an earlier RTL (run C1).
+Detailed routing has not finished at either level, so there is no routed
+database, GDS, parasitics or whole sign-off run yet. Every open check stands in `signoff/pending` with its reason.
 
 ## Targets and results
 
@@ -32,7 +32,7 @@ figure and the run that measured it (runs/README.rst).
 |---|---|---|---|
 | `core_clk` setup, lane, SS with OCV | 1.111 ns, slack >= 0 | +16.3 ps placed, ideal clocks | R3 |
 | `core_clk` setup, top, SS with OCV | 1.111 ns, slack >= 0 | +0.1 ps placed, ideal clocks | R3 |
-| Hold at SS and FF | slack >= 0 | lane +0.8 ps, top -0.7 ps after the tree (earlier RTL) | C1 |
+| Hold at SS and FF | slack >= 0 | lane 0.0 ps at global route (C2); top -0.7 ps after the tree (C1, earlier RTL) | C1, C2 |
 | First match, descriptor to record | at most 10 cycles | 10 | bench, workload |
 | Throughput per lane | 8 coordinates per operand per cycle | 8.064 | bench, workload |
 | Cells per lane (estimate 26,000) | synthesis at most 78,000 | 31,675 | R3 |
@@ -40,7 +40,7 @@ figure and the run that measured it (runs/README.rst).
 | SLVT share | at most 25% of cells | lane 8.9%, top 4.4% (synthesis) | R3 |
 | Lane outline, utilization | about 1.1:1, 52% | 139.3 x 126.6 um, 51.1% | R3 |
 | Top outline | about 2:1, channels at most 12 um | 590.3 x 303.5 um, channels 11.0 um | R3 |
-| Insertion delay, skew | 600 ps, 100 ps | lane 240 to 340 ps, top registers 550 to 600 ps (earlier RTL) | C1 |
+| Insertion delay, skew | 600 ps, 100 ps | lane 248 to 318 ps from its pin (C2); top registers 550 to 600 ps (C1, earlier RTL) | C1, C2 |
 | Static IR drop | 1.25% per level | not run | |
 | Withdrawn macro | in no netlist | absent at both levels | CI, check_withdrawn |
 | Routing, DRC, LVS | clean | lane route not converged (11,030 violations at 90% of the first pass) | C1 |
