@@ -21,7 +21,8 @@ south edge.
 (ideal clocks). The lane has its clock tree and global route with setup and
 hold met (run C2); the top's tree was built once on an earlier RTL (run C1).
 Detailed routing has not finished at either level, so there is no routed
-database, GDS, parasitics or whole sign-off run yet. Every open check stands in `signoff/pending` with its reason.
+database, GDS, parasitics or whole sign-off run yet. Every open check stands
+in `signoff/pending` with its reason.
 
 ## Targets and results
 
@@ -56,11 +57,12 @@ The test command is
     bash .ci/run
 
 which runs `make ci`: the function checks of `signoff` on both levels
-(lock, design, bench and mutants), the lane flow through global placement
+(lock, design, bench, coverage and mutants), the lane flow through global placement
 with its constraint, macro and supply checks, `signoff run --early` on the
 placed lane and the synthesized top, and the project's scripts
 (`scripts/check_withdrawn.py`, `scripts/check_floorplan.py`,
-`scripts/check_slvt.py`). It ends with a line `N passed, N failed`.
+`scripts/check_slvt.py`, the four-state reset check `scripts/xcheck.py` and
+the scan shift simulation `scripts/scan_sim.py` on the placed lane). It ends with a line `N passed, N failed`.
 
 Other targets: `make lane-place`, `make lane-gds`, `make lane-abstract`,
 `make top-place`, `make top-gds`, `make views` (the hand-off set of both
