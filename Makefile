@@ -25,8 +25,8 @@ export LIB_CACHE := $(BUILD)/lib
 # -----------------------------------------------------------------------------
 
 .PHONY: all synth-lane synth-top lane-floorplan lane-pdn lane-gplace lane-place \
-        lane-cts lane-grt lane-route lane-final lane-gds lane-abstract ci-lane \
-        top-floorplan top-pdn top-gplace top-place top-cts top-grt top-route \
+        lane-cts lane-grt lane-route lane-eco lane-final lane-gds lane-abstract ci-lane \
+        top-floorplan top-pdn top-gplace top-place top-cts top-grt top-route top-eco \
         top-final top-gds top-abstract views signoff clean
 
 all: top-gds
@@ -39,6 +39,7 @@ lane-place:     $(BUILD)/sxi_lane/place.odb $(BUILD)/sxi_lane/images/place.png
 lane-cts:       $(BUILD)/sxi_lane/cts.odb
 lane-grt:       $(BUILD)/sxi_lane/grt.odb
 lane-route:     $(BUILD)/sxi_lane/route.odb
+lane-eco:       $(BUILD)/sxi_lane/eco.odb
 lane-final:     $(BUILD)/sxi_lane/final.odb $(BUILD)/sxi_lane/images/final.png
 lane-gds:       $(BUILD)/sxi_lane/final.gds
 lane-abstract:  $(BUILD)/sxi_lane/abstract/sxi_lane.lef
@@ -51,6 +52,7 @@ top-place:      $(BUILD)/sxi_top/place.odb $(BUILD)/sxi_top/images/place.png
 top-cts:        $(BUILD)/sxi_top/cts.odb
 top-grt:        $(BUILD)/sxi_top/grt.odb
 top-route:      $(BUILD)/sxi_top/route.odb
+top-eco:        $(BUILD)/sxi_top/eco.odb
 top-final:      $(BUILD)/sxi_top/final.odb $(BUILD)/sxi_top/images/final.png
 top-gds:        $(BUILD)/sxi_top/final.gds
 top-abstract:   $(BUILD)/sxi_top/abstract/sxi_top.lef
@@ -174,10 +176,12 @@ inputs_pdn       = $(call session,$1) $(BUILD)/$1/floorplan.odb flow/lib/pdn.tcl
 inputs_gplace    = $(call session,$1) $(BUILD)/$1/pdn.odb flow/lib/gplace.tcl \
                    flow/$1/pins.tcl $(wildcard flow/scan/stitch.tcl)
 inputs_place     = $(call session,$1) $(BUILD)/$1/gplace.odb flow/lib/place.tcl
-inputs_cts       = $(call session,$1) $(BUILD)/$1/place.odb flow/lib/cts.tcl flow/$1/clock.tcl
+inputs_cts       = $(call session,$1) $(BUILD)/$1/place.odb flow/lib/cts.tcl flow/$1/clock.tcl \
+                   flow/scan/restitch.tcl
 inputs_grt       = $(call session,$1) $(BUILD)/$1/cts.odb flow/lib/grt.tcl
 inputs_route     = $(call session,$1) $(BUILD)/$1/grt.odb flow/lib/route.tcl
-inputs_final     = $(call session,$1) $(BUILD)/$1/route.odb flow/lib/final.tcl
+inputs_eco       = $(call session,$1) $(BUILD)/$1/route.odb flow/lib/eco.tcl
+inputs_final     = $(call session,$1) $(BUILD)/$1/eco.odb flow/lib/final.tcl
 inputs_gds       = flow/lib/setup.tcl flow/$1/setup.tcl flow/lib/gds.tcl \
                    $(BUILD)/$1/final.odb $(layout_$1)
 inputs_abstract  = $(call session,$1) $(BUILD)/$1/final.odb flow/lib/abstract.tcl
@@ -187,7 +191,7 @@ layout_sxi_top = $(BUILD)/sxi_lane/final.gds
 inputs_images_place = $(BUILD)/$1/place.odb flow/lib/images.tcl
 inputs_images_final = $(BUILD)/$1/final.odb flow/lib/images.tcl
 
-stages = synth floorplan pdn gplace place cts grt route final gds abstract \
+stages = synth floorplan pdn gplace place cts grt route eco final gds abstract \
          images_place images_final
 
 # Each rule names its files for both levels, so that make keeps every one
@@ -221,9 +225,12 @@ $(call each,synth.v): $(BUILD)/%/synth.v: $(BUILD)/%/hash/synth
 	LEVEL=$* BUILD_DIR=$(@D) $(YOSYS) -c flow/synth/synth.tcl > $(@D)/logs/synth.log 2>&1
 	@cat $(@D)/reports/synth_cells.rpt
 
-$(foreach stage,floorplan pdn gplace place cts grt route final,$(eval \
+$(foreach stage,floorplan pdn gplace place cts grt route eco final,$(eval \
   $(call each,$(stage).odb): $(BUILD)/%/$(stage).odb: $(BUILD)/%/hash/$(stage) ; \
     $$(call openroad,$$*,$(stage))))
+
+# The route stage also writes the parasitics that the ECO reads.
+$(call each,route.spef): $(BUILD)/%/route.spef: $(BUILD)/%/route.odb ;
 
 # The final stage also writes final.def, final.v and the SPEF of each corner.
 $(foreach file,final.v final.def final_ss.spef final_ff.spef,$(eval \

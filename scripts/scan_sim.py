@@ -357,6 +357,9 @@ def judge(chain, outputs, snapshots, pattern, cycles):
 # Main
 # -----------------------------------------------------------------------------
 
+TREE_STAGES = ("cts", "grt", "route", "final")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Shift simulation through every scan chain.")
     parser.add_argument("--level", required=True, choices=["sxi_lane", "sxi_top"])
@@ -364,10 +367,11 @@ def main():
     parser.add_argument("--stage", default="place", help="database stage, e.g. place or route")
     parser.add_argument("--database", help="default BUILD/LEVEL/STAGE.odb")
     parser.add_argument("--netlist", help="use this netlist instead of writing the database's")
-    parser.add_argument("--chains", help="default BUILD/LEVEL/scan_chains.txt")
+    parser.add_argument("--chains", help="default BUILD/LEVEL/scan_chains.txt, or "
+                        "scan_chains_cts.txt from the clock tree stage on")
     parser.add_argument("--lane-database", help="top only; default BUILD/sxi_lane/STAGE.odb")
     parser.add_argument("--lane-netlist", help="top only; instead of writing the lane database's")
-    parser.add_argument("--lane-chains", help="top only; default BUILD/sxi_lane/scan_chains.txt")
+    parser.add_argument("--lane-chains", help="top only; default as --chains, in BUILD/sxi_lane")
     parser.add_argument("--work", help="default BUILD/LEVEL/scan_sim")
     parser.add_argument("--simulator", default="verilator", choices=["verilator", "icarus"])
     parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", 4)))
@@ -381,12 +385,14 @@ def main():
     work = os.path.abspath(args.work or os.path.join(level_dir, "scan_sim"))
     os.makedirs(work, exist_ok=True)
 
-    # Chain lists
-    chain_path = args.chains or os.path.join(level_dir, "scan_chains.txt")
+    # Chain lists. From the clock tree on, the chains are reordered by clock
+    # leaf (flow/scan/restitch.tcl) and listed in a file of their own.
+    chain_file = "scan_chains_cts.txt" if args.stage in TREE_STAGES else "scan_chains.txt"
+    chain_path = args.chains or os.path.join(level_dir, chain_file)
     chains, through = read_chain_list(chain_path)
     print(f"scan_sim: chain list {chain_path}")
     if args.level == "sxi_top":
-        lane_chain_path = args.lane_chains or os.path.join(lane_dir, "scan_chains.txt")
+        lane_chain_path = args.lane_chains or os.path.join(lane_dir, chain_file)
         lane_chains, _ = read_chain_list(lane_chain_path)
         print(f"scan_sim: lane chain list {lane_chain_path}")
         if sorted(lane_chains) != list(range(LANE_CHAINS)):

@@ -9,6 +9,7 @@ open_stage place
 
 # Tree
 source $root/flow/$level/clock.tcl
+source $root/flow/scan/restitch.tcl
 global_connect
 detailed_placement
 

@@ -6,7 +6,7 @@ source [file dirname [info script]]/session.tcl
 
 set corners $repair_corners
 set clock_tree_built 1
-open_stage route
+open_stage eco
 
 # Fill
 filler_placement $fill_cells

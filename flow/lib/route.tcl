@@ -20,3 +20,9 @@ puts "route: $markers violations left"
 
 report_design_area
 save_stage route
+
+# Parasitics for the timing ECO that follows. Extraction drops the router's
+# patches from the open database, so it runs after the database is written.
+define_process_corner -ext_model_index 0 rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/route.spef

@@ -35,7 +35,7 @@ set place_density   0.62
 # Clock tree and repair
 # -----------------------------------------------------------------------------
 
-set clock_buffer    BUFx12_ASAP7_75t_L
+set clock_buffer    BUFx12_ASAP7_75t_SL
 set clock_layer     M5
 set setup_margin    0
 set hold_margin     5

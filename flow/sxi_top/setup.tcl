@@ -60,8 +60,11 @@ set place_density   0.55
 # Clock tree and repair
 # -----------------------------------------------------------------------------
 
-set clock_buffer    BUFx12_ASAP7_75t_L
-set trunk_buffer    BUFx24_ASAP7_75t_L
+# SLVT clock and trunk buffers: the lanes' registers sit about 540 ps from
+# the block pin against a limit of 600 ps, and the LVT trunk took 282 to
+# 303 ps to the lane pins (run C1).
+set clock_buffer    BUFx12_ASAP7_75t_SL
+set trunk_buffer    BUFx24_ASAP7_75t_SL
 set delay_buffer    BUFx2_ASAP7_75t_L
 set delay_step      18
 set clock_layer     M5

@@ -1,0 +1,99 @@
+# =============================================================================
+# eco.tcl : timing ECO on the routed database
+# =============================================================================
+
+# Reads the routed database with the parasitics extracted from it, repairs
+# what setup and hold still miss at both corners, and routes the changes
+# incrementally. Cells that repair leaves alone keep their place; only new
+# and resized cells are legalized, and only their nets are routed again. A
+# database that meets timing passes through unchanged.
+
+source [file dirname [info script]]/session.tcl
+
+set corners $repair_corners
+set clock_tree_built 1
+open_stage route
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/route.spef
+}
+report_timing_summary eco_before
+
+# Scan shift paths are repaired too, as in the earlier stages.
+unset_case_analysis [get_ports scan_en]
+set setup_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin}]
+set hold_miss  [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0}]
+
+if {!$setup_miss && !$hold_miss} {
+  set_case_analysis 0 [get_ports scan_en]
+  puts "eco: timing met on the routed database, nothing to repair"
+  save_stage eco
+  return
+}
+
+set block [ord::get_db_block]
+
+# Where every cell stands and what it is, before repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+  -max_buffer_percent 10 -verbose
+set_case_analysis 0 [get_ports scan_en]
+global_connect
+
+# Only new and resized cells move in legalization.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } elseif {![[$inst getMaster] isBlock]} {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Wires of every net on a changed cell are routed again.
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts [format "eco: %d cells new or resized, %d nets to route again" [llength $changed] [dict size $nets]]
+global_route -end_incremental -verbose
+
+set drc_report $build_dir/reports/eco_drc.rpt
+detailed_route -output_drc $drc_report -drc_report_iter_step 8 -verbose 1
+set markers 0
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+puts "eco: $markers violations left"
+
+estimate_parasitics -global_routing
+report_timing_summary eco_estimate
+save_stage eco
