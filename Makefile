@@ -163,35 +163,44 @@ signoff: views
 # keeps the hash of its inputs in LEVEL/hash/STAGE, and that file is rewritten
 # only when the hash differs.
 
+# The second argument names the views of the hardened levels that a stage
+# reads: early (from their global route) or final (from their routed
+# database).
 session = flow/lib/setup.tcl flow/lib/session.tcl flow/$1/setup.tcl \
-          $(or $(SDC_FUNC),$(wildcard constraints/$1.func.sdc)) $(blocks_$1)
+          $(or $(SDC_FUNC),$(wildcard constraints/$1.func.sdc)) $(blocks_$1_$2)
 
-blocks_sxi_top = $(BUILD)/sxi_lane/abstract/sxi_lane.lef \
-                 $(foreach corner,ss ff tt,$(BUILD)/sxi_lane/abstract/sxi_lane_$(corner).lib)
+lane_views = $(BUILD)/sxi_lane/$1/sxi_lane.lef \
+             $(foreach corner,ss ff tt,$(BUILD)/sxi_lane/$1/sxi_lane_$(corner).lib)
+blocks_sxi_top_early = $(call lane_views,abstract_early)
+blocks_sxi_top_final = $(call lane_views,abstract)
+
+# Stages that read the early views
+early_stages = floorplan pdn gplace place cts grt route images_place
 
 inputs_synth     = $(RTL) flow/synth/synth.tcl flow/lib/setup.tcl flow/$1/setup.tcl
-inputs_floorplan = $(call session,$1) $(BUILD)/$1/synth.v flow/lib/floorplan.tcl \
+inputs_floorplan = $(call session,$1,early) $(BUILD)/$1/synth.v flow/lib/floorplan.tcl \
                    flow/$1/floorplan.tcl flow/$1/pins.tcl $(wildcard flow/scan/swap.tcl)
-inputs_pdn       = $(call session,$1) $(BUILD)/$1/floorplan.odb flow/lib/pdn.tcl flow/$1/pdn.tcl
-inputs_gplace    = $(call session,$1) $(BUILD)/$1/pdn.odb flow/lib/gplace.tcl \
+inputs_pdn       = $(call session,$1,early) $(BUILD)/$1/floorplan.odb flow/lib/pdn.tcl flow/$1/pdn.tcl
+inputs_gplace    = $(call session,$1,early) $(BUILD)/$1/pdn.odb flow/lib/gplace.tcl \
                    flow/$1/pins.tcl $(wildcard flow/scan/stitch.tcl)
-inputs_place     = $(call session,$1) $(BUILD)/$1/gplace.odb flow/lib/place.tcl
-inputs_cts       = $(call session,$1) $(BUILD)/$1/place.odb flow/lib/cts.tcl flow/$1/clock.tcl \
+inputs_place     = $(call session,$1,early) $(BUILD)/$1/gplace.odb flow/lib/place.tcl
+inputs_cts       = $(call session,$1,early) $(BUILD)/$1/place.odb flow/lib/cts.tcl flow/$1/clock.tcl \
                    flow/scan/restitch.tcl
-inputs_grt       = $(call session,$1) $(BUILD)/$1/cts.odb flow/lib/grt.tcl
-inputs_route     = $(call session,$1) $(BUILD)/$1/grt.odb flow/lib/route.tcl
-inputs_eco       = $(call session,$1) $(BUILD)/$1/route.odb flow/lib/eco.tcl
-inputs_final     = $(call session,$1) $(BUILD)/$1/eco.odb flow/lib/final.tcl
+inputs_grt       = $(call session,$1,early) $(BUILD)/$1/cts.odb flow/lib/grt.tcl
+inputs_route     = $(call session,$1,early) $(BUILD)/$1/grt.odb flow/lib/route.tcl
+inputs_eco       = $(call session,$1,final) $(BUILD)/$1/route.odb flow/lib/eco.tcl
+inputs_final     = $(call session,$1,final) $(BUILD)/$1/eco.odb flow/lib/final.tcl
 inputs_gds       = flow/lib/setup.tcl flow/$1/setup.tcl flow/lib/gds.tcl \
                    $(BUILD)/$1/final.odb $(layout_$1)
-inputs_abstract  = $(call session,$1) $(BUILD)/$1/final.odb flow/lib/abstract.tcl
+inputs_abstract  = $(call session,$1,final) $(BUILD)/$1/final.odb flow/lib/abstract.tcl
+inputs_abstract_early = $(call session,$1,final) $(BUILD)/$1/grt.odb flow/lib/abstract.tcl
 
 layout_sxi_top = $(BUILD)/sxi_lane/final.gds
 
 inputs_images_place = $(BUILD)/$1/place.odb flow/lib/images.tcl
 inputs_images_final = $(BUILD)/$1/final.odb flow/lib/images.tcl
 
-stages = synth floorplan pdn gplace place cts grt route eco final gds abstract \
+stages = synth floorplan pdn gplace place cts grt route eco final gds abstract abstract_early \
          images_place images_final
 
 # Each rule names its files for both levels, so that make keeps every one
@@ -210,13 +219,19 @@ endef
 
 FORCE:
 
+# Views of the hardened levels that each stage reads (setup.tcl)
+$(foreach stage,$(early_stages),$(eval views_$(stage) = abstract_early))
+$(foreach stage,eco final gds abstract images_final,$(eval views_$(stage) = abstract))
+views_images_place = abstract_early
+views_images_final = abstract
+
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
 
 define openroad
 @mkdir -p $(BUILD)/$1/logs
-LEVEL=$1 BUILD_DIR=$(BUILD)/$1 $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+LEVEL=$1 BUILD_DIR=$(BUILD)/$1 BLOCK_VIEWS=$(views_$2) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
   flow/lib/$2.tcl 2>&1 | tee $(BUILD)/$1/logs/$2.log
 endef
 
@@ -248,7 +263,7 @@ $(call each,images/final.png): $(BUILD)/%/images/final.png: $(BUILD)/%/hash/imag
 
 define images
 @mkdir -p $(BUILD)/$1/images $(BUILD)/$1/logs
-STAGE=$2 LEVEL=$1 BUILD_DIR=$(BUILD)/$1 QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -exit \
+STAGE=$2 LEVEL=$1 BUILD_DIR=$(BUILD)/$1 BLOCK_VIEWS=$(views_images_$2) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -exit \
   flow/lib/images.tcl 2>&1 | tee $(BUILD)/$1/logs/images_$2.log
 @test -s $(BUILD)/$1/images/$2.png
 endef
@@ -267,3 +282,15 @@ $(BUILD)/$1/abstract/$1_%.lib: $(BUILD)/$1/abstract/$1.lef ;
 endef
 
 $(foreach level,$(levels),$(eval $(call abstract,$(level))))
+
+# Views from the global route, for the stages of the top up to detailed
+# routing.
+$(BUILD)/sxi_lane/abstract_early/sxi_lane.lef: $(BUILD)/sxi_lane/hash/abstract_early
+	@mkdir -p $(@D) $(BUILD)/sxi_lane/logs
+	for corner in ss ff tt; do \
+	  ABSTRACT_STAGE=grt CORNERS=$$corner LEVEL=sxi_lane BUILD_DIR=$(BUILD)/sxi_lane \
+	    $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/lib/abstract.tcl 2>&1 | \
+	    tee $(BUILD)/sxi_lane/logs/abstract_early_$$corner.log; \
+	done
+
+$(BUILD)/sxi_lane/abstract_early/sxi_lane_%.lib: $(BUILD)/sxi_lane/abstract_early/sxi_lane.lef ;

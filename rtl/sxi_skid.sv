@@ -54,19 +54,27 @@ module sxi_skid #(
   end
 
   // Data banks
+  // The gates are forced on by a registered copy of the reset (plan 3.1).
+  // At the ports rst_n is the pin itself, which arrives late in the cycle,
+  // while a gate is clocked ahead of the registers it drives.
   logic main_clk;
   logic skid_clk;
+  logic gate_rst_n;
+
+  always_ff @(posedge clk) begin
+    gate_rst_n <= rst_n;
+  end
 
   sxi_clkgate u_main_gate (
     .clk_in  (clk),
-    .enable  (main_load | ~rst_n),
+    .enable  (main_load | ~gate_rst_n),
     .scan_en (scan_en),
     .clk_out (main_clk)
   );
 
   sxi_clkgate u_skid_gate (
     .clk_in  (clk),
-    .enable  (skid_load | ~rst_n),
+    .enable  (skid_load | ~gate_rst_n),
     .scan_en (scan_en),
     .clk_out (skid_clk)
   );

@@ -1,15 +1,20 @@
 # =============================================================================
-# abstract.tcl : abstract LEF and timing model of a routed level
+# abstract.tcl : abstract LEF and timing model of a level
 # =============================================================================
+
+# From the routed level by default. With ABSTRACT_STAGE=grt the views come
+# from the global route, with its estimated wires, into abstract_early/, so
+# that the top can be placed, clocked and routed while the level is still in
+# detailed routing. The top's ECO and sign-off read the routed views.
 
 source [file dirname [info script]]/session.tcl
 
-set abstract_dir $build_dir/abstract
+set source_stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "final"}]
+set abstract_dir $build_dir/[expr {$source_stage eq "final" ? "abstract" : "abstract_early"}]
 file mkdir $abstract_dir
 
 read_libs
-read_db $build_dir/final.odb
-read_spef $build_dir/final_$corners.spef
+read_db $build_dir/$source_stage.odb
 
 # write_timing_model counts the port driving cell into every arc, about 25 ps
 # on ASAP7, and the top adds its own driver again. The driver is therefore
@@ -18,6 +23,16 @@ proc set_driving_cell {args} {}
 set clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+
+if {$source_stage eq "final"} {
+  read_spef $build_dir/final_$corners.spef
+} else {
+  set_routing_layers -signal $min_route_layer-$max_route_layer \
+    -clock $min_clock_layer-$max_route_layer
+  set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+  global_route
+  estimate_parasitics -global_routing
+}
 
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corners -cell_name $design \

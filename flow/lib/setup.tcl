@@ -135,10 +135,14 @@ if {[info exists ::env(SDC_FUNC)] && $::env(SDC_FUNC) ne ""} {
   set sdc_func [file normalize $::env(SDC_FUNC)]
 }
 
-# Hardened levels enter as their own abstract views and layout.
+# Hardened levels enter as their own abstract views and layout. The stages
+# up to detailed routing may read views written from the level's global
+# route (BLOCK_VIEWS=abstract_early), and the ECO and every later stage the
+# routed ones.
+set block_views [expr {[info exists ::env(BLOCK_VIEWS)] ? $::env(BLOCK_VIEWS) : "abstract"}]
 set block_gds {}
 foreach block $blocks {
-  set abstract_dir [file dirname $build_dir]/$block/abstract
+  set abstract_dir [file dirname $build_dir]/$block/$block_views
   lappend macro_lefs $abstract_dir/$block.lef
   lappend block_gds [file dirname $build_dir]/$block/final.gds
   foreach {corner tag} $corner_tags {

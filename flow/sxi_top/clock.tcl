@@ -34,6 +34,143 @@ if {[llength $repair_buffers]} {
 }
 
 # -----------------------------------------------------------------------------
+# Clock gates at their registers
+# -----------------------------------------------------------------------------
+
+# The placer leaves a gate near the logic of its enable, and may spread the
+# registers of one gate far apart: the link register of column 0 had flops at
+# x = 73 um and at 300 um, and its branch, built from the gate in the east,
+# came out 140 to 280 ps late at the far flops. A gate whose registers span
+# more than gate_span um is cloned, the registers split into two groups by
+# location, until every group is compact, and each gate moves to the centre
+# of its group. The clones share the enable, scan enable and clock input.
+set gate_span 40.0
+set dbu [$block getDbUnitsPerMicron]
+
+proc gate_sinks {gate} {
+  set sinks {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $gate && [$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc centre_of {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# Two groups by location, split along the wider side and refined by a few
+# rounds of nearest centre.
+proc split_sinks {sinks} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set keyed {}
+  foreach iterm $sinks {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+  }
+  set keyed [lsort -real -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set groups [list {} {}]
+  foreach item [lrange $keyed 0 [expr {$half - 1}]] {
+    lset groups 0 [concat [lindex $groups 0] [list [lindex $item 1]]]
+  }
+  foreach item [lrange $keyed $half end] {
+    lset groups 1 [concat [lindex $groups 1] [list [lindex $item 1]]]
+  }
+  for {set round 0} {$round < 4} {incr round} {
+    if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} {
+      break
+    }
+    set centres [list [centre_of [lindex $groups 0]] [centre_of [lindex $groups 1]]]
+    set next [list {} {}]
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      set best 0
+      set best_distance ""
+      foreach index {0 1} {
+        lassign [lindex $centres $index] cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      lset next $best [concat [lindex $next $best] [list $iterm]]
+    }
+    set groups $next
+  }
+  return $groups
+}
+
+proc span_of {sinks} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+}
+
+set clones 0
+set pending {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend pending $inst
+  }
+}
+while {[llength $pending]} {
+  set gate [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set sinks [gate_sinks $gate]
+  if {![llength $sinks]} {
+    continue
+  }
+  if {[llength $sinks] > 1 && [span_of $sinks] > $gate_span} {
+    lassign [split_sinks $sinks] keep move
+    if {[llength $keep] && [llength $move]} {
+      set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone$clones]
+      incr clones
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [$clone getName]_gclk]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      foreach iterm $move {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $clone setPlacementStatus PLACED
+      lappend pending $gate $clone
+      continue
+    }
+  }
+  lassign [centre_of $sinks] x y
+  $gate setLocation [expr {int($x)}] [expr {int($y)}]
+  $gate setPlacementStatus PLACED
+}
+puts "clock: $clones clock gates cloned for registers more than $gate_span um apart"
+
+# -----------------------------------------------------------------------------
 # Columns and spine from the placed lanes
 # -----------------------------------------------------------------------------
 
@@ -92,13 +229,13 @@ set clock_net [[$block findBTerm core_clk] getNet]
 set sinks [$clock_net getITerms]
 
 set root_x [expr {([lindex $column_x 1] + [lindex $column_x 2]) / 2}]
-set root   [trunk_buffer clock_root $root_x $spine_y $clock_net]
+set trunk_root [trunk_buffer clock_root $root_x $spine_y $clock_net]
 
 set lane_taps  {}
 set spine_taps {}
 foreach {side first second} {west 0 1 east 2 3} {
   set branch_x [expr {([lindex $column_x $first] + [lindex $column_x $second]) / 2}]
-  set branch   [trunk_buffer clock_branch_$side $branch_x $spine_y $root]
+  set branch   [trunk_buffer clock_branch_$side $branch_x $spine_y $trunk_root]
   foreach column [list $first $second] {
     set x [lindex $column_x $column]
     lappend lane_taps  [trunk_buffer clock_lanes_$column $x $spine_y $branch]
