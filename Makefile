@@ -9,6 +9,8 @@ SHELL       := /bin/bash
 
 BUILD     ?= build
 THREADS   ?= 4
+# Detailed routing is most of a level's run time and takes more threads.
+ROUTE_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 RTL       ?= rtl/sxi_pkg.sv $(filter-out rtl/sxi_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC  ?=
@@ -218,6 +220,11 @@ define hash
 endef
 
 FORCE:
+
+# The routing stages run at their own thread count, which their hashes
+# record. 'private' keeps it from their prerequisites.
+$(call each,hash/route) $(call each,route.odb) $(call each,hash/eco) $(call each,eco.odb): \
+  private THREADS = $(ROUTE_THREADS)
 
 # Views of the hardened levels that each stage reads (setup.tcl)
 $(foreach stage,$(early_stages),$(eval views_$(stage) = abstract_early))

@@ -8,7 +8,10 @@ set clock_tree_built 1
 open_stage grt
 
 set drc_report $build_dir/reports/route_drc.rpt
-detailed_route -output_drc $drc_report -drc_report_iter_step 8 -verbose 1
+# Bounded, so that a layout that does not converge still ends with its
+# violations listed.
+detailed_route -output_drc $drc_report -drc_report_iter_step 8 -verbose 1 \
+  -droute_end_iter 16
 
 set markers 0
 if {[file exists $drc_report]} {

@@ -29,7 +29,11 @@ set tap_halo_y 0.54
 # Placement
 # -----------------------------------------------------------------------------
 
-set place_density   0.62
+# Target density of global placement. At 0.62 the cells took 41.6% of the
+# area outside the macros but packed into a cluster at 60 to 80% in 10 um
+# bins, and detailed routing on M2 to M6 left 20,080 violations after its
+# first pass of 95 minutes (run C5). At 0.50 they spread over the free area.
+set place_density   0.50
 
 # -----------------------------------------------------------------------------
 # Clock tree and repair
