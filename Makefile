@@ -215,16 +215,17 @@ $(foreach stage,$(stages),$(eval \
 
 define hash
 @mkdir -p $(@D)
-@{ sha256sum $(sort $(filter-out FORCE,$^)); echo "threads $(THREADS)"; } | sed 's|$(BUILD)/||' > $@.new
+@{ sha256sum $(sort $(filter-out FORCE,$^)); echo "threads $(call stage_threads,$(@F))"; } | sed 's|$(BUILD)/||' > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 FORCE:
 
 # The routing stages run at their own thread count, which their hashes
-# record. 'private' keeps it from their prerequisites.
-$(call each,hash/route) $(call each,route.odb) $(call each,hash/eco) $(call each,eco.odb): \
-  private THREADS = $(ROUTE_THREADS)
+# record.
+threads_route = $(ROUTE_THREADS)
+threads_eco   = $(ROUTE_THREADS)
+stage_threads = $(or $(threads_$1),$(THREADS))
 
 # Views of the hardened levels that each stage reads (setup.tcl)
 $(foreach stage,$(early_stages),$(eval views_$(stage) = abstract_early))
@@ -238,7 +239,8 @@ views_images_final = abstract
 
 define openroad
 @mkdir -p $(BUILD)/$1/logs
-LEVEL=$1 BUILD_DIR=$(BUILD)/$1 BLOCK_VIEWS=$(views_$2) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+LEVEL=$1 BUILD_DIR=$(BUILD)/$1 BLOCK_VIEWS=$(views_$2) THREADS=$(call stage_threads,$2) \
+  $(OPENROAD) -no_init -no_splash -exit -threads $(call stage_threads,$2) \
   flow/lib/$2.tcl 2>&1 | tee $(BUILD)/$1/logs/$2.log
 endef
 

@@ -26,6 +26,9 @@ C1    9f39c2c   sxi_lane  global route     -13.0      -32.8     -23.7    0      
 C1    9f39c2c   sxi_lane  detailed route   n/a        n/a       n/a      0           11,030 first pass 90%, stopped by session end
 C1    b84d8a7   sxi_top   clock tree       -46.4      -291      -0.7     n/a         n/a    9,644 hold, 757 delay buffers
 C2    58aff7e   sxi_lane  global route     +2.7       0         0.0      0           n/a    5,170 hold buffers
+C3    9501e97   sxi_lane  global route     +5.0       0         0.0      0           n/a    1,011 hold buffers
+C4    5d599f5   sxi_top   clock tree       -54.4      -606      +0.5     n/a         n/a    trial, skew 32 ps at SS
+C5    9501e97   sxi_lane  detailed route   n/a        n/a       n/a      0           20,080 after first pass, stopped
 ====  ========  ========  ===============  =========  ========  =======  ==========  =====  =========================
 
 Sign-off runs of the function group are listed in the same way.
@@ -49,3 +52,8 @@ V1    18348bf   sxi_top   coverage                     lines 100%, branches 99.4
 - b1_slots.rst: jobs queued behind each other in one lane slot.
 - m1_mutants.rst: the first mutant runs and their survivors.
 - r3_placed.rst: both levels placed with timing met at SS, ideal clocks.
+- c1_clock_route.rst: the first clock trees and routing attempt.
+- c2_lane_tree.rst: the lane's tree and global route on the current RTL.
+- c3_chain_order.rst: scan chains regrouped by clock leaf, SLVT clock buffers.
+- c4_top_gates.rst: the top's clock gates cloned, the skid gates' reset.
+- c5_lane_route.rst: detailed routing of the densely placed lane.
