@@ -9,9 +9,12 @@ open_stage grt
 
 set drc_report $build_dir/reports/route_drc.rpt
 # Bounded, so that a layout that does not converge still ends with its
-# violations listed.
-detailed_route -output_drc $drc_report -drc_report_iter_step 8 -verbose 1 \
-  -droute_end_iter 16
+# violations listed. A pass took about 40 minutes on the lane at eight
+# threads (run C6). Two passes give a first routed layout of each level
+# within a working session; the violations left are recorded.
+set route_passes 2
+detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 \
+  -droute_end_iter $route_passes
 
 set markers 0
 if {[file exists $drc_report]} {
