@@ -188,7 +188,8 @@ inputs_gplace    = $(call session,$1,early) $(BUILD)/$1/pdn.odb flow/lib/gplace.
 inputs_place     = $(call session,$1,early) $(BUILD)/$1/gplace.odb flow/lib/place.tcl
 inputs_cts       = $(call session,$1,early) $(BUILD)/$1/place.odb flow/lib/cts.tcl flow/$1/clock.tcl \
                    flow/scan/restitch.tcl
-inputs_grt       = $(call session,$1,early) $(BUILD)/$1/cts.odb flow/lib/grt.tcl
+inputs_grt       = $(call session,$1,early) $(BUILD)/$1/cts.odb flow/lib/grt.tcl \
+                   $(wildcard flow/$1/grt.tcl)
 inputs_route     = $(call session,$1,early) $(BUILD)/$1/grt.odb flow/lib/route.tcl
 inputs_eco       = $(call session,$1,final) $(BUILD)/$1/route.odb flow/lib/eco.tcl
 inputs_final     = $(call session,$1,final) $(BUILD)/$1/eco.odb flow/lib/final.tcl

@@ -8,9 +8,17 @@ set corners $repair_corners
 set clock_tree_built 1
 open_stage cts
 
+# A level may let global routing end with overflow, in flow/LEVEL/grt.tcl,
+# and leave it to detailed routing.
+set congestion_options {}
+if {[file exists $root/flow/$level/grt.tcl]} {
+  source $root/flow/$level/grt.tcl
+}
+
 # Route
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
-global_route -verbose -congestion_report_file $build_dir/reports/grt_congestion.rpt
+global_route -verbose -congestion_report_file $build_dir/reports/grt_congestion.rpt \
+  {*}$congestion_options
 
 estimate_parasitics -global_routing
 report_timing_summary grt_before_repair
@@ -20,7 +28,7 @@ repair_design -slew_margin 10 -cap_margin 10
 global_connect
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental {*}$congestion_options
 
 # Timing repair
 # In the lane, legalization and the new routes after one round took hold
@@ -34,7 +42,7 @@ foreach round {1 2} {
   global_connect
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -verbose \
+  global_route -end_incremental -verbose {*}$congestion_options \
     -congestion_report_file $build_dir/reports/grt_congestion_repair.rpt
 }
 check_placement -verbose
