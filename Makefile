@@ -151,11 +151,15 @@ views: $(foreach level,sxi_lane sxi_top,$(call handoff_files,$(level)))
 	@ls -l $(BUILD)/handoff/*
 
 # The sign-off configurations read build/, so this target runs only there.
+# Every part runs, and the target fails if any of them failed.
 signoff: views
 	@test "$$(realpath $(BUILD))" = "$$(realpath build)" || \
 	  { echo "signoff reads build/LEVEL: run with BUILD=build"; exit 1; }
-	$(SIGNOFF) run signoff/sxi_lane.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/sxi_top.toml -j $(THREADS)
+	status=0; \
+	$(SIGNOFF) run signoff/sxi_lane.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/sxi_top.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k checks-routed flat-timing || status=1; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Stage inputs

@@ -752,18 +752,27 @@ clock pins. The top balances its registers against the mean arrival at the
 lane registers, using the lane insertion delay from the lane abstract.
 
 The 600 ps insertion delay and the 100 ps skew are shared as below. The
-budgets are estimates. The clock tree has not been built at either level, so
-insertion delay and skew are not yet measured.
+budgets were set before the trees were built; the measured column gives the
+trees at global route at SS, from each level's own pin (runs C3, C6).
 
-================================================  ==========  ================
-Segment                                           Delay (ps)  Skew (ps)
-================================================  ==========  ================
-Block pin to a lane clock pin (about 400 um)      300         30 between lanes
-Lane clock pin to a lane register or macro        250         40 within a lane
-Top registers against the mean lane arrival       (balanced)  30
+================================================  ==========  ================  ==========================
+Segment                                           Delay (ps)  Skew (ps)         Measured at SS
+================================================  ==========  ================  ==========================
+Block pin to a lane clock pin (about 400 um)      300         30 between lanes  not yet extracted
+Lane clock pin to a lane register or macro        250         40 within a lane  240.5 to 287.8 (C6)
+Top registers against the mean lane arrival       (balanced)  30                505.4 to 536.6 from the
+                                                                                block pin (C6, tree stage)
 Margin                                            50
-Total                                             600         100
-================================================  ==========  ================
+Total                                             600         100               flat timing not yet run
+================================================  ==========  ================  ==========================
+
+Both trees use SLVT buffers (``BUFx12_ASAP7_75t_SL``, and ``BUFx24`` for the
+top's trunk), since the lane's LVT tree alone took 248 to 318 ps (run C2). At
+the top, a clock gate whose registers lie more than 40 um apart is cloned,
+and its registers split by location, until every group is compact; each gate
+stands at the centre of its group (run C4). The top's delay buffers then
+balance the spine registers against the lanes' registers in three passes, by
+column, by gate and by leaf.
 
 ``reg_clk`` also enters at the south edge and runs up the centre channel to the
 reg side of the bridge at the spine centre. It has no insertion-delay target.
@@ -821,8 +830,17 @@ Chains       Level  Clock         Top port bits
 
 In RTL the lane ties its ``scan_out`` to 0 and the top ties ``scan_out`` bits
 16 to 19 to 0, and the flow connects them when it stitches. The
-``cfg_lane`` input of each lane is tied to its index. Chain lengths are not yet
-recorded.
+``cfg_lane`` input of each lane is tied to its index. The lane's chains hold
+3,774 flops each, the top's core_clk chains 3,834 each and its reg_clk chain
+90.
+
+Once the clock tree stands, each chain is regrouped by clock leaf
+(``flow/scan/restitch.tcl``): it keeps its flops and both ends, flops on one
+leaf net follow each other, and in windows of eight leaf nets the chain runs
+from the latest clock arrival to the earliest, so that a link between leaf
+nets launches after its capture flop is clocked. This took the lane's hold
+buffers from about 5,200 to about 1,000 (run C3). The chain lists are
+``scan_chains.txt`` before the tree and ``scan_chains_cts.txt`` after it.
 
 13. Budgets
 ===========
@@ -960,3 +978,17 @@ Utilization and floorplan script (CI)  utilization, keep-outs, pin sides, macro
 SLVT script                            SLVT share at each level
 Netlist script                         no ``fakeram_256x128`` at either level
 =====================================  ==================================================
+
+15. RTL freeze
+==============
+
+The RTL is frozen at commit 5d599f5. Its last change before the freeze came
+from the top's first clock trees (run C4): the clock gates of the port skid
+buffers now take a registered copy of the reset, so that the pin reset of the
+ports reaches flops only. At that commit the top bench passes its 16 runs,
+coverage is at least 90% of lines and branches at both levels, and the
+mutants pass (coverage and mutants run in CI).
+
+After the freeze, an RTL change needs a reason from a sign-off report, a
+review finding or a failing test, and is recorded in runs/ with that reason
+and the run that shows it fixed.

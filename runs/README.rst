@@ -29,6 +29,10 @@ C2    58aff7e   sxi_lane  global route     +2.7       0         0.0      0      
 C3    9501e97   sxi_lane  global route     +5.0       0         0.0      0           n/a    1,011 hold buffers
 C4    5d599f5   sxi_top   clock tree       -54.4      -606      +0.5     n/a         n/a    trial, skew 32 ps at SS
 C5    9501e97   sxi_lane  detailed route   n/a        n/a       n/a      0           20,080 after first pass, stopped
+C6    72390f8   sxi_lane  global route     +1.0       0         0.0      0           n/a    1,432 hold buffers, density 0.50
+C6    72390f8   sxi_lane  detailed route   n/a        n/a       n/a      0           15,868 after first pass, stopped
+C6    5d599f5   sxi_top   clock tree       -9.8       -16.7     +3.1     n/a         n/a    134 hold buffers, skew 31 ps
+C6    5d599f5   sxi_top   global route     n/a        n/a       n/a      78          n/a    stopped by GRT-0116
 ====  ========  ========  ===============  =========  ========  =======  ==========  =====  =========================
 
 Sign-off runs of the function group are listed in the same way.
@@ -57,3 +61,5 @@ V1    18348bf   sxi_top   coverage                     lines 100%, branches 99.4
 - c3_chain_order.rst: scan chains regrouped by clock leaf, SLVT clock buffers.
 - c4_top_gates.rst: the top's clock gates cloned, the skid gates' reset.
 - c5_lane_route.rst: detailed routing of the densely placed lane.
+- c6_spread_lane_top_tree.rst: the lane placed at density 0.50, the top's
+  tree and global route.

@@ -357,7 +357,7 @@ def judge(chain, outputs, snapshots, pattern, cycles):
 # Main
 # -----------------------------------------------------------------------------
 
-TREE_STAGES = ("cts", "grt", "route", "final")
+TREE_STAGES = ("cts", "grt", "route", "eco", "final")
 
 
 def main():
