@@ -85,7 +85,9 @@ puts [format "eco: %d cells new or resized, %d nets to route again" [llength $ch
 global_route -end_incremental -verbose
 
 set drc_report $build_dir/reports/eco_drc.rpt
-detailed_route -output_drc $drc_report -drc_report_iter_step 8 -verbose 1
+# One pass, as the router reworks every region that still holds a violation.
+detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 \
+  -droute_end_iter 1
 set markers 0
 if {[file exists $drc_report]} {
   set file [open $drc_report]
