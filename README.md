@@ -17,12 +17,16 @@ The placed lane (run R3): fine stores A (west) and B (east) with their pins
 toward the compare logic, summary stores at the north centre, pins on the
 south edge.
 
-**Status: not signed off.** Both levels are placed with setup met at SS
-(ideal clocks). The lane has its clock tree and global route with setup and
-hold met (run C2); the top's tree was built once on an earlier RTL (run C1).
-Detailed routing has not finished at either level, so there is no routed
-database, GDS, parasitics or whole sign-off run yet. Every open check stands
-in `signoff/pending` with its reason.
+**Status: not signed off.** The RTL is frozen at 5d599f5 (doc/plan.rst,
+section 15). The lane is routed in two passes of the router, with its
+violations listed, and has its final database, GDS and views; its whole
+sign-off run is recorded in runs/ (run S1). The top is placed and has its
+clock tree with setup at -9.8 ps and hold met (run C6), built against lane
+views from the lane's global route; its global route ends with overflow
+around the switch's gated clock nets and has not been routed in detail, so
+the top has no GDS or sign-off run yet, and the flat timing across both
+levels has not run. Every open check stands in `signoff/pending` with its
+reason.
 
 ## Targets and results
 
@@ -73,8 +77,9 @@ build folder is `build/`.
 
 ## Tools
 
-The project needs the tools of the machine image and installs nothing from a
-registry:
+The project needs the tools of the machine image. `.ci/run` installs only
+the system package `python3-tk` where `python3` lacks tkinter, which the
+floorplan script uses to read the flow's Tcl settings:
 
 - `signoff`, the sign-off command: it judges every check of both levels
   (`signoff/sxi_lane.toml`, `signoff/sxi_top.toml`). Only SIGNOFF PASS is
