@@ -23,79 +23,97 @@ unset_case_analysis [get_ports scan_en]
 set setup_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin}]
 set hold_miss  [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0}]
 
-if {!$setup_miss && !$hold_miss} {
-  set_case_analysis 0 [get_ports scan_en]
-  puts "eco: timing met on the routed database, nothing to repair"
-  save_stage eco
-  return
-}
-
-set block [ord::get_db_block]
-
-# Where every cell stands and what it is, before repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-global_route -start_incremental
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
-  -max_buffer_percent 10 -verbose
-set_case_analysis 0 [get_ports scan_en]
-global_connect
-
-# Only new and resized cells move in legalization.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } elseif {![[$inst getMaster] isBlock]} {
-    lappend changed $inst
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-
-# Wires of every net on a changed cell are routed again.
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts [format "eco: %d cells new or resized, %d nets to route again" [llength $changed] [dict size $nets]]
-global_route -end_incremental -verbose
-
-set drc_report $build_dir/reports/eco_drc.rpt
-# One pass, as the router reworks every region that still holds a violation.
-detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 \
-  -droute_end_iter 1
-set markers 0
-if {[file exists $drc_report]} {
-  set file [open $drc_report]
-  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+# On a layout that still breaks the routing rules, the router's pass after
+# the repair reworks every region with a violation, which took as long as a
+# whole routing pass on the lane (run S1). The ECO then waits for a clean
+# route, and the misses stand.
+set route_markers 0
+if {[file exists $build_dir/reports/route_drc.rpt]} {
+  set file [open $build_dir/reports/route_drc.rpt]
+  set route_markers [regexp -all -line {^\s*violation type:} [read $file]]
   close $file
 }
-puts "eco: $markers violations left"
 
-estimate_parasitics -global_routing
-report_timing_summary eco_estimate
-save_stage eco
+if {!$setup_miss && !$hold_miss} {
+  set skip "timing met on the routed database, nothing to repair"
+} elseif {$route_markers > 0} {
+  set skip "$route_markers routing violations left, timing repair not run"
+} else {
+  set skip ""
+}
+
+if {$skip ne ""} {
+  set_case_analysis 0 [get_ports scan_en]
+  puts "eco: $skip"
+  save_stage eco
+} else {
+  set block [ord::get_db_block]
+
+  # Where every cell stands and what it is, before repair
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  global_route -start_incremental
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+    -max_buffer_percent 10 -verbose
+  set_case_analysis 0 [get_ports scan_en]
+  global_connect
+
+  # Only new and resized cells move in legalization.
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } elseif {![[$inst getMaster] isBlock]} {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+
+  # Wires of every net on a changed cell are routed again.
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts [format "eco: %d cells new or resized, %d nets to route again" [llength $changed] [dict size $nets]]
+  global_route -end_incremental -verbose
+
+  set drc_report $build_dir/reports/eco_drc.rpt
+  # One pass, as the router reworks every region that still holds a violation.
+  detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 \
+    -droute_end_iter 1
+  set markers 0
+  if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    set markers [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+  }
+  puts "eco: $markers violations left"
+
+  estimate_parasitics -global_routing
+  report_timing_summary eco_estimate
+  save_stage eco
+}

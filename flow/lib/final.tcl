@@ -8,8 +8,15 @@ set corners $repair_corners
 set clock_tree_built 1
 open_stage eco
 
-# Fill
-filler_placement $fill_cells
+# Fill, in every threshold flavour: the filler placer matches each gap to
+# the implant of the cells beside it (DPL-0050 with LVT fillers alone).
+set fillers {}
+foreach cell $fill_cells {
+  foreach vt {L R SL} {
+    lappend fillers [regsub {_[A-Z]+$} $cell _$vt]
+  }
+}
+filler_placement $fillers
 check_placement -verbose
 
 # Supplies of every cell added since placement
@@ -20,7 +27,7 @@ global_connect
 # database and the DEF are written ahead of it.
 save_stage final
 write_def $build_dir/final.def
-write_verilog -remove_cells [concat $tap_cell $fill_cells] $build_dir/final.v
+write_verilog -remove_cells [concat $tap_cell $fillers] $build_dir/final.v
 
 # Parasitics
 # The kit has a single set of extraction rules, so both corners get the

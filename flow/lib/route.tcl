@@ -10,8 +10,8 @@ open_stage grt
 set drc_report $build_dir/reports/route_drc.rpt
 # Bounded, so that a layout that does not converge still ends with its
 # violations listed. A pass took about 40 minutes on the lane at eight
-# threads (run C6). Two passes give a first routed layout of each level
-# within a working session; the violations left are recorded.
+# threads (run C6). The router counts its passes from 0, so an end of 2
+# runs three: 15,868, 2,804 and 2,174 violations on the lane (run S1).
 set route_passes 2
 detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 \
   -droute_end_iter $route_passes
