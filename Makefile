@@ -188,14 +188,14 @@ inputs_floorplan = $(call session,$1,early) $(BUILD)/$1/synth.v flow/lib/floorpl
                    flow/$1/floorplan.tcl flow/$1/pins.tcl $(wildcard flow/scan/swap.tcl)
 inputs_pdn       = $(call session,$1,early) $(BUILD)/$1/floorplan.odb flow/lib/pdn.tcl flow/$1/pdn.tcl
 inputs_gplace    = $(call session,$1,early) $(BUILD)/$1/pdn.odb flow/lib/gplace.tcl \
-                   flow/$1/pins.tcl $(wildcard flow/scan/stitch.tcl)
+                   flow/$1/pins.tcl $(wildcard flow/scan/stitch.tcl flow/scan/nets.tcl)
 inputs_place     = $(call session,$1,early) $(BUILD)/$1/gplace.odb flow/lib/place.tcl
 inputs_cts       = $(call session,$1,early) $(BUILD)/$1/place.odb flow/lib/cts.tcl flow/$1/clock.tcl \
-                   flow/scan/restitch.tcl
+                   flow/scan/restitch.tcl flow/scan/nets.tcl
 inputs_grt       = $(call session,$1,early) $(BUILD)/$1/cts.odb flow/lib/grt.tcl \
                    $(wildcard flow/$1/grt.tcl)
-inputs_route     = $(call session,$1,early) $(BUILD)/$1/grt.odb flow/lib/route.tcl
-inputs_eco       = $(call session,$1,final) $(BUILD)/$1/route.odb flow/lib/eco.tcl
+inputs_route     = $(call session,$1,early) $(BUILD)/$1/grt.odb flow/lib/route.tcl flow/lib/markers.tcl
+inputs_eco       = $(call session,$1,final) $(BUILD)/$1/route.odb flow/lib/eco.tcl flow/lib/markers.tcl
 inputs_final     = $(call session,$1,final) $(BUILD)/$1/eco.odb flow/lib/final.tcl
 inputs_gds       = flow/lib/setup.tcl flow/$1/setup.tcl flow/lib/gds.tcl \
                    $(BUILD)/$1/final.odb $(layout_$1)

@@ -5,7 +5,9 @@ SXI design review of the plan
 The plan was reviewed before design work by engineers who had no part in it,
 who worked concrete cases through it step by step and recomputed its budgets.
 The table keeps the result, one row per fault they could show, with the fix
-made in the specification and the test or run that covers it. The last row is
+made in the specification and the test or run that covers it. A fix names its
+section of the SXI sparse-index intersector specification (spec.) or of the
+SXI interface specification (interface). The last row is
 a fault that the testbench found in the RTL, not the review. The runs are
 listed in runs/README.rst.
 
@@ -18,55 +20,56 @@ listed in runs/README.rst.
 |       | alternated between 8 and 7 and between 0 |          | runs on into the next row. It is     | (``coords_per_cycle``),  |
 |       | and 1 coordinates, so A retired 32       |          | aligned in the read cycle, and one   | run B1                   |
 |       | coordinates in 7 steps (4.6 per cycle).  |          | new row per operand is read per step |                          |
-|       |                                          |          | (plan.rst, 5.5).                     |                          |
+|       |                                          |          | (spec. 5.5).                         |                          |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------------+
 | DR-2  | A fill beat of summary entries 0 to 7 is | high     | A job sees the fill beats for its    | ``test=fillorder``       |
 |       | accepted in cycle 0 and a descriptor     |          | lane accepted up to the cycle of its |                          |
 |       | that uses entry 7 in cycle 1. The job    |          | descriptor, and the dispatcher holds |                          |
 |       | reads the summary in cycle 3, but entry  |          | the descriptor until they are        |                          |
-|       | 7 is written no earlier than cycle 8.    |          | written (plan.rst, 6.2).             |                          |
+|       | 7 is written no earlier than cycle 8.    |          | written (spec. 6.2).                 |                          |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------------+
 | DR-3  | A record FIFO has one free entry and the | high     | A compare starts only while the FIFO | ``test=backpressure``    |
 |       | result port is stalled. Two steps with 8 |          | has room for ``2 x CMP_WIDTH``       |                          |
 |       | matches each are already past the full   |          | records, counted from registered     |                          |
-|       | test, so up to 15 records are lost.      |          | state (plan.rst, 5.6).               |                          |
+|       | test, so up to 15 records are lost.      |          | state (spec. 5.6).                   |                          |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------------+
 | DR-4  | After an access both bridge toggles      | high     | Each reset is synchronized into the  | ``test=core_reset``,     |
 |       | are 1. A core reset alone clears the     |          | other domain and clears that half of | ``test=reg_reset``       |
 |       | core toggle, so the reg side sees an     |          | the bridge. No acknowledge is given  |                          |
 |       | acknowledge without a request, and the   |          | during a core reset, and the minimum |                          |
 |       | core side replays the old request after  |          | reset pulse is stated                |                          |
-|       | reset and rewrites the lane enables.     |          | (interface.rst, 8.1).                |                          |
+|       | reset and rewrites the lane enables.     |          | (interface 8.1).                     |                          |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------------+
 | DR-5  | An output register behind a clock gate   | medium   | The gate enable is forced on while   | ``signoff`` gatesim from |
-|       | enabled by ready or not valid keeps its  |          | its domain reset is asserted         | all ones, four-state     |
-|       | power-up content through reset, because  |          | (plan.rst, 3.1).                     | Icarus run               |
-|       | ready is low, and a beat with a random   |          |                                      |                          |
-|       | tag leaves after reset.                  |          |                                      |                          |
+|       | enabled by ready or not valid keeps its  |          | its domain reset is asserted         | all ones (synthesized    |
+|       | power-up content through reset, because  |          | (spec. 3.1).                         | lane in run S1; routed   |
+|       | ready is low, and a beat with a random   |          |                                      | lane open), four-state   |
+|       | tag leaves after reset.                  |          |                                      | Icarus run (CI)          |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------------+
 | DR-6  | ``scan_en`` was held by case analysis in | medium   | ``scan_en`` is a timed input in      | ``signoff`` timing in    |
-|       | both modes, so its nets to scan flops    |          | ``shift``, and only ``test_mode`` is | shift mode at both       |
-|       | and clock gates were timed in no mode,   |          | held there (plan.rst, 3).            | levels, scan shift       |
-|       | which sign-off rejects.                  |          |                                      | simulation               |
+|       | both modes, so its nets to scan flops    |          | ``shift``, and only ``test_mode`` is | shift mode (lane, run    |
+|       | and clock gates were timed in no mode,   |          | held there (spec. 3).                | S1: timed, hold open),   |
+|       | which sign-off rejects.                  |          |                                      | scan shift simulation    |
+|       |                                          |          |                                      | (placed lane in CI)      |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------------+
 | DR-7  | Lane 0 sends to port 0 and lane 4 to     | medium   | The switch has a buffer per column   | ``test=portstall``, run  |
 |       | port 1, both in column 0. With           |          | and port with credits, and a lane    | B1                       |
 |       | ``res0_ready`` low, lane 4 beats wait    |          | offers a beat from either slot whose |                          |
-|       | behind port 0 beats at the column merge, |          | port has a credit (plan.rst, 6.3,    |                          |
+|       | behind port 0 beats at the column merge, |          | port has a credit (spec. 6.3,        |                          |
 |       | and soon the head beat of each column is |          | with SR-2).                          |                          |
 |       | for port 0, so all four ports stop.      |          |                                      |                          |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------------+
 | DR-8  | An outline of 111 x 101 um at 52% leaves | medium   | The outline is sized for the growth  | lane placement in runs   |
 |       | 0.089 um² per cell for 26,000 cells,     |          | after synthesis and was set again    | R1 to R3 (51.1%),        |
 |       | with no room for hold buffers at about   |          | from the first placed lane. The top  | utilization script on    |
-|       | 380 macro inputs or for the growth of 8  |          | follows from it (plan.rst, 9).       | the routed lane          |
-|       | to 24% after synthesis. The lane lands   |          |                                      |                          |
+|       | 380 macro inputs or for the growth of 8  |          | follows from it (spec. 9).           | the routed lane (53.8%,  |
+|       | to 24% after synthesis. The lane lands   |          |                                      | run S1)                  |
 |       | at 54 to 57%.                            |          |                                      |                          |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------------+
 | DR-9  | At 8 coordinates per cycle the eight     | medium   | The sustained run uses operands      | ``test=workload``,       |
 |       | lanes read 16 new rows per cycle, while  |          | loaded before its window, and the    | ``test=fillrate``        |
 |       | the fill port writes at most two and     |          | fill-limited rate is derived         |                          |
-|       | each write stalls a loop. On operands    |          | (plan.rst, 8.2).                     |                          |
+|       | each write stalls a loop. On operands    |          | (spec. 8.2).                         |                          |
 |       | that must be loaded first the rate falls |          |                                      |                          |
 |       | to about one coordinate per cycle.       |          |                                      |                          |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------------+
@@ -74,14 +77,14 @@ listed in runs/README.rst.
 |       | distributor without a write credit, and  |          | fill port accepts them, and a        | lane 0 out of write      |
 |       | a beat for lane 3 is accepted behind it  |          | descriptor waits until the beats     | credits                  |
 |       | in cycle t. A descriptor for lane 3      |          | counted up to its acceptance cycle   |                          |
-|       | accepted in t+1 is released because rows |          | are written (plan.rst, 6.1 and 6.2). |                          |
+|       | accepted in t+1 is released because rows |          | are written (spec. 6.1 and 6.2).     |                          |
 |       | sent equal rows written, and its job     |          |                                      |                          |
 |       | reads old summary entries.               |          |                                      |                          |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------------+
 | SR-2  | Port 0 is stalled and column 0 has one   | medium   | Credits are kept per lane and port   | ``test=portstall``, run  |
 |       | credit left for it. Lanes 0 and 4 both   |          | and taken when the lane loads its    | B1                       |
 |       | load a port 0 beat, the merge sends the  |          | output register, so a loaded beat    |                          |
-|       | lane 0 beat, and the lane 4 beat stays   |          | always leaves (plan.rst, 6.3).       |                          |
+|       | lane 0 beat, and the lane 4 beat stays   |          | always leaves (spec. 6.3).           |                          |
 |       | in its output register, so the port 1    |          |                                      |                          |
 |       | beats of its other slot cannot pass.     |          |                                      |                          |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------------+
@@ -90,7 +93,7 @@ listed in runs/README.rst.
 |       | macros alone, plus about 208,000 cells)  |          | cells from the lane workload run),   | setting                  |
 |       | flows through the top grid. Loaded with  |          | and the analysed total is checked    |                          |
 |       | only the 16,000 top cells, a weak grid   |          | against the power of the whole block |                          |
-|       | passes at both levels while the total    |          | (plan.rst, 11).                      |                          |
+|       | passes at both levels while the total    |          | (spec. 11).                          |                          |
 |       | drop exceeds 2.5%.                       |          |                                      |                          |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------------+
 | SR-4  | A write flips the request toggle from 1  | high     | Toggles cross through 3 stages and   | ``test=core_reset`` and  |
@@ -99,14 +102,14 @@ listed in runs/README.rst.
 |       | the core takes the request. If the       |          | cleared, and requests and            | phases of a request,     |
 |       | toggle crosses a ``reg_clk`` cycle ahead |          | acknowledges are blocked while the   | ``signoff`` crossings    |
 |       | of the reset, the port acknowledges a    |          | synchronized reset is asserted       |                          |
-|       | write that was never made. A reg reset   |          | (plan.rst, 3.2 and 6.4).             |                          |
+|       | write that was never made. A reg reset   |          | (spec. 3.2 and 6.4).                 |                          |
 |       | alone can likewise look like a new       |          |                                      |                          |
 |       | request.                                 |          |                                      |                          |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------------+
 | SR-5  | The throughput figure counted all        | medium   | At most ``CMP_WIDTH`` retired        | ``test=workload``,       |
 |       | coordinates dropped at the end of a      |          | coordinates per operand are counted  | capped count in          |
 |       | block pair. With A = 0, 2, ..., 14       |          | in each fine step, dropped ones      | ``coords_per_cycle``,    |
-|       | against B = 17, 19, ..., 63, and the     |          | included (plan.rst, 5.4).            | run B1                   |
+|       | against B = 17, 19, ..., 63, and the     |          | included (spec. 5.4).                | run B1                   |
 |       | operands swapped in the next pair, each  |          |                                      |                          |
 |       | operand retires 16 coordinates per step, |          |                                      |                          |
 |       | so a lane that steps only every second   |          |                                      |                          |
@@ -119,7 +122,7 @@ listed in runs/README.rst.
 |       | the same slot then takes a second job,   |          | jobs in progress than the other      |                          |
 |       | for port 1, while the other slot is      |          | slot, or as many and not the only    |                          |
 |       | idle. The second job waits behind        |          | slot held by the record-room rule    |                          |
-|       | records that cannot drain until port 0   |          | (plan.rst, 5.2).                     |                          |
+|       | records that cannot drain until port 0   |          | (spec. 5.2).                         |                          |
 |       | is released.                             |          |                                      |                          |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------------+
 

@@ -12,7 +12,8 @@ AXI4-Stream port, and job descriptors from the cluster sequencer arrive on a
 records on one of four 128-bit valid/ready result ports at the east edge. A
 request/acknowledge register port on ``reg_clk`` sits at the south edge with
 the clocks, resets and test pins. All other ports run on ``core_clk``. The
-design, latency and throughput are given in doc/plan.rst.
+design, latency and throughput are given in the SXI sparse-index intersector
+specification.
 
 All ports are registered at the boundary, and each valid/ready interface has a
 two-entry skid buffer that passes one transfer per cycle. A transfer happens at
@@ -62,7 +63,7 @@ Port             Width  Dir  Clock         Edge   Budget
 ===============  =====  ===  ============  =====  =======================
 
 The modes and the values of ``test_mode`` and ``scan_en`` in each are given in
-doc/plan.rst, section 3.
+the SXI sparse-index intersector specification, section 3.
 
 2.1 Scan ports
 --------------
@@ -211,7 +212,7 @@ beats. A beat with no keep byte set is well formed and writes nothing.
 A malformed beat writes nothing and sets ``ERROR`` bit 2, and the next row of
 its packet does not advance. The packet continues with its next beat. To keep
 the port busy the source should interleave packets for several lanes, because a
-beat for a lane without a free write buffer entry holds the port (doc/plan.rst,
+beat for a lane without a free write buffer entry holds the port (SXI sparse-index intersector specification,
 section 8.2).
 
 A job sees the fill beats for its lane that were accepted in the same cycle as
@@ -274,7 +275,7 @@ lane, tag and port cannot be told apart.
 A port whose ``resN_ready`` stays low holds its own jobs and the jobs that
 their lane slot took after them. A slot takes a new job only if it has fewer
 jobs in progress than the other slot of its lane, or as many and it is not the
-only slot held for record room (doc/plan.rst, section 5.2). Jobs for other
+only slot held for record room (SXI sparse-index intersector specification, section 5.2). Jobs for other
 ports therefore go on through the other slot, and jobs in other lanes go on.
 
 6. Register port

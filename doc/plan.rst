@@ -13,8 +13,9 @@ identical lane partitions (``sxi_lane``, instances ``u_lane0`` to ``u_lane7``)
 each run a two-level intersection on operands held in lane SRAM stores.
 The top level (``sxi_top``) holds the fill distributor, the job dispatcher, the
 result crossbar from the eight lanes to four result ports, and the registers.
-This document and doc/interface.rst form the specification. Ports, data
-formats, registers and reset behaviour are given in doc/interface.rst.
+This document and the SXI interface specification form the specification. Ports, data
+formats, registers and reset behaviour are given in the interface
+specification.
 
 1.1 Function
 ------------
@@ -81,7 +82,7 @@ Function                eight lanes, two-level intersection, four result ports
 Timing corners          setup at SS 0.63 V 100 C with 5% OCV, hold at SS and FF
 Clock uncertainty       30 ps setup, 8 ps hold
 Modes                   ``func``, and ``shift`` (scan shift at 100 MHz)
-Port budgets            doc/interface.rst, section 2
+Port budgets            interface specification, 2
 First match             at most 10 cycles from descriptor to first record
 Throughput              8 coordinates per operand per cycle per lane, sustained
 Insertion delay         at most 600 ps from the block pin to any register
@@ -114,7 +115,7 @@ whose content is qualified by a valid bit that is reset. No register has an
 asynchronous reset, because no ASAP7 scan flop has one. Each reset is
 registered at its pin in the top. Core reset is carried to the lanes through a
 short register pipeline, and each lane registers its ``core_rst_n`` once more
-before use. The minimum reset pulse (doc/interface.rst, section 8.1) lets the
+before use. The minimum reset pulse (interface specification, section 8.1) lets the
 2-stage synchronizer in the other domain see the reset.
 
 The two modes are set as follows.
@@ -392,7 +393,7 @@ credits. In each cycle the descriptor in the dispatcher register is handled as
 follows.
 
 #. It is dropped if it is malformed or if its lane is disabled, as
-   doc/interface.rst section 5.2 describes.
+   the interface specification, section 5.2, describes.
 #. Otherwise it is sent when its lane has a job credit and both of its fill
    counts have reached zero.
 
@@ -452,7 +453,7 @@ access.
 Each counter adds its events one cycle after they arrive, from a pending
 register, so that the wires from both ends of the spine have a cycle of their
 own. The counter is split at bit 12, and the carry into the upper part is
-registered. The rule that a read or write sees is given in doc/interface.rst,
+registered. The rule that a read or write sees is given in the interface specification,
 section 7.3.
 
 7. Latency
@@ -889,7 +890,7 @@ Withdrawn macro   absent at both levels         netlist script                no
 The top-level testbench is self-checking and is written from this
 specification, independently of the RTL. A reference model gives the expected
 records of each job from the store contents, following the job result of
-doc/interface.rst and the step rule of section 5.4. The scoreboard checks all
+the interface specification and the step rule of section 5.4. The scoreboard checks all
 result beats, register reads and acknowledges, and a watchdog ends any run that
 stops making progress. A run passes when it prints ``BENCH PASS``. All runs
 together take under 40 seconds. The runs are listed below.

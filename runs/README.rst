@@ -33,6 +33,7 @@ C6    72390f8   sxi_lane  global route     +1.0       0         0.0      0      
 C6    72390f8   sxi_lane  detailed route   n/a        n/a       n/a      0           15,868 after first pass, stopped
 C6    5d599f5   sxi_top   clock tree       -9.8       -16.7     +3.1     n/a         n/a    134 hold buffers, skew 31 ps
 C6    5d599f5   sxi_top   global route     n/a        n/a       n/a      78          n/a    stopped by GRT-0116
+S1    11114fa   sxi_lane  final, GDS       -28.8      -122.6    -41.3    0           2,174  34,996 cells, 53.8%; signoff FAIL
 ====  ========  ========  ===============  =========  ========  =======  ==========  =====  =========================
 
 Sign-off runs of the function group are listed in the same way.
@@ -63,3 +64,5 @@ V1    18348bf   sxi_top   coverage                     lines 100%, branches 99.4
 - c5_lane_route.rst: detailed routing of the densely placed lane.
 - c6_spread_lane_top_tree.rst: the lane placed at density 0.50, the top's
   tree and global route.
+- s1_lane_routed.rst: the lane routed, its final database and its first
+  whole sign-off run; s1_signoff_lane.txt is the run's excerpt.

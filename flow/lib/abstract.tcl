@@ -25,7 +25,10 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 if {$source_stage eq "final"} {
-  read_spef $build_dir/final_$corners.spef
+  # The kit has one set of extraction rules: the final stage writes the
+  # slow and fast corners' SPEF alike, and the slow one serves the typical
+  # view.
+  read_spef $build_dir/final_[expr {$corners eq "tt" ? "ss" : $corners}].spef
 } else {
   set_routing_layers -signal $min_route_layer-$max_route_layer \
     -clock $min_clock_layer-$max_route_layer

@@ -9,6 +9,7 @@
 # database that meets timing passes through unchanged.
 
 source [file dirname [info script]]/session.tcl
+source [file dirname [info script]]/markers.tcl
 
 set corners $repair_corners
 set clock_tree_built 1
@@ -27,12 +28,7 @@ set hold_miss  [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0}]
 # the repair reworks every region with a violation, which took as long as a
 # whole routing pass on the lane (run S1). The ECO then waits for a clean
 # route, and the misses stand.
-set route_markers 0
-if {[file exists $build_dir/reports/route_drc.rpt]} {
-  set file [open $build_dir/reports/route_drc.rpt]
-  set route_markers [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-}
+set route_markers [count_markers $build_dir/reports/route_drc.rpt]
 
 if {!$setup_miss && !$hold_miss} {
   set skip "timing met on the routed database, nothing to repair"
@@ -105,13 +101,7 @@ if {$skip ne ""} {
   # One pass, as the router reworks every region that still holds a violation.
   detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 \
     -droute_end_iter 1
-  set markers 0
-  if {[file exists $drc_report]} {
-    set file [open $drc_report]
-    set markers [regexp -all -line {^\s*violation type:} [read $file]]
-    close $file
-  }
-  puts "eco: $markers violations left"
+  puts "eco: [count_markers $drc_report] violations left"
 
   estimate_parasitics -global_routing
   report_timing_summary eco_estimate

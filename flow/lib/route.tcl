@@ -3,6 +3,7 @@
 # =============================================================================
 
 source [file dirname [info script]]/session.tcl
+source [file dirname [info script]]/markers.tcl
 
 set clock_tree_built 1
 open_stage grt
@@ -16,13 +17,7 @@ set route_passes 2
 detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 \
   -droute_end_iter $route_passes
 
-set markers 0
-if {[file exists $drc_report]} {
-  set file [open $drc_report]
-  set markers [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-}
-puts "route: $markers violations left"
+puts "route: [count_markers $drc_report] violations left"
 
 report_design_area
 save_stage route

@@ -134,43 +134,7 @@ foreach chain $stitched {
 # Connect
 # -----------------------------------------------------------------------------
 
-proc output_net {block flop} {
-  set pin [$flop findITerm QN]
-  set net [$pin getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "[$flop getName]_scan"]
-    $pin connect $net
-  }
-  return $net
-}
-
-# Removes a net that nothing reads any more, with the buffers that only fed
-# it. Placement's repair may have buffered a link.
-proc drop_if_unused {net} {
-  if {[llength [$net getBTerms]]} {
-    return
-  }
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      return
-    }
-    lappend drivers [$iterm getInst]
-  }
-  foreach inst $drivers {
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      set input [[$inst findITerm A] getNet]
-      odb::dbInst_destroy $inst
-      if {$input ne "NULL"} {
-        drop_if_unused $input
-      }
-    } else {
-      # A flop's own QN net that nothing else reads stays with it.
-      return
-    }
-  }
-  odb::dbNet_destroy $net
-}
+source [file dirname [info script]]/nets.tcl
 
 set freed {}
 foreach chain $chains {

@@ -206,43 +206,7 @@ proc port_net {block name} {
   return $net
 }
 
-proc output_net {block flop} {
-  set pin [$flop findITerm QN]
-  set net [$pin getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "[$flop getName]_scan"]
-    $pin connect $net
-  }
-  return $net
-}
-
-# Removes a net that nothing reads any more, with the tie cell or port
-# buffers that drove it.
-proc drop_if_unused {net} {
-  if {[llength [$net getBTerms]]} {
-    return
-  }
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      return
-    }
-    lappend drivers [$iterm getInst]
-  }
-  odb::dbNet_destroy $net
-  foreach inst $drivers {
-    set master [[$inst getMaster] getName]
-    if {[string match TIE* $master]} {
-      odb::dbInst_destroy $inst
-    } elseif {[string match BUF* $master]} {
-      set input [[$inst findITerm A] getNet]
-      odb::dbInst_destroy $inst
-      if {$input ne "NULL"} {
-        drop_if_unused $input
-      }
-    }
-  }
-}
+source [file dirname [info script]]/nets.tcl
 
 foreach chain $chains {
   lassign $chain bit clock order

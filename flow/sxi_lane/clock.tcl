@@ -98,7 +98,9 @@ foreach iterm $memory_clocks {
   $buffer setLocation {*}[$best getLocation]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  set net [odb::dbNet_create $block [$memory getName]_clock]
+  # The net takes a name of its own: a net and an instance of one name make
+  # the written netlist unreadable (run S1).
+  set net [odb::dbNet_create $block [$memory getName]_clock_net]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $iterm connect $net

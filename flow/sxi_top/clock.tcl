@@ -68,9 +68,8 @@ proc centre_of {iterms} {
   return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
-# Two groups by location, split along the wider side and refined by a few
-# rounds of nearest centre.
-proc split_sinks {sinks} {
+# Width and height of the box around the registers, in database units
+proc extent_of {sinks} {
   set xs {}
   set ys {}
   foreach iterm $sinks {
@@ -78,8 +77,15 @@ proc split_sinks {sinks} {
     lappend xs $x
     lappend ys $y
   }
-  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
-                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+               [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# Two groups by location, split along the wider side and refined by a few
+# rounds of nearest centre.
+proc split_sinks {sinks} {
+  lassign [extent_of $sinks] width height
+  set axis [expr {$width >= $height ? 0 : 1}]
   set keyed {}
   foreach iterm $sinks {
     lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
@@ -119,15 +125,8 @@ proc split_sinks {sinks} {
 }
 
 proc span_of {sinks} {
-  set xs {}
-  set ys {}
-  foreach iterm $sinks {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+  lassign [extent_of $sinks] width height
+  return [expr {max($width, $height) / double($::dbu)}]
 }
 
 set clones 0
@@ -305,7 +304,8 @@ set delay_count 0
 proc add_delay {iterm count} {
   for {set index 0} {$index < $count} {incr index} {
     set buffer [odb::dbInst_create $::block $::delay_master clock_delay_$::delay_count]
-    set net [odb::dbNet_create $::block clock_delay_$::delay_count]
+    # A net and an instance of one name make the netlist unreadable (run S1).
+    set net [odb::dbNet_create $::block clock_delay_${::delay_count}_net]
     incr ::delay_count
     $net setSigType CLOCK
     $buffer setLocation {*}[[$iterm getInst] getLocation]
