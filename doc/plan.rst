@@ -853,32 +853,36 @@ that made it.
 ================  ============================  ============================  ==================================
 Quantity          Budget                        Measured by                   Status
 ================  ============================  ============================  ==================================
-Cells per lane    about 32,000, limit           synthesis, ``signoff`` size   31,675 after synthesis (R2, R3)
-                  ``cells = 52000``
-Cells at the top  16,000 (estimate), limit      synthesis, ``signoff`` size   29,568 after synthesis (R3)
+Cells per lane    about 32,000, limit           synthesis, ``signoff`` size   31,675 after synthesis, 34,996
+                  ``cells = 52000``                                           routed without fill (S1)
+Cells at the top  16,000 (estimate), limit      synthesis, ``signoff`` size   29,587 after synthesis (C6)
                   ``cells = 32000``
-Lane utilization  52% on 138.24 x 125.55 um     utilization script, placed    51.1% placed (R2, R3), routed lane
-                                                and routed lane               not yet measured
-Setup             section 2 corners and         ``signoff`` slack at both     lane +16.3 ps and top +0.1 ps,
-                  uncertainty                   levels, flat timing script    placed at SS with ideal clocks
-                                                                              (R3)
-Hold              section 2 corners and         ``signoff`` slack at both     not yet measured
-                  uncertainty                   levels, flat timing script
-Routing           no overflow                   global and detailed route of  top global route without overflow
-                                                each level                    (R3), detailed route not yet
-                                                                              measured
-Insertion delay   600 ps (300 + 250 + 50        flat timing script            not yet measured
-                  margin)
-Skew              100 ps (30 + 40 + 30)         flat timing script            not yet measured
-SLVT share        25% of cells per level        project script                not yet measured on the final
-                                                                              netlists
-Static IR drop    1.25% per level               ``signoff`` ir at each level  not yet measured
-DRC and LVS       clean at both levels          ``signoff``                   not yet measured
+Lane utilization  52% on 138.24 x 125.55 um     utilization script, placed    53.8% routed (S1)
+                                                and routed lane
+Setup             section 2 corners and         ``signoff`` slack at both     lane -28.8 ps routed and
+                  uncertainty                   levels, flat timing script    extracted (S1); top -9.8 ps after
+                                                                              the tree (C6)
+Hold              section 2 corners and         ``signoff`` slack at both     lane -41 ps from scan_en in shift
+                  uncertainty                   levels, flat timing script    mode (S1); top +3.1 ps after the
+                                                                              tree (C6)
+Routing           no overflow                   global and detailed route of  lane: no overflow, 2,174 router
+                                                each level                    violations after three passes
+                                                                              (S1); top: 78 overflows at global
+                                                                              route (C6)
+Insertion delay   600 ps (300 + 250 + 50        flat timing script            lane 219 to 267 ps from its pin
+                  margin)                                                     (S1); top registers 505 to 537 ps
+                                                                              (C6); flat timing not yet run
+Skew              100 ps (30 + 40 + 30)         flat timing script            lane 47 ps (S1), top 31 ps (C6)
+SLVT share        25% of cells per level        project script                lane 6.7% on the final netlist
+                                                                              (S1)
+Static IR drop    1.25% per level               ``signoff`` ir at each level  not run: the lane's netlist did
+                                                                              not load (S1)
+DRC and LVS       clean at both levels          ``signoff``                   lane: M4, M5 and V4 rule misses
+                                                                              and 109 shorts where the router
+                                                                              left violations (S1)
 First match       10 cycles                     ``bench_first_match_cycles``  10 (B1)
 Throughput        8 coordinates per operand     ``bench_coords_per_cycle``    8.064 (B1)
                   per cycle per lane
-Withdrawn macro   absent at both levels         netlist script                not yet measured on the final
-                                                                              netlists
 ================  ============================  ============================  ==================================
 
 14. Verification

@@ -56,3 +56,7 @@ had already dropped the double spacing of several of their root nets::
 ten rounds with its overflow, for detailed routing to take. Lowering the
 clock layers in that region, or building the gated trees without the double
 spacing rule, are the next changes if detailed routing cannot resolve it.
+
+The pictures ``images/top_place.png`` and ``images/top_place_cells.png`` show
+this placement of the top: eight lanes in two rows, the spine between them
+and the three channels.
