@@ -10,7 +10,7 @@ SHELL       := /bin/bash
 BUILD     ?= build
 THREADS   ?= 4
 # Detailed routing is most of a level's run time and takes more threads.
-ROUTE_THREADS ?= 12
+ROUTE_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 RTL       ?= rtl/sxi_pkg.sv $(filter-out rtl/sxi_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC  ?=

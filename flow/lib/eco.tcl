@@ -19,8 +19,9 @@ foreach corner $corners {
 }
 report_timing_summary eco_before
 
-# Scan shift paths are repaired too, as in the earlier stages.
+# Scan shift paths are repaired too, as in global routing.
 unset_case_analysis [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 set setup_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin}]
 set hold_miss  [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0}]
 

@@ -31,6 +31,10 @@ detailed_placement
 global_route -end_incremental {*}$congestion_options
 
 # Timing repair
+# scan_en is left free in repair so that shift paths get hold buffers. It
+# takes the earliest arrival that the shift mode gives it, against the
+# registers' mean clock arrival; without one its paths go untimed.
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 # In the lane, legalization and the new routes after one round took hold
 # slack from +5 ps down to -24 ps, so a second round runs on those routes.
 foreach round {1 2} {

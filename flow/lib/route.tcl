@@ -9,11 +9,12 @@ set clock_tree_built 1
 open_stage grt
 
 set drc_report $build_dir/reports/route_drc.rpt
-# Bounded, so that a layout that does not converge still ends with its
-# violations listed. A pass took about 40 minutes on the lane at eight
-# threads (run C6). The router counts its passes from 0, so an end of 2
-# runs three: 15,868, 2,804 and 2,174 violations on the lane (run S1).
-set route_passes 2
+# The first three passes rip up and reroute everything; from the fourth on
+# the router repairs only around its markers, which is where the lane's
+# 2,174 violations after three passes (run S1) have to be resolved. It stops
+# early once no violation is left, and the bound keeps a layout that does not
+# converge to a known run time with its violations listed.
+set route_passes 20
 detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 \
   -droute_end_iter $route_passes
 

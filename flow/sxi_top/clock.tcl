@@ -278,8 +278,11 @@ set tree_names {}
 foreach net $tree_nets {
   lappend tree_names [$net getName]
 }
+# The root of every gated tree would take double spacing, and the switch's
+# hundreds of small gated trees then overflowed global routing in the spine
+# (run C6). No tree here is long enough to need it.
 clock_tree_synthesis -clk_nets [join $tree_names] -root_buf $clock_buffer -buf_list $clock_buffer \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # -----------------------------------------------------------------------------
 # Balance against the lanes

@@ -2,8 +2,10 @@
 # grt.tcl : top global route settings
 # =============================================================================
 
-# Global routing of the top left 78 overflows after 50 rounds of rip-up (run
-# C6), on M4 around the switch's buffers, where the gated clock nets of the
-# cloned gates must use M4 and above. The route is taken with its overflow
-# after ten rounds, and detailed routing resolves or lists what is left.
+# The spine carries the switch's buses across every column, and global
+# routing leaves a few gcells over capacity where the supply via stacks of
+# both rails fall into one gcell. With no double spacing on the gated trees,
+# 41 overflows were left after ten rounds of rip-up (run S2), against 78 and
+# no end in sight with it (run C6). Detailed routing resolves the rest or
+# lists it.
 set congestion_options {-allow_congestion -congestion_iterations 10}
