@@ -3,5 +3,7 @@
 # =============================================================================
 
 read_db $::env(DATABASE)
+source [file dirname [info script]]/../flow/lib/port_names.tcl
+free_port_names
 write_verilog $::env(NETLIST)
 puts "scan_netlist: $::env(DATABASE) written to $::env(NETLIST)"

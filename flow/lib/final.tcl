@@ -22,6 +22,9 @@ check_placement -verbose
 # Supplies of every cell added since placement
 global_connect
 
+source [file dirname [info script]]/port_names.tcl
+free_port_names
+
 # Database, layout and netlist
 # Extraction drops the router's patches from the open database, so the
 # database and the DEF are written ahead of it.
