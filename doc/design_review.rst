@@ -42,15 +42,18 @@ listed in runs/README.rst.
 +-------+------------------------------------------+----------+--------------------------------------+--------------------------+
 | DR-5  | An output register behind a clock gate   | medium   | The gate enable is forced on while   | ``signoff`` gatesim from |
 |       | enabled by ready or not valid keeps its  |          | its domain reset is asserted         | all ones (synthesized    |
-|       | power-up content through reset, because  |          | (spec. 3.1).                         | lane in run S1; routed   |
-|       | ready is low, and a beat with a random   |          |                                      | lane open), four-state   |
-|       | tag leaves after reset.                  |          |                                      | Icarus run (CI)          |
+|       | power-up content through reset, because  |          | (spec. 3.1).                         | lane and top, routed     |
+|       | ready is low, and a beat with a random   |          |                                      | netlists in run S2),     |
+|       | tag leaves after reset.                  |          |                                      | four-state Icarus run    |
+|       |                                          |          |                                      | (CI)                     |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------------+
 | DR-6  | ``scan_en`` was held by case analysis in | medium   | ``scan_en`` is a timed input in      | ``signoff`` timing in    |
-|       | both modes, so its nets to scan flops    |          | ``shift``, and only ``test_mode`` is | shift mode (lane, run    |
-|       | and clock gates were timed in no mode,   |          | held there (spec. 3).                | S1: timed, hold open),   |
-|       | which sign-off rejects.                  |          |                                      | scan shift simulation    |
-|       |                                          |          |                                      | (placed lane in CI)      |
+|       | both modes, so its nets to scan flops    |          | ``shift``, and only ``test_mode`` is | shift mode (run S2:      |
+|       | and clock gates were timed in no mode,   |          | held there (spec. 3).                | timed at both levels,    |
+|       | which sign-off rejects.                  |          |                                      | lane hold -1.8 ps open), |
+|       |                                          |          |                                      | scan shift simulation    |
+|       |                                          |          |                                      | (placed lane in CI,      |
+|       |                                          |          |                                      | final netlists in S2)    |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------------+
 | DR-7  | Lane 0 sends to port 0 and lane 4 to     | medium   | The switch has a buffer per column   | ``test=portstall``, run  |
 |       | port 1, both in column 0. With           |          | and port with credits, and a lane    | B1                       |
@@ -62,8 +65,8 @@ listed in runs/README.rst.
 | DR-8  | An outline of 111 x 101 um at 52% leaves | medium   | The outline is sized for the growth  | lane placement in runs   |
 |       | 0.089 um² per cell for 26,000 cells,     |          | after synthesis and was set again    | R1 to R3 (51.1%),        |
 |       | with no room for hold buffers at about   |          | from the first placed lane. The top  | utilization script on    |
-|       | 380 macro inputs or for the growth of 8  |          | follows from it (spec. 9).           | the routed lane (53.8%,  |
-|       | to 24% after synthesis. The lane lands   |          |                                      | run S1)                  |
+|       | 380 macro inputs or for the growth of 8  |          | follows from it (spec. 9).           | the routed lane (53.2%,  |
+|       | to 24% after synthesis. The lane lands   |          |                                      | run S2)                  |
 |       | at 54 to 57%.                            |          |                                      |                          |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------------+
 | DR-9  | At 8 coordinates per cycle the eight     | medium   | The sustained run uses operands      | ``test=workload``,       |

@@ -89,6 +89,13 @@ stage  = "layout"
 reason = "scan flops are swapped and stitched after placement"
 
 # Lane-level bench, driving the partition's own ports
+# Bits 127:110 of a result beat are zero (interface specification, result
+# beat layout), so synthesis drives them from tie cells.
+[[allow]]
+what   = "constant_output"
+names  = ["out_data[110]", "out_data[111]", "out_data[112]", "out_data[113]", "out_data[114]", "out_data[115]", "out_data[116]", "out_data[117]", "out_data[118]", "out_data[119]", "out_data[120]", "out_data[121]", "out_data[122]", "out_data[123]", "out_data[124]", "out_data[125]", "out_data[126]", "out_data[127]"]
+reason = "bits 127:110 of a result beat are zero by the interface specification"
+
 [[extra_bench]]
 top      = "sxi_lane_tb"
 files    = ["tb/sxi_lane_tb.sv"]

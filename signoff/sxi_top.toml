@@ -31,6 +31,18 @@ name = "shift"
 sdc  = ["constraints/sxi_top.shift.sdc"]
 
 # Scan flops and chains are added by the flow after synthesis
+# Bits 127:110 of a result beat are zero (interface specification, result
+# beat layout), so synthesis drives them from tie cells at every port.
+[[allow]]
+what   = "constant_output"
+names  = [
+  "res0_data[110]", "res0_data[111]", "res0_data[112]", "res0_data[113]", "res0_data[114]", "res0_data[115]", "res0_data[116]", "res0_data[117]", "res0_data[118]", "res0_data[119]", "res0_data[120]", "res0_data[121]", "res0_data[122]", "res0_data[123]", "res0_data[124]", "res0_data[125]", "res0_data[126]", "res0_data[127]",
+  "res1_data[110]", "res1_data[111]", "res1_data[112]", "res1_data[113]", "res1_data[114]", "res1_data[115]", "res1_data[116]", "res1_data[117]", "res1_data[118]", "res1_data[119]", "res1_data[120]", "res1_data[121]", "res1_data[122]", "res1_data[123]", "res1_data[124]", "res1_data[125]", "res1_data[126]", "res1_data[127]",
+  "res2_data[110]", "res2_data[111]", "res2_data[112]", "res2_data[113]", "res2_data[114]", "res2_data[115]", "res2_data[116]", "res2_data[117]", "res2_data[118]", "res2_data[119]", "res2_data[120]", "res2_data[121]", "res2_data[122]", "res2_data[123]", "res2_data[124]", "res2_data[125]", "res2_data[126]", "res2_data[127]",
+  "res3_data[110]", "res3_data[111]", "res3_data[112]", "res3_data[113]", "res3_data[114]", "res3_data[115]", "res3_data[116]", "res3_data[117]", "res3_data[118]", "res3_data[119]", "res3_data[120]", "res3_data[121]", "res3_data[122]", "res3_data[123]", "res3_data[124]", "res3_data[125]", "res3_data[126]", "res3_data[127]",
+]
+reason = "bits 127:110 of a result beat are zero by the interface specification"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
