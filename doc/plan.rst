@@ -754,17 +754,18 @@ lane registers, using the lane insertion delay from the lane abstract.
 
 The 600 ps insertion delay and the 100 ps skew are shared as below. The
 budgets were set before the trees were built; the measured column gives the
-trees at global route at SS, from each level's own pin (runs C3, C6).
+routed trees at SS, from each level's own pin, and the flat timing (run S2).
 
 ================================================  ==========  ================  ==========================
 Segment                                           Delay (ps)  Skew (ps)         Measured at SS
 ================================================  ==========  ================  ==========================
-Block pin to a lane clock pin (about 400 um)      300         30 between lanes  not yet extracted
-Lane clock pin to a lane register or macro        250         40 within a lane  240.5 to 287.8 (C6)
-Top registers against the mean lane arrival       (balanced)  30                505.4 to 536.6 from the
-                                                                                block pin (C6, tree stage)
+Block pin to a lane clock pin (about 400 um)      300         30 between lanes  not separately extracted
+Lane clock pin to a lane register or macro        250         40 within a lane  215.5 to 265.5, routed (S2)
+Top registers against the mean lane arrival       (balanced)  30                483.6 to 591.6 from the
+                                                                                block pin, routed (S2)
 Margin                                            50
-Total                                             600         100               flat timing not yet run
+Total                                             600         100               flat: 591.6 at most, 211
+                                                                                over every clock pin (S2)
 ================================================  ==========  ================  ==========================
 
 Both trees use SLVT buffers (``BUFx12_ASAP7_75t_SL``, and ``BUFx24`` for the
@@ -853,33 +854,33 @@ that made it.
 ================  ============================  ============================  ==================================
 Quantity          Budget                        Measured by                   Status
 ================  ============================  ============================  ==================================
-Cells per lane    about 32,000, limit           synthesis, ``signoff`` size   31,675 after synthesis, 34,996
-                  ``cells = 52000``                                           routed without fill (S1)
-Cells at the top  16,000 (estimate), limit      synthesis, ``signoff`` size   29,587 after synthesis (C6)
-                  ``cells = 32000``
-Lane utilization  52% on 138.24 x 125.55 um     utilization script, placed    53.8% routed (S1)
+Cells per lane    about 32,000, limit           synthesis, ``signoff`` size   31,675 after synthesis, 34,417
+                  ``cells = 52000``                                           routed without fill (S2)
+Cells at the top  16,000 (estimate), limit      synthesis, ``signoff`` size   29,587 after synthesis, 39,782
+                  ``cells = 32000``                                           routed without fill (S2)
+Lane utilization  52% on 138.24 x 125.55 um     utilization script, placed    53.2% routed (S2)
                                                 and routed lane
-Setup             section 2 corners and         ``signoff`` slack at both     lane -28.8 ps routed and
-                  uncertainty                   levels, flat timing script    extracted (S1); top -9.8 ps after
-                                                                              the tree (C6)
-Hold              section 2 corners and         ``signoff`` slack at both     lane -41 ps from scan_en in shift
-                  uncertainty                   levels, flat timing script    mode (S1); top +3.1 ps after the
-                                                                              tree (C6)
-Routing           no overflow                   global and detailed route of  lane: no overflow, 2,174 router
-                                                each level                    violations after three passes
-                                                                              (S1); top: 78 overflows at global
-                                                                              route (C6)
-Insertion delay   600 ps (300 + 250 + 50        flat timing script            lane 219 to 267 ps from its pin
-                  margin)                                                     (S1); top registers 505 to 537 ps
-                                                                              (C6); flat timing not yet run
-Skew              100 ps (30 + 40 + 30)         flat timing script            lane 47 ps (S1), top 31 ps (C6)
-SLVT share        25% of cells per level        project script                lane 6.7% on the final netlist
-                                                                              (S1)
-Static IR drop    1.25% per level               ``signoff`` ir at each level  not run: the lane's netlist did
-                                                                              not load (S1)
-DRC and LVS       clean at both levels          ``signoff``                   lane: M4, M5 and V4 rule misses
-                                                                              and 109 shorts where the router
-                                                                              left violations (S1)
+Setup             section 2 corners and         ``signoff`` slack at both     lane +6.8 ps, top -148.0 ps,
+                  uncertainty                   levels, flat timing script    flat -148.0 ps, routed and
+                                                                              extracted (S2)
+Hold              section 2 corners and         ``signoff`` slack at both     lane -1.8 ps from scan_en in
+                  uncertainty                   levels, flat timing script    shift mode, top -3.5 ps, flat
+                                                                              -25.1 ps at FF (S2)
+Routing           no overflow                   global and detailed route of  lane: no overflow, 2 router
+                                                each level                    violations; top: 102 overflows
+                                                                              at global route, 38 router
+                                                                              violations (S2)
+Insertion delay   600 ps (300 + 250 + 50        flat timing script            591.6 ps at most, flat at SS
+                  margin)                                                     (S2)
+Skew              100 ps (30 + 40 + 30)         flat timing script            211 ps over every clock pin,
+                                                                              188 ps over registers (S2)
+SLVT share        25% of cells per level        project script                lane 6.9%, top 7.6% on the final
+                                                                              netlists (S2)
+Static IR drop    1.25% per level               ``signoff`` ir at each level  lane 0.51% VDD, 0.70% VSS
+                                                                              (S2); top 0.49% VDD, 0.42% VSS
+DRC and LVS       clean at both levels          ``signoff``                   lane: pass (S2); top: 2 shorts
+                                                                              in the LVS trace, DRC not yet
+                                                                              reported (S2)
 First match       10 cycles                     ``bench_first_match_cycles``  10 (B1)
 Throughput        8 coordinates per operand     ``bench_coords_per_cycle``    8.064 (B1)
                   per cycle per lane

@@ -11,28 +11,38 @@ result crossbar from the eight lanes to four ports, and the registers. The
 block is built on ASAP7 at 900 MHz, with six SRAM macros in each lane (48 in
 all) and no use of the withdrawn 256x128 macro.
 
-<img src="runs/images/lane_final_signals.png" width="320" alt="Routed lane: fine stores west and east, summary stores at the north centre, signal routing over the logic">
+<img src="runs/images/lane_final_signals.png" width="320" alt="Routed lane: fine stores west and east, summary stores at the north centre, signal routing over the logic"> <img src="runs/images/top_final_signals.png" width="480" alt="Routed top: eight lanes in two rows, the switch and distributor routed in the spine between them">
 
-The routed lane (run S1): fine stores A (west) and B (east) with their pins
-toward the compare logic, summary stores at the north centre, pins on the
-south edge, cells spread over the free core at a placement density of 0.50.
+The routed lane and top (run S2). In the lane, fine stores A (west) and B
+(east) face the compare logic, the summary stores sit at the north centre
+and the pins on the south edge. At the top, the eight lanes stand in two
+rows, and the spine between them holds the distributor, the dispatcher, the
+result switch and the registers.
 
 **Status: not signed off.** The RTL is frozen at 5d599f5 (specification,
-section 15). The lane is routed in three passes of the router, with 2,174
-violations left, and has its final database, GDS and views; its whole
-sign-off run (run S1, `runs/s1_signoff_lane.txt`) passes the function,
-placement, grid, macro, clock and constraint checks and leaves setup at
--28.8 ps into the fine macros. It also found a fault of the flow: the lane's
-clock script gave six macro clock buffers and their nets one name, which
-makes the written netlist illegal Verilog, so equivalence, gate simulation,
-power, IR drop and the scan shift on the routed lane could not run. The
-script is fixed and the lane is to be rebuilt from its tree. The top is
-placed and has its clock tree with setup at -9.8 ps and hold met (run C6),
-built against lane views from the lane's global route; its global route ends
-with overflow around the switch's gated clock nets and it has not been
-routed in detail, so it has no GDS or sign-off run yet, and the flat timing
-across both levels has not run. Every open check stands in
-`signoff/pending` with its reason.
+section 15). Both levels are routed and have their final databases, GDS and
+views, and each has had a whole sign-off run (run S2, excerpts in `runs/`).
+
+The lane is routed to 2 router violations (M4 spacing at a pin of each upper
+fine store) and meets setup at every corner, with IR drop at 0.51% (VDD)
+and 0.70% (VSS). Function, equivalence, gate simulation, crossings, DRC, LVS
+trace, grid, power and the scan shift pass. Three items stay open: the two
+router violations, hold at -1.8 ps on `scan_en` in shift mode at FF, and
+`scan_out[0]` without a port buffer.
+
+The top is routed to 38 router violations, 37 of them its own pins on M6 at
+the west and east die edges beside the power straps. Its clock tree was
+balanced on placement estimates of the clock wires, and with the routed
+wires its registers spread from 484 to 592 ps at SS (108 ps of skew); setup
+misses by 148 ps on the spine path from column 3 to result port 2. The flat
+timing across both levels reads -148.0 ps setup at SS, -25.1 ps hold at FF
+(lane outputs into the switch), insertion up to 591.6 ps and 211 ps of
+spread over every clock pin, SRAM clocks included. The top's whole run (S2) has reported every check but DRC, which was still
+working through its 372 windows of the GDS when this was written: it passes
+the function, equivalence, gate simulation, power, IR drop and grid checks,
+and leaves crossings, routing, the LVS trace, macros, slack, clocks and
+electrical open. Every open
+check stands in `signoff/pending` with its reason.
 
 ## Targets and results
 
@@ -41,25 +51,23 @@ figure and the run that measured it (runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `core_clk` setup, lane, SS with OCV | 1.111 ns, slack >= 0 | -28.8 ps routed and extracted (15 endpoints at fine macro inputs) | S1 |
-| `core_clk` setup, top, SS with OCV | 1.111 ns, slack >= 0 | -9.8 ps after the tree, placement wires | C6 |
-| Hold at SS and FF | slack >= 0 | lane -0.05 ps at a port, -41 ps on scan_en in shift mode (S1); top +3.1 ps after the tree (C6) | S1, C6 |
+| `core_clk` setup, lane, SS with OCV | 1.111 ns, slack >= 0 | +6.8 ps routed and extracted (sign-off), +2.4 ps at a port | S2 |
+| `core_clk` setup, top, SS with OCV | 1.111 ns, slack >= 0 | -148.0 ps routed and extracted, 25 endpoints (sign-off and flat timing) | S2 |
+| Hold at SS and FF | slack >= 0 | lane +1.6 ps, -1.8 ps on scan_en in shift mode at FF; top -3.5 ps at FF; flat -25.1 ps at FF, lane outputs into the switch | S2 |
 | First match, descriptor to record | at most 10 cycles | 10 | bench, workload |
 | Throughput per lane | 8 coordinates per operand per cycle | 8.064 | bench, workload |
 | Cells per lane (estimate 26,000) | synthesis at most 78,000 | 31,675 | R3 |
-| Cells at the top (estimate 16,000) | synthesis at most 48,000 | 29,587 | C6 |
-| SLVT share | at most 25% of cells | lane 8.9%, top 4.7% (synthesis) | C6 |
-| Lane outline, utilization | about 1.1:1, 52% | 139.3 x 126.6 um, 54% routed | S1 |
+| Cells at the top (estimate 16,000) | synthesis at most 48,000 | 29,587 (39,782 routed) | S2 |
+| SLVT share | at most 25% of cells | lane 6.9%, top 7.6% (routed) | S2 |
+| Lane outline, utilization | about 1.1:1, 52% | 139.3 x 126.6 um, 53.2% routed | S2 |
 | Top outline | about 2:1, channels at most 12 um | 590.3 x 303.5 um, channels 11.0 um | R3 |
-| Insertion delay, skew | 600 ps, 100 ps | lane 219 to 267 ps from its pin (S1); top registers 505 to 537 ps from the block pin, skew 31 ps (C6, tree stage); flat timing not run | S1, C6 |
-| Static IR drop | 1.25% per level | not run: the lane's netlist did not load (S1) | S1 |
+| Insertion delay, skew | 600 ps, 100 ps | flat timing at SS: 591.6 ps at most, 211 ps over every clock pin (188 ps over registers); lane 216 to 266 ps from its pin; top registers 484 to 592 ps | S2 |
+| Static IR drop | 1.25% per level | lane 0.51% VDD, 0.70% VSS; top 0.49% VDD, 0.42% VSS | S2 |
 | Withdrawn macro | in no netlist | absent at both levels | CI, check_withdrawn |
-| Routing, DRC, LVS | clean | lane 2,174 router violations after three passes, 109 shorts in the GDS trace (S1); top not routed | S1 |
+| Routing, DRC, LVS | clean | lane 2 router violations, DRC and LVS trace pass; top 38 router violations, 2 shorts in the LVS trace, DRC running at this commit | S2 |
 
 Timing figures rest on the SRAM macros' typical-only Liberty with a 10%
-derate. The top's tree was built against lane views written from the lane's
-global route, and the top's figures use placement wires; they are estimates
-until the top is routed and signed off.
+derate.
 
 ## Use
 
@@ -85,7 +93,7 @@ checkout to GDS, then `signoff run` on both levels and the scripts below),
 the final databases) and `make flat-timing`, and `make clean`. The top's
 stages up to detailed routing read lane views written from the lane's global
 route (`build/sxi_lane/abstract_early`), its ECO and later stages the routed
-lane's views. Detailed routing runs at `ROUTE_THREADS` (12). The
+lane's views. Detailed routing runs at `ROUTE_THREADS` (8). The
 build folder is `build/`.
 
 ## Tools
