@@ -173,8 +173,8 @@ The earliest pins are the lanes' SRAM clocks, which the lane's tree drives
 early on purpose; the earliest register is at 404.0 ps, so registers alone
 spread by 188 ps at SS. The hold misses run from the lanes' output registers
 (``u_lane2/out_data[89]_reg``) into the switch's push registers of the same
-column, which the top clocks later than the lane views promised. Both follow
-from the top tree's balance on placement estimates.
+column, which the routed top clocks later than its tree was balanced for.
+Both follow from the top tree's balance on placement estimates.
 
 The project's scripts on the final databases::
 
