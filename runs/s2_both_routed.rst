@@ -138,11 +138,15 @@ placement, parasitics, corners, power, IR drop (0.49% on VDD, 0.42% on VSS,
 with each lane's power as its views give it), constraints and exceptions;
 their rows from before the route are removed. Open, each with its row:
 
-- crossings: 85 crossings of the register bridge have no ``[[crossing]]``
-  entry, as the top's configuration lists none yet. The tool's drafts name
-  the request and acknowledge toggles (synchronisers), the two registered
-  resets, and the holding and read data registers (to be listed as
-  qualified by the toggles, as the specification's section 3.2 describes);
+- crossings: 85 crossings of the register bridge in func mode and 126 in
+  shift mode had no ``[[crossing]]`` entry, as the top's configuration
+  listed none. They are now listed as the specification's section 3.2
+  describes them: the request and acknowledge toggles as synchronisers, the
+  registered resets as resets in func mode, the holding and read data
+  registers as qualified by the toggles, and in shift mode the test-mode
+  reset bypass as other. ``signoff run signoff/sxi_top.toml --only
+  crossings`` then passed; its only failure was this check's pending row,
+  now removed;
 - routing and lvs: the 38 router violations, with 6 shorts of M6 pins to the
   straps at the die edges, which the GDS trace finds as 2 shorted groups;
 - macros: the lane LEF read at sign-off (from the final lane) differs from

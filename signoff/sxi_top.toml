@@ -30,6 +30,38 @@ sdc  = ["constraints/sxi_top.func.sdc"]
 name = "shift"
 sdc  = ["constraints/sxi_top.shift.sdc"]
 
+# Register bridge crossings (specification, section 3.2)
+# In shift mode test_mode makes each registered reset the other domain's
+# reset directly, so that scan controls both domains.
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["u_bridge.reg_rst_q_reg", "core_rst_n_pin_q_reg"]
+reason = "in test mode each registered reset is the other domain's reset, bypassing its synchronizer under scan control"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.request_toggle_reg", "u_bridge.ack_toggle_reg"]
+reason = "request and acknowledge toggles, three stages each"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n_pin_q_reg", "u_bridge.reg_rst_q_reg"]
+reason = "registered reset of each domain, two stages into the other"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.hold_write_reg", "u_bridge.hold_addr[*]_reg", "u_bridge.hold_wdata[*]_reg"]
+to     = ["access_write_reg", "access_addr[*]_reg", "access_wdata[*]_reg"]
+reason = "holding registers are loaded before the request toggle flips, and the core side copies them only on take, which follows from the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["access_rdata[*]_reg"]
+to     = ["reg_rdata[*]_reg"]
+reason = "read data is held from the access until the next request, and the reg side takes it on complete, which follows from the acknowledge synchronizer"
+
 # Scan flops and chains are added by the flow after synthesis
 # Bits 127:110 of a result beat are zero (interface specification, result
 # beat layout), so synthesis drives them from tie cells at every port.

@@ -40,8 +40,9 @@ timing across both levels reads -148.0 ps setup at SS, -25.1 ps hold at FF
 spread over every clock pin, SRAM clocks included. The top's whole run (S2) has reported every check but DRC, which was still
 working through its 372 windows of the GDS when this was written: it passes
 the function, equivalence, gate simulation, power, IR drop and grid checks,
-and leaves crossings, routing, the LVS trace, macros, slack, clocks and
-electrical open. Every open
+and leaves routing, the LVS trace, macros, slack, clocks and electrical
+open; its crossings, unlisted in that run, passed once the bridge's
+crossings were listed. Every open
 check stands in `signoff/pending` with its reason.
 
 ## Targets and results
