@@ -150,8 +150,11 @@ their rows from before the route are removed. Open, each with its row:
 - routing and lvs: the 38 router violations, with 6 shorts of M6 pins to the
   straps at the die edges, which the GDS trace finds as 2 shorted groups;
 - macros: the lane LEF read at sign-off (from the final lane) differs from
-  the one the top was laid out with (from the lane's global route) in 12
-  obstruction layers, the fill's implant layers among them;
+  the one the top was laid out with (from the lane's global route) on all
+  12 obstruction layers, M1 to M6 and the six implant layers: the final
+  lane's fill takes each obstruction to 126.329 um, against 126.234 um.
+  Writing the early view with fill in place (in its own session only) would
+  make the two alike;
 - slack: setup -148.0 ps at SS (25 endpoints), hold -3.5 ps at FF (1);
 - clocks: clock slew 70 ps at TT at 9 switch registers, limit 60 ps;
 - electrical: 425 pins over the slew limit at SS, the worst 2.06 ns, among
