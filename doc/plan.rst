@@ -878,9 +878,9 @@ SLVT share        25% of cells per level        project script                la
                                                                               netlists (S2)
 Static IR drop    1.25% per level               ``signoff`` ir at each level  lane 0.51% VDD, 0.70% VSS
                                                                               (S2); top 0.49% VDD, 0.42% VSS
-DRC and LVS       clean at both levels          ``signoff``                   lane: pass (S2); top: 2 shorts
-                                                                              in the LVS trace, DRC not yet
-                                                                              reported (S2)
+DRC and LVS       clean at both levels          ``signoff``                   lane: pass (S2); top: 32 DRC
+                                                                              misses and 2 shorts in the LVS
+                                                                              trace at its edge pins (S2)
 First match       10 cycles                     ``bench_first_match_cycles``  10 (B1)
 Throughput        8 coordinates per operand     ``bench_coords_per_cycle``    8.064 (B1)
                   per cycle per lane

@@ -34,9 +34,9 @@ C6    72390f8   sxi_lane  detailed route   n/a        n/a       n/a      0      
 C6    5d599f5   sxi_top   clock tree       -9.8       -16.7     +3.1     n/a         n/a    134 hold buffers, skew 31 ps
 C6    5d599f5   sxi_top   global route     n/a        n/a       n/a      78          n/a    stopped by GRT-0116
 S1    11114fa   sxi_lane  final, GDS       -28.8      -122.6    -41.3    0           2,174  34,996 cells, 53.8%; signoff FAIL
-S2    946cfc4   sxi_lane  final, GDS       +2.4       0         +1.6     0           2      route 240 min, 18 passes; skew 50 ps
+S2    946cfc4   sxi_lane  final, GDS       +2.4       0         +1.6     0           2      34,417 cells, 53.2%; signoff FAIL
 S2    946cfc4   sxi_top   global route     -154.5     -355.0    +5.0     102         n/a    registers 526 to 633 ps, skew 107 ps
-S2    946cfc4   sxi_top   final, GDS       -148.0     -521.4    -9.5     102         38     39,782 cells; route 109 min
+S2    946cfc4   sxi_top   final, GDS       -148.0     -521.4    -9.5     102         38     39,782 cells; signoff FAIL
 ====  ========  ========  ===============  =========  ========  =======  ==========  =====  =========================
 
 Sign-off runs of the function group are listed in the same way.

@@ -161,10 +161,22 @@ their rows from before the route are removed. Open, each with its row:
   them the scan-enable pins of the cloned clock gates, which the clones
   joined after placement's repair.
 
-The DRC check draws 372 windows of the top's GDS; at about 3.5 windows a
-minute it had not reported when this record was written, so the top's run
-has no verdict yet, and ``s2_signoff_top.txt`` holds every check that had
-reported by then.
+The DRC check drew 372 of the die's 1,860 windows and took 92 minutes. It
+found 32 misses of rules that stock blocks keep, all at the top's own pins
+at the die edges: M6 spacing (24) and M6 bends (6) at the west and east
+edges, and M4 spacing (2) at ``res0_data[31]``; 215,405 markers of 17 rules
+that stock blocks break too were not judged. The levels check stays open
+while the lane's own run is not a pass. The run ended::
+
+    SIGNOFF FAIL sxi_top (not signed off): 7 passed; failed: gatesim, equiv,
+    rtl, structure, placement, grid, antenna, power, ir, corners, parasitics,
+    sdc, constrained, exceptions, record; open: crossings, macros, routing,
+    drc, lvs, slack, clocks, electrical, levels; not applicable: frozen,
+    rebuilt, faults
+
+Every check listed as failed failed only on its pending row from before the
+route, and those rows are removed. The top's figures (power 6.9 mW on the
+workload run at TT, without the lanes) were written to ``runs/signoff.csv``.
 
 Flat timing (``scripts/flat_timing.py``, both final netlists with each
 level's SPEF, one corner a session, 528 s at SS and 465 s at FF)::

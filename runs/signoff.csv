@@ -14,3 +14,19 @@ sxi_lane,setup_slack_ns,0.002386
 sxi_lane,synth_cells,31675
 sxi_lane,timed_endpoints,38993
 sxi_lane,wire_length_um,322215
+sxi_top,bench_coords_per_cycle,8.064
+sxi_top,bench_fill_limited_coords_per_cycle,0.747
+sxi_top,bench_first_match_cycles,10
+sxi_top,cell_area_um2,7252.46
+sxi_top,core_area_um2,179153
+sxi_top,die_area_um2,179153
+sxi_top,excepted_endpoints,12293
+sxi_top,exceptions,11
+sxi_top,hold_slack_ns,-0.003499
+sxi_top,max_delays_ns,1.111
+sxi_top,period_ns,1.111
+sxi_top,power_mw,6.87834
+sxi_top,setup_slack_ns,-0.148031
+sxi_top,synth_cells,29587
+sxi_top,timed_endpoints,65235
+sxi_top,wire_length_um,765132

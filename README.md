@@ -37,12 +37,11 @@ wires its registers spread from 484 to 592 ps at SS (108 ps of skew); setup
 misses by 148 ps on the spine path from column 3 to result port 2. The flat
 timing across both levels reads -148.0 ps setup at SS, -25.1 ps hold at FF
 (lane outputs into the switch), insertion up to 591.6 ps and 211 ps of
-spread over every clock pin, SRAM clocks included. The top's whole run (S2) has reported every check but DRC, which was still
-working through its 372 windows of the GDS when this was written: it passes
-the function, equivalence, gate simulation, power, IR drop and grid checks,
-and leaves routing, the LVS trace, macros, slack, clocks and electrical
-open; its crossings, unlisted in that run, passed once the bridge's
-crossings were listed. Every open
+spread over every clock pin, SRAM clocks included. The top's first whole run (S2) passes the function, equivalence, gate
+simulation, power, IR drop and grid checks, and leaves routing, DRC and the
+LVS trace (its edge pins against the straps), macros, slack, clocks,
+electrical and levels open; its crossings, unlisted in that run, passed once
+the bridge's crossings were listed. Every open
 check stands in `signoff/pending` with its reason.
 
 ## Targets and results
@@ -65,7 +64,7 @@ figure and the run that measured it (runs/README.rst).
 | Insertion delay, skew | 600 ps, 100 ps | flat timing at SS: 591.6 ps at most, 211 ps over every clock pin (188 ps over registers); lane 216 to 266 ps from its pin; top registers 484 to 592 ps | S2 |
 | Static IR drop | 1.25% per level | lane 0.51% VDD, 0.70% VSS; top 0.49% VDD, 0.42% VSS | S2 |
 | Withdrawn macro | in no netlist | absent at both levels | CI, check_withdrawn |
-| Routing, DRC, LVS | clean | lane 2 router violations, DRC and LVS trace pass; top 38 router violations, 2 shorts in the LVS trace, DRC running at this commit | S2 |
+| Routing, DRC, LVS | clean | lane 2 router violations, DRC and LVS trace pass; top 38 router violations, 32 DRC misses and 2 shorts in the LVS trace, all at its edge pins | S2 |
 
 Timing figures rest on the SRAM macros' typical-only Liberty with a 10%
 derate.
