@@ -32,7 +32,7 @@ if {$source_stage eq "final"} {
 } else {
   set_routing_layers -signal $min_route_layer-$max_route_layer \
     -clock $min_clock_layer-$max_route_layer
-  set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+  set_route_adjustments
   global_route
   estimate_parasitics -global_routing
 }
@@ -41,6 +41,45 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corners -cell_name $design \
   $abstract_dir/${design}_$corners.lib
 
+# The obstruction of every occupied layer covers the whole outline. Written
+# as it comes, it ends where the level's last shape ends, which the fill
+# moves: 126.234 um from the global route against 126.329 um routed (run S2),
+# so that the top, laid out with the early view, could have routed over the
+# lane's fill.
+proc obstruct_outline {path} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set die   [$block getDieArea]
+  set outline [format "RECT %g %g %g %g ;" [expr {[$die xMin] / double($dbu)}] \
+    [expr {[$die yMin] / double($dbu)}] [expr {[$die xMax] / double($dbu)}] \
+    [expr {[$die yMax] / double($dbu)}]]
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  set in_obs 0
+  set rects 0
+  set out {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    } elseif {$in_obs && [regexp {^(\s*)RECT\s} $line -> indent]} {
+      set line "$indent$outline"
+      incr rects
+    }
+    lappend out $line
+  }
+  if {!$rects} {
+    error "abstract: no obstruction found in $path"
+  }
+  set file [open $path w]
+  puts -nonewline $file [join $out "\n"]
+  close $file
+  puts "abstract: $rects obstructions set to the outline"
+}
+
 if {$corners eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $abstract_dir/$design.lef
+  obstruct_outline $abstract_dir/$design.lef
 }

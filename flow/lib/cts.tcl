@@ -7,18 +7,31 @@ source [file dirname [info script]]/session.tcl
 set corners $repair_corners
 open_stage place
 
+# A level's clock script may balance its tree on the wires of a global route
+# instead of placement estimates. It then sets cts_parasitics to
+# global_routing and leaves an incremental route open, so that the repair
+# below reads the same wires.
+set cts_parasitics placement
+set congestion_options {}
+if {[file exists $root/flow/$level/grt.tcl]} {
+  source $root/flow/$level/grt.tcl
+}
+
 # Tree
 source $root/flow/$level/clock.tcl
 source $root/flow/scan/restitch.tcl
 global_connect
 detailed_placement
+if {$cts_parasitics eq "global_routing"} {
+  global_route -end_incremental {*}$congestion_options
+}
 
 # Port budgets count from the mean arrival at the registers, which exists
 # only once the tree is built, so the constraints are read again.
 set clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_parasitics -$cts_parasitics
 report_clock_tree cts_tree
 report_timing_summary cts_tree
 
@@ -34,11 +47,17 @@ set_case_analysis 0 [get_ports scan_en]
 global_connect
 
 # Legal placement
+if {$cts_parasitics eq "global_routing"} {
+  global_route -start_incremental
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+if {$cts_parasitics eq "global_routing"} {
+  global_route -end_incremental {*}$congestion_options
+}
 
-estimate_parasitics -placement
+estimate_parasitics -$cts_parasitics
 report_clock_tree cts
 report_timing_summary cts
 save_stage cts

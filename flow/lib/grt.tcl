@@ -16,7 +16,7 @@ if {[file exists $root/flow/$level/grt.tcl]} {
 }
 
 # Route
-set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+set_route_adjustments
 global_route -verbose -congestion_report_file $build_dir/reports/grt_congestion.rpt \
   {*}$congestion_options
 
@@ -24,7 +24,13 @@ estimate_parasitics -global_routing
 report_timing_summary grt_before_repair
 
 # Electrical repair
+# The functional constraints hold scan_en at 0, and repair passes over a
+# constant net: the top's scan enable, which the tree's cloned clock gates
+# had loaded after placement, reached their SE pins at 1.8 to 2.1 ns (run
+# S2). It is freed for the repair.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 global_connect
 global_route -start_incremental
 detailed_placement

@@ -49,6 +49,14 @@ proc open_stage {stage} {
   }
 }
 
+# Global routing capacity held back on each layer, from the level's
+# route_adjustments
+proc set_route_adjustments {} {
+  foreach {layer adjustment} $::route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
 proc read_constraints {} {
   source $::platform/setRC.tcl
   read_sdc $::sdc_func

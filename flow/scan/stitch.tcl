@@ -208,9 +208,29 @@ proc port_net {block name} {
 
 source [file dirname [info script]]/nets.tcl
 
+set port_buffer_master [[ord::get_db] findMaster [lindex $::buffer_cell 0]]
+
+# A point in the core next to a port's pin, for the cell that drives it
+proc location_near {bterm} {
+  set box  [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$::block getCoreArea]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$::port_buffer_master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$::port_buffer_master getHeight])}]
+  return [list $x $y]
+}
+
 foreach chain $chains {
   lassign $chain bit clock order
-  set previous [port_net $block "scan_in\[$bit\]"]
+  # scan_in reaches the first flop through a port buffer too.
+  set in [$block findBTerm "scan_in\[$bit\]"]
+  set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_scan_in_$bit]
+  set previous [odb::dbNet_create $block port_net_scan_in_$bit]
+  [$buffer findITerm A] connect [port_net $block "scan_in\[$bit\]"]
+  [$buffer findITerm Y] connect $previous
+  $buffer setLocation {*}[location_near $in]
+  $buffer setPlacementStatus PLACED
   foreach flop $order {
     set si [$flop findITerm SI]
     if {[$si getNet] ne "NULL"} {
@@ -220,10 +240,20 @@ foreach chain $chains {
     set previous [output_net $block $flop]
   }
 
+  # The chain's last flop drives scan_out through a port buffer of its own,
+  # as every other port has one; placement legalizes both buffers beside
+  # their pins. Without them, the lane's scan_out[0] and the top's
+  # scan_in[19] met a flop directly (run S2).
   set out [$block findBTerm "scan_out\[$bit\]"]
   set tied [$out getNet]
   $out disconnect
-  $out connect $previous
+  set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_scan_out_$bit]
+  set side [odb::dbNet_create $block port_net_scan_out_$bit]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $side
+  $out connect $side
+  $buffer setLocation {*}[location_near $out]
+  $buffer setPlacementStatus PLACED
   if {$tied ne "NULL"} {
     drop_if_unused $tied
   }

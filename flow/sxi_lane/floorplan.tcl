@@ -68,10 +68,16 @@ set fine_a_high [find_macro fakeram_256x64 *fine_a*u_high]
 set fine_b_low  [find_macro fakeram_256x64 *fine_b*u_low]
 set fine_b_high [find_macro fakeram_256x64 *fine_b*u_high]
 
+# The two halves stand 0.096 um apart. Abutted, the first read data pin of
+# the upper half lay 0.048 um from the lower half's M4 obstruction, where the
+# rules ask 0.072 um beside wide metal, and the router left that spacing
+# violation at both columns (run S2).
+set fine_gap 0.096
+
 set west_x $core_x0
 set east_x [expr {$core_x1 - $fine_width}]
 set low_y  [expr {$core_y1 - $fine_height}]
-set high_y [expr {$low_y - $fine_height}]
+set high_y [expr {$low_y - $fine_height - $fine_gap}]
 
 place_memory $fine_a_low  $west_x $low_y  MY
 place_memory $fine_a_high $west_x $high_y MY

@@ -51,4 +51,9 @@ set hold_margin     5
 set min_route_layer M2
 set max_route_layer M6
 set min_clock_layer M4
-set route_adjustment 0.25
+# Global routing capacity held back on each layer. With 0.25 on every layer,
+# M2 and M3 took 41% and 43% of their tracks against 14% and 13% on M5 and
+# M6, and detailed routing began with 16,116 violations, 4,941 of them M2
+# end-of-line keep-outs, and took 240 minutes (run S2). Less room low down
+# moves the longer wires up.
+set route_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.15}

@@ -209,6 +209,13 @@ set spine_y [expr {($spine_y0 + $spine_y1) / 2}]
 # construction. One tap of a column drives its two lane pins straight, the
 # other the tree of the spine registers around it, since the lanes bring
 # their own tree.
+#
+# The legs from the pin to the root and from the root to each branch are
+# about 150 um long. Left unbuffered, the tree builder's wire repair put a
+# buffer of its own choosing on each of them, a BUFx6f a third of the way
+# to the west branch and a BUFx16f at the root for the east one, and the
+# east lanes' pins came 60 ps after the west ones (run S2). Each of those
+# legs therefore gets a repeater at its midpoint, placed symmetrically.
 set trunk_master [[ord::get_db] findMaster $trunk_buffer]
 
 proc trunk_buffer {name x y input} {
@@ -228,13 +235,17 @@ set clock_net [[$block findBTerm core_clk] getNet]
 set sinks [$clock_net getITerms]
 
 set root_x [expr {([lindex $column_x 1] + [lindex $column_x 2]) / 2}]
-set trunk_root [trunk_buffer clock_root $root_x $spine_y $clock_net]
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set entry [trunk_buffer clock_entry $pin_x [expr {$spine_y / 2}] $clock_net]
+set trunk_root [trunk_buffer clock_root $root_x $spine_y $entry]
 
 set lane_taps  {}
 set spine_taps {}
 foreach {side first second} {west 0 1 east 2 3} {
   set branch_x [expr {([lindex $column_x $first] + [lindex $column_x $second]) / 2}]
-  set branch   [trunk_buffer clock_branch_$side $branch_x $spine_y $trunk_root]
+  set middle   [trunk_buffer clock_middle_$side [expr {($root_x + $branch_x) / 2}] $spine_y $trunk_root]
+  set branch   [trunk_buffer clock_branch_$side $branch_x $spine_y $middle]
   foreach column [list $first $second] {
     set x [lindex $column_x $column]
     lappend lane_taps  [trunk_buffer clock_lanes_$column $x $spine_y $branch]
@@ -284,6 +295,34 @@ foreach net $tree_nets {
 clock_tree_synthesis -clk_nets [join $tree_names] -root_buf $clock_buffer -buf_list $clock_buffer \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
+# The trunk stays as built: a buffer that wire repair put on one of its
+# legs would unbalance it. Each trunk buffer's input is traced back to the
+# trunk buffer or port that drives it, and any other buffer on the way goes.
+proc trunk_inst {inst} {
+  return [regexp {^clock_(entry|root|middle_[a-z]+|branch_[a-z]+|lanes_[0-9]|spine_[0-9])$} \
+    [$inst getName]]
+}
+set foreign {}
+foreach inst [$block getInsts] {
+  if {![trunk_inst $inst]} {
+    continue
+  }
+  set net [[$inst findITerm A] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set upstream [$driver getInst]
+    if {[trunk_inst $upstream] || ![string match BUF* [[$upstream getMaster] getName]]} {
+      break
+    }
+    lappend foreign [$upstream getName]
+    set net [[$upstream findITerm A] getNet]
+  }
+}
+set foreign [lsort -unique $foreign]
+if {[llength $foreign]} {
+  remove_buffers {*}$foreign
+}
+puts "clock: [llength $foreign] repair buffers taken off the trunk"
+
 # -----------------------------------------------------------------------------
 # Balance against the lanes
 # -----------------------------------------------------------------------------
@@ -294,8 +333,20 @@ clock_tree_synthesis -clk_nets [join $tree_names] -root_buf $clock_buffer -buf_l
 # each spine tap for the column's latest register, ahead of each clock gate
 # or ungated leaf driver for its branch's median, and ahead of each leaf
 # driver for what is left.
+#
+# The latencies come from a global route of the whole design. Balanced on
+# placement estimates, the registers spread from 504 to 534 ps at SS after
+# the tree, from 526 to 633 ps on the next stage's global route and from 484
+# to 592 ps routed, and the spread cost the spine paths up to 87 ps of
+# setup (run S2). The route stays open in incremental mode, so that each
+# pass routes its new buffers, and the repair that follows in the stage
+# reads the same wires (cts_parasitics).
 set_propagated_clock [all_clocks]
 set slow [lindex $corners 0]
+
+set_route_adjustments
+global_route {*}$congestion_options
+set cts_parasitics global_routing
 
 set file [open [lsearch -inline $libs($slow) *sxi_lane_$slow.lib]]
 regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} [read $file] -> lane_tree
@@ -349,7 +400,8 @@ proc branch_input {net} {
 }
 
 foreach pass {column branch leaf} {
-  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  global_route -start_incremental
 
   # Register latencies by the input that the pass delays
   set groups [dict create]
@@ -395,5 +447,9 @@ foreach pass {column branch leaf} {
       incr added $count
     }
   }
+  global_route -end_incremental {*}$congestion_options
   puts [format "clock: %d delay buffers ahead of each %s, lanes at %.1f ps" $added $pass $target]
 }
+
+# Open for the scan restitch and legalization in cts.tcl
+global_route -start_incremental

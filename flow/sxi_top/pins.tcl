@@ -93,4 +93,39 @@ set_io_pin_constraint -region bottom:$west_x0-$west_x1 \
 set_io_pin_constraint -region bottom:$east_x0-$east_x1 \
   -pin_names [scan_ports {4 5 6 7 12 13 14 15 18}]
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
+# -----------------------------------------------------------------------------
+# Edges clear of the M6 straps
+# -----------------------------------------------------------------------------
+
+# The spine's M6 straps run out to the west and east die edges, and pins
+# placed on M6 between them broke the spacing rules against them at 36
+# places and shorted to the supplies at two (run S2). Once the grid stands,
+# the edge intervals that the straps take, with room for the wide-metal
+# spacing on each side, take no pin.
+set strap_clearance [expr {round(0.2 * $dbu)}]
+set die [$block getDieArea]
+set excluded {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M6"} {
+        continue
+      }
+      set y0 [format %.3f [expr {([$shape yMin] - $strap_clearance) / double($dbu)}]]
+      set y1 [format %.3f [expr {([$shape yMax] + $strap_clearance) / double($dbu)}]]
+      if {[$shape xMin] <= [$die xMin]} {
+        lappend excluded -exclude left:$y0-$y1
+      }
+      if {[$shape xMax] >= [$die xMax]} {
+        lappend excluded -exclude right:$y0-$y1
+      }
+    }
+  }
+}
+puts "pins: [expr {[llength $excluded] / 2}] edge intervals under M6 straps left free"
+
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks \
+  {*}$excluded

@@ -78,4 +78,8 @@ set hold_margin     5
 set min_route_layer M2
 set max_route_layer M7
 set min_clock_layer M4
-set route_adjustment 0.25
+# Global routing capacity held back on each layer. With 0.25 on every layer,
+# detailed routing began with 29,162 violations, two thirds of them on M2
+# and M3, while M7 carried 2% of its tracks (run S2). Less room on M2 moves
+# wires up; M4, which took the spine's overflow, keeps its share.
+set route_adjustments {M2 0.45 M3 0.3 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
