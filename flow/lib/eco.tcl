@@ -27,13 +27,15 @@ set hold_miss  [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0}]
 
 # On a layout that still breaks the routing rules, the router's pass after
 # the repair reworks every region with a violation, which took as long as a
-# whole routing pass on the lane (run S1). The ECO then waits for a clean
-# route, and the misses stand.
+# whole routing pass on the lane with its 2,174 violations (run S1). Above
+# eco_marker_limit violations the ECO waits for a cleaner route, and the
+# misses stand; a few dozen regions cost the pass little.
+set eco_marker_limit 100
 set route_markers [count_markers $build_dir/reports/route_drc.rpt]
 
 if {!$setup_miss && !$hold_miss} {
   set skip "timing met on the routed database, nothing to repair"
-} elseif {$route_markers > 0} {
+} elseif {$route_markers > $eco_marker_limit} {
   set skip "$route_markers routing violations left, timing repair not run"
 } else {
   set skip ""
