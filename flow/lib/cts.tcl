@@ -31,6 +31,12 @@ if {$cts_parasitics eq "global_routing"} {
 set clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
+# Pins that the restitch and the delay buffers connected outside the
+# resizer leave their nets pending in the estimator, and repair on a global
+# route then stops with EST-0104. A placement estimate settles them first.
+if {$cts_parasitics eq "global_routing"} {
+  estimate_parasitics -placement
+}
 estimate_parasitics -$cts_parasitics
 report_clock_tree cts_tree
 report_timing_summary cts_tree
