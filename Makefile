@@ -191,7 +191,7 @@ inputs_gplace    = $(call session,$1,early) $(BUILD)/$1/pdn.odb flow/lib/gplace.
                    flow/$1/pins.tcl $(wildcard flow/scan/stitch.tcl flow/scan/nets.tcl)
 inputs_place     = $(call session,$1,early) $(BUILD)/$1/gplace.odb flow/lib/place.tcl
 inputs_cts       = $(call session,$1,early) $(BUILD)/$1/place.odb flow/lib/cts.tcl flow/$1/clock.tcl \
-                   flow/scan/restitch.tcl flow/scan/nets.tcl
+                   flow/scan/restitch.tcl flow/scan/nets.tcl $(wildcard flow/$1/grt.tcl)
 inputs_grt       = $(call session,$1,early) $(BUILD)/$1/cts.odb flow/lib/grt.tcl \
                    $(wildcard flow/$1/grt.tcl)
 inputs_route     = $(call session,$1,early) $(BUILD)/$1/grt.odb flow/lib/route.tcl flow/lib/markers.tcl

@@ -15,7 +15,10 @@ if {[file exists $root/flow/$level/grt.tcl]} {
   source $root/flow/$level/grt.tcl
 }
 
-# Route
+# Route, with the capacity that the level's hook may set for this stage
+if {[info exists grt_route_adjustments]} {
+  set route_adjustments $grt_route_adjustments
+}
 set_route_adjustments
 global_route -verbose -congestion_report_file $build_dir/reports/grt_congestion.rpt \
   {*}$congestion_options

@@ -9,3 +9,13 @@
 # no end in sight with it (run C6). Detailed routing resolves the rest or
 # lists it.
 set congestion_options {-allow_congestion -congestion_iterations 10}
+
+# Global routing capacity held back on each layer in this stage. The spine
+# is short of horizontal tracks: with the level's route_adjustments (M2
+# 0.45) the global route took M2's excess onto M4 and M6 and ended with 409
+# overflows, 218 of them on M4 (run S3, first attempt), against 45 with 0.25
+# on every layer (run S2). Here M2 and M3 keep 0.25 and the upper layers give
+# more: M4 and M6 are the spine's horizontal layers above M2. The CTS stage,
+# which sources this file for the congestion options, balances on the
+# level's route_adjustments and does not read these.
+set grt_route_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
