@@ -4,12 +4,52 @@
 
 # Reads the routed database with the parasitics extracted from it, repairs
 # what setup and hold still miss at both corners, and routes the changes
-# incrementally. Cells that repair leaves alone keep their place; only new
-# and resized cells are legalized, and only their nets are routed again. A
-# database that meets timing passes through unchanged.
+# incrementally, together with the nets at the router's last violations.
+# Cells that repair leaves alone keep their place; only new and resized
+# cells are legalized, and only their nets and the marked ones are routed
+# again. A database that meets timing with no violation passes through
+# unchanged.
 
 source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/markers.tcl
+
+# Signal nets that a router report names beside its markers. The supplies
+# and the hardened blocks' obstructions stand as they are; only a signal net
+# can be routed again.
+proc marker_nets {path} {
+  set names {}
+  if {![file exists $path]} {
+    return $names
+  }
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source [split [string trim $sources]] {
+      if {[regexp {^net:(.+)$} $source -> name] && $name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  close $file
+  set nets {}
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      # The report escapes brackets that the database may keep plain.
+      set net [$block findNet [string map {"\\\[" "\[" "\\\]" "\]"} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "markers: net $name of $path not found"
+    }
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
 
 set corners $repair_corners
 set clock_tree_built 1
@@ -33,10 +73,16 @@ set hold_miss  [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0}]
 set eco_marker_limit 100
 set route_markers [count_markers $build_dir/reports/route_drc.rpt]
 
-if {!$setup_miss && !$hold_miss} {
-  set skip "timing met on the routed database, nothing to repair"
-} elseif {$route_markers > $eco_marker_limit} {
+# The router's last violations are repaired here too: the signal nets at
+# its markers are routed again from scratch, with every other wire in place.
+# The route's own passes rework the whole layout around a few markers at
+# several minutes a pass: in run S3 the lane kept 3 violations, at clock
+# nets beside supply vias, for three passes, and the top 101 or 102 for
+# eleven.
+if {$route_markers > $eco_marker_limit} {
   set skip "$route_markers routing violations left, timing repair not run"
+} elseif {!$setup_miss && !$hold_miss && !$route_markers} {
+  set skip "timing met and no routing violation on the routed database, nothing to repair"
 } else {
   set skip ""
 }
@@ -55,8 +101,10 @@ if {$skip ne ""} {
   }
 
   global_route -start_incremental
-  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
-    -max_buffer_percent 10 -verbose
+  if {$setup_miss || $hold_miss} {
+    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+      -max_buffer_percent 10 -verbose
+  }
   set_case_analysis 0 [get_ports scan_en]
   global_connect
 
@@ -91,6 +139,14 @@ if {$skip ne ""} {
       }
     }
   }
+  set rerouted 0
+  foreach net [marker_nets $build_dir/reports/route_drc.rpt] {
+    if {![dict exists $nets [$net getName]]} {
+      dict set nets [$net getName] $net
+      incr rerouted
+    }
+  }
+  puts "eco: $rerouted nets at router violations to route again"
   dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -101,9 +157,11 @@ if {$skip ne ""} {
   global_route -end_incremental -verbose
 
   set drc_report $build_dir/reports/eco_drc.rpt
-  # One pass, as the router reworks every region that still holds a violation.
+  # The first pass routes the open nets and reworks every region that still
+  # holds a violation; the passes after it work around their markers only,
+  # and stop once none is left.
   detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 \
-    -droute_end_iter 1
+    -droute_end_iter 5
   puts "eco: [count_markers $drc_report] violations left"
 
   estimate_parasitics -global_routing
