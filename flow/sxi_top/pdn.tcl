@@ -16,7 +16,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 # Spine rails and local straps, as in the lane
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 1.35
+# The M5 pairs start half a pitch in, so that the last pair ends 4.2 um
+# short of the east die edge. At an offset of 1.35 it ended 0.126 um from
+# the edge, and the via pads that join it to the rails at every row lay in
+# the way of the result pins on M4: 5 shorts and spacing misses there (run
+# S3).
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
 
 # Top straps over the whole die, lanes included

@@ -48,14 +48,22 @@ foreach inst [$block getInsts] {
 }
 set south [lsort -integer -index 0 $south]
 
+# Each lane's obstruction covers its whole outline on M1 to M6, so a pin
+# that ends at a lane's corner leaves its wire no room beside the lane: pins
+# at the ends of the spine band and of the channel mouths broke the spacing
+# rules against the lanes at 7 places (run S3). Pins keep lane_clearance from
+# every lane outline.
+set lane_clearance 1.0
+
 # Mouths of the three channels between the four south lanes, in um.
 set channels {}
 for {set index 0} {$index < 3} {incr index} {
-  set x0 [expr {[lindex $south $index 1] / double($dbu)}]
-  set x1 [expr {[lindex $south [expr {$index + 1}] 0] / double($dbu)}]
+  set x0 [expr {[lindex $south $index 1] / double($dbu) + $lane_clearance}]
+  set x1 [expr {[lindex $south [expr {$index + 1}] 0] / double($dbu) - $lane_clearance}]
   lappend channels [list $x0 $x1]
 }
-set spine [format "%.3f-%.3f" [expr {$spine_y0 / double($dbu)}] [expr {$spine_y1 / double($dbu)}]]
+set spine [format "%.3f-%.3f" [expr {$spine_y0 / double($dbu) + $lane_clearance}] \
+  [expr {$spine_y1 / double($dbu) - $lane_clearance}]]
 
 # -----------------------------------------------------------------------------
 # Clock pin
