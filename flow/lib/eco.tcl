@@ -8,7 +8,8 @@
 # Cells that repair leaves alone keep their place; only new and resized
 # cells are legalized, and only their nets and the marked ones are routed
 # again. A database that meets timing with no violation passes through
-# unchanged.
+# unchanged. Repair is off for now (eco_repair, below): routing it cost
+# whole router passes.
 
 source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/markers.tcl
@@ -79,7 +80,18 @@ set route_markers [count_markers $build_dir/reports/route_drc.rpt]
 # several minutes a pass: in run S3 the lane kept 3 violations, at clock
 # nets beside supply vias, for three passes, and the top 101 or 102 for
 # eleven.
-if {$route_markers > $eco_marker_limit} {
+#
+# Routing a repair costs whole router passes here. On the lane of run S3,
+# the 21 cells that repair changed for -1.4 ps of setup and -0.4 ps of hold
+# sent the router over the whole layout again: 739 violations after its
+# first pass (26 minutes) and its second pass half done after 20 more,
+# beside the top's routing. Until that cost is bounded, eco_repair is 0: the
+# stage reports the routed database's timing and markers and passes it on
+# unchanged, and what it would repair stands in the sign-off run.
+set eco_repair 0
+if {!$eco_repair} {
+  set skip "repair off (eco_repair 0), $route_markers routing violations and the timing above stand"
+} elseif {$route_markers > $eco_marker_limit} {
   set skip "$route_markers routing violations left, timing repair not run"
 } elseif {!$setup_miss && !$hold_miss && !$route_markers} {
   set skip "timing met and no routing violation on the routed database, nothing to repair"
