@@ -78,8 +78,7 @@ set route_markers [count_markers $build_dir/reports/route_drc.rpt]
 # its markers are routed again from scratch, with every other wire in place.
 # The route's own passes rework the whole layout around a few markers at
 # several minutes a pass: in run S3 the lane kept 3 violations, at clock
-# nets beside supply vias, for three passes, and the top 101 or 102 for
-# eleven.
+# nets beside supply vias, for two passes, and the top 101 or 102 for ten.
 #
 # Routing a repair costs whole router passes here. On the lane of run S3,
 # the 21 cells that repair changed for -1.4 ps of setup and -0.4 ps of hold
