@@ -754,18 +754,19 @@ lane registers, using the lane insertion delay from the lane abstract.
 
 The 600 ps insertion delay and the 100 ps skew are shared as below. The
 budgets were set before the trees were built; the measured column gives the
-routed trees at SS, from each level's own pin, and the flat timing (run S2).
+routed trees at SS, from each level's own pin, and the flat timing (runs S3
+and S4).
 
 ================================================  ==========  ================  ==========================
 Segment                                           Delay (ps)  Skew (ps)         Measured at SS
 ================================================  ==========  ================  ==========================
 Block pin to a lane clock pin (about 400 um)      300         30 between lanes  not separately extracted
-Lane clock pin to a lane register or macro        250         40 within a lane  215.5 to 265.5, routed (S2)
-Top registers against the mean lane arrival       (balanced)  30                483.6 to 591.6 from the
-                                                                                block pin, routed (S2)
+Lane clock pin to a lane register or macro        250         40 within a lane  204.5 to 263.8, routed (S3)
+Top registers against the mean lane arrival       (balanced)  30                452.8 to 525.0 from the
+                                                                                block pin, routed (S4)
 Margin                                            50
-Total                                             600         100               flat: 591.6 at most, 211
-                                                                                over every clock pin (S2)
+Total                                             600         100               flat: 525.0 at most, 137.6
+                                                                                over every clock pin (S4)
 ================================================  ==========  ================  ==========================
 
 Both trees use SLVT buffers (``BUFx12_ASAP7_75t_SL``, and ``BUFx24`` for the
@@ -854,33 +855,32 @@ that made it.
 ================  ============================  ============================  ==================================
 Quantity          Budget                        Measured by                   Status
 ================  ============================  ============================  ==================================
-Cells per lane    about 32,000, limit           synthesis, ``signoff`` size   31,675 after synthesis, 34,417
-                  ``cells = 52000``                                           routed without fill (S2)
-Cells at the top  16,000 (estimate), limit      synthesis, ``signoff`` size   29,587 after synthesis, 39,782
-                  ``cells = 32000``                                           routed without fill (S2)
-Lane utilization  52% on 138.24 x 125.55 um     utilization script, placed    53.2% routed (S2)
+Cells per lane    about 32,000, limit           synthesis, ``signoff`` size   31,675 after synthesis, 34,606
+                  ``cells = 52000``                                           routed without fill (S3)
+Cells at the top  16,000 (estimate), limit      synthesis, ``signoff`` size   29,587 after synthesis, 40,169
+                  ``cells = 32000``                                           routed without fill (S4)
+Lane utilization  52% on 138.24 x 125.55 um     utilization script, placed    53.3% routed (S3)
                                                 and routed lane
-Setup             section 2 corners and         ``signoff`` slack at both     lane +6.8 ps, top -148.0 ps,
-                  uncertainty                   levels, flat timing script    flat -148.0 ps, routed and
-                                                                              extracted (S2)
-Hold              section 2 corners and         ``signoff`` slack at both     lane -1.8 ps from scan_en in
-                  uncertainty                   levels, flat timing script    shift mode, top -3.5 ps, flat
-                                                                              -25.1 ps at FF (S2)
-Routing           no overflow                   global and detailed route of  lane: no overflow, 2 router
-                                                each level                    violations; top: 102 overflows
-                                                                              at global route, 38 router
-                                                                              violations (S2)
-Insertion delay   600 ps (300 + 250 + 50        flat timing script            591.6 ps at most, flat at SS
-                  margin)                                                     (S2)
-Skew              100 ps (30 + 40 + 30)         flat timing script            211 ps over every clock pin,
-                                                                              188 ps over registers (S2)
-SLVT share        25% of cells per level        project script                lane 6.9%, top 7.6% on the final
-                                                                              netlists (S2)
-Static IR drop    1.25% per level               ``signoff`` ir at each level  lane 0.51% VDD, 0.70% VSS
-                                                                              (S2); top 0.49% VDD, 0.42% VSS
-DRC and LVS       clean at both levels          ``signoff``                   lane: pass (S2); top: 32 DRC
-                                                                              misses and 2 shorts in the LVS
-                                                                              trace at its edge pins (S2)
+Setup             section 2 corners and         ``signoff`` slack at both     lane -1.4 ps, top -89.6 ps,
+                  uncertainty                   levels, flat timing script    flat -89.6 ps, routed and
+                                                                              extracted (S3, S4)
+Hold              section 2 corners and         ``signoff`` slack at both     lane -3.5 ps from scan_en in
+                  uncertainty                   levels, flat timing script    shift mode, top met, flat
+                                                                              -11.4 ps at FF (S3, S4)
+Routing           no overflow                   global and detailed route of  both levels: no overflow, no
+                                                each level                    router violation (S3, S4)
+Insertion delay   600 ps (300 + 250 + 50        flat timing script            525.0 ps at most, flat at SS
+                  margin)                                                     (S4)
+Skew              100 ps (30 + 40 + 30)         flat timing script            137.6 ps over every clock pin
+                                                                              at SS, 66.7 ps at FF (S4)
+SLVT share        25% of cells per level        project script                lane 7.0%, top 7.5% on the final
+                                                                              netlists (S3, S4)
+Static IR drop    1.25% per level               ``signoff`` ir at each level  lane 0.30% VDD, 0.32% VSS
+                                                                              (S3); top 1.54% VDD, 1.45% VSS
+                                                                              (S4)
+DRC and LVS       clean at both levels          ``signoff``                   lane: pass (S3); top: LVS trace
+                                                                              passes, DRC passes in
+                                                                              the windows drawn (S4)
 First match       10 cycles                     ``bench_first_match_cycles``  10 (B1)
 Throughput        8 coordinates per operand     ``bench_coords_per_cycle``    8.064 (B1)
                   per cycle per lane

@@ -13,44 +13,47 @@ the clock tree, and placement estimates of the wires.
 
 The table lists the stage reached and the main figures of every recorded run.
 
-====  ========  ========  ===============  =========  ========  =======  ==========  =====  =========================
-Run   Commit    Level     Stage reached    WNS (ps)   TNS (ps)  Hold     Overflow    DRC    Cells, area, utilization
-====  ========  ========  ===============  =========  ========  =======  ==========  =====  =========================
-R1    af6fb11   sxi_lane  detailed place   +0.9       0         not run  0           n/a    31,766 cells, 51%
-R1    b84d8a7   sxi_top   detailed place   +3.5       0         not run  0           n/a    37,023 cells
-R2    5d1becd   sxi_lane  detailed place   +17.3      0         not run  0           n/a    31,675 cells, 4,640 um2, 51.1%
-R2    5d1becd   sxi_top   global place     -280.7     n/a       not run  39% tiles   n/a    32,925 cells (synthesis)
-R3    26973d3   sxi_lane  detailed place   +16.3      0         not run  0           n/a    31,675 cells, 51.1%
-R3    26973d3   sxi_top   detailed place   +0.1       0         not run  0           n/a    29,568 cells (synthesis)
-C1    9f39c2c   sxi_lane  global route     -13.0      -32.8     -23.7    0           n/a    4,819 hold buffers, 55%
-C1    9f39c2c   sxi_lane  detailed route   n/a        n/a       n/a      0           11,030 first pass 90%, stopped by session end
-C1    b84d8a7   sxi_top   clock tree       -46.4      -291      -0.7     n/a         n/a    9,644 hold, 757 delay buffers
-C2    58aff7e   sxi_lane  global route     +2.7       0         0.0      0           n/a    5,170 hold buffers
-C3    9501e97   sxi_lane  global route     +5.0       0         0.0      0           n/a    1,011 hold buffers
-C4    5d599f5   sxi_top   clock tree       -54.4      -606      +0.5     n/a         n/a    trial, skew 32 ps at SS
-C5    9501e97   sxi_lane  detailed route   n/a        n/a       n/a      0           20,080 after first pass, stopped
-C6    72390f8   sxi_lane  global route     +1.0       0         0.0      0           n/a    1,432 hold buffers, density 0.50
-C6    72390f8   sxi_lane  detailed route   n/a        n/a       n/a      0           15,868 after first pass, stopped
-C6    5d599f5   sxi_top   clock tree       -9.8       -16.7     +3.1     n/a         n/a    134 hold buffers, skew 31 ps
-C6    5d599f5   sxi_top   global route     n/a        n/a       n/a      78          n/a    stopped by GRT-0116
-S1    11114fa   sxi_lane  final, GDS       -28.8      -122.6    -41.3    0           2,174  34,996 cells, 53.8%; signoff FAIL
-S2    946cfc4   sxi_lane  final, GDS       +2.4       0         +1.6     0           2      34,417 cells, 53.2%; signoff FAIL
-S2    946cfc4   sxi_top   global route     -154.5     -355.0    +5.0     102         n/a    registers 526 to 633 ps, skew 107 ps
-S2    946cfc4   sxi_top   final, GDS       -148.0     -521.4    -9.5     102         38     39,782 cells; signoff FAIL
-====  ========  ========  ===============  =========  ========  =======  ==========  =====  =========================
+====  ========  ========  ===============  =========  ========  =======  ==========  ======  =========================
+Run   Commit    Level     Stage reached    WNS (ps)   TNS (ps)  Hold     Overflow    DRC     Cells, area, utilization
+====  ========  ========  ===============  =========  ========  =======  ==========  ======  =========================
+R1    af6fb11   sxi_lane  detailed place   +0.9       0         not run  0           n/a     31,766 cells, 51%
+R1    b84d8a7   sxi_top   detailed place   +3.5       0         not run  0           n/a     37,023 cells
+R2    5d1becd   sxi_lane  detailed place   +17.3      0         not run  0           n/a     31,675 cells, 4,640 um2, 51.1%
+R2    5d1becd   sxi_top   global place     -280.7     n/a       not run  39% tiles   n/a     32,925 cells (synthesis)
+R3    26973d3   sxi_lane  detailed place   +16.3      0         not run  0           n/a     31,675 cells, 51.1%
+R3    26973d3   sxi_top   detailed place   +0.1       0         not run  0           n/a     29,568 cells (synthesis)
+C1    9f39c2c   sxi_lane  global route     -13.0      -32.8     -23.7    0           n/a     4,819 hold buffers, 55%
+C1    9f39c2c   sxi_lane  detailed route   n/a        n/a       n/a      0           11,030  first pass 90%, stopped by session end
+C1    b84d8a7   sxi_top   clock tree       -46.4      -291      -0.7     n/a         n/a     9,644 hold, 757 delay buffers
+C2    58aff7e   sxi_lane  global route     +2.7       0         0.0      0           n/a     5,170 hold buffers
+C3    9501e97   sxi_lane  global route     +5.0       0         0.0      0           n/a     1,011 hold buffers
+C4    5d599f5   sxi_top   clock tree       -54.4      -606      +0.5     n/a         n/a     trial, skew 32 ps at SS
+C5    9501e97   sxi_lane  detailed route   n/a        n/a       n/a      0           20,080  after first pass, stopped
+C6    72390f8   sxi_lane  global route     +1.0       0         0.0      0           n/a     1,432 hold buffers, density 0.50
+C6    72390f8   sxi_lane  detailed route   n/a        n/a       n/a      0           15,868  after first pass, stopped
+C6    5d599f5   sxi_top   clock tree       -9.8       -16.7     +3.1     n/a         n/a     134 hold buffers, skew 31 ps
+C6    5d599f5   sxi_top   global route     n/a        n/a       n/a      78          n/a     stopped by GRT-0116
+S1    11114fa   sxi_lane  final, GDS       -28.8      -122.6    -41.3    0           2,174   34,996 cells, 53.8%; signoff FAIL
+S2    946cfc4   sxi_lane  final, GDS       +2.4       0         +1.6     0           2       34,417 cells, 53.2%; signoff FAIL
+S2    946cfc4   sxi_top   global route     -154.5     -355.0    +5.0     102         n/a     registers 526 to 633 ps, skew 107 ps
+S2    946cfc4   sxi_top   final, GDS       -148.0     -521.4    -9.5     102         38      39,782 cells; signoff FAIL
+S3    02928e1   sxi_lane  final, GDS       -1.4       -1.4      -0.4     0           0       34,606 cells, 53.3%; signoff OPEN (slack)
+S3    a70cf4a   sxi_top   detailed route   0.0        0         +5.0     0           31      at global route; 30 violations at pins
+S4    02928e1   sxi_top   final, GDS       -89.6      -2191.2   -6.9     0           0       40,169 cells; signoff FAIL (ir)
+====  ========  ========  ===============  =========  ========  =======  ==========  ======  =========================
 
 Sign-off runs of the function group are listed in the same way.
 
-====  ========  ========  ===========================  ==========================================
-Run   Commit    Level     Checks                       Result
-====  ========  ========  ===========================  ==========================================
-B1    b84d8a7   sxi_top   lock, design, bench          bench fails portstall and rowskew
-M1    9f39c2c   sxi_top   lock, design, bench, mutants mutants 25 of 30 (83.3%), control passed
-M1    9f39c2c   sxi_lane  lock, design, bench, mutants mutants pass in both draws
-M2    2af373c   sxi_top   lock, design, bench, mutants mutants 96.7% and 90% caught, pass
-V1    18348bf   sxi_lane  coverage                     lines 100%, branches 100%, pass
-V1    18348bf   sxi_top   coverage                     lines 100%, branches 99.4%, pass
-====  ========  ========  ===========================  ==========================================
+====  ========  ========  ============================  ==========================================
+Run   Commit    Level     Checks                        Result
+====  ========  ========  ============================  ==========================================
+B1    b84d8a7   sxi_top   lock, design, bench           bench fails portstall and rowskew
+M1    9f39c2c   sxi_top   lock, design, bench, mutants  mutants 25 of 30 (83.3%), control passed
+M1    9f39c2c   sxi_lane  lock, design, bench, mutants  mutants pass in both draws
+M2    2af373c   sxi_top   lock, design, bench, mutants  mutants 96.7% and 90% caught, pass
+V1    18348bf   sxi_lane  coverage                      lines 100%, branches 100%, pass
+V1    18348bf   sxi_top   coverage                      lines 100%, branches 99.4%, pass
+====  ========  ========  ============================  ==========================================
 
 2. Records
 ==========
@@ -72,3 +75,7 @@ V1    18348bf   sxi_top   coverage                     lines 100%, branches 99.4
 - s2_both_routed.rst: both levels routed to GDS, the whole sign-off run of
   each level and the flat timing; s2_signoff_lane.txt and
   s2_signoff_top.txt are the runs' excerpts.
+- s3_s4_closure.rst: both levels rebuilt from an empty build folder, the
+  lane routed clean with only its slack open at sign-off, the top's first
+  route (S3) and the top laid out again with its pins clear of the lanes
+  (S4); s3_signoff_lane.txt and s4_signoff_top.txt are the runs' excerpts.

@@ -13,36 +13,38 @@ all) and no use of the withdrawn 256x128 macro.
 
 <img src="runs/images/lane_final_signals.png" width="320" alt="Routed lane: fine stores west and east, summary stores at the north centre, signal routing over the logic"> <img src="runs/images/top_final_signals.png" width="480" alt="Routed top: eight lanes in two rows, the switch and distributor routed in the spine between them">
 
-The routed lane and top (run S2). In the lane, fine stores A (west) and B
-(east) face the compare logic, the summary stores sit at the north centre
-and the pins on the south edge. At the top, the eight lanes stand in two
-rows, and the spine between them holds the distributor, the dispatcher, the
-result switch and the registers.
+The routed lane (run S3) and top (run S4). In the lane, fine stores A
+(west) and B (east) face the compare logic, the summary stores sit at the
+north centre and the pins on the south edge. At the top, the eight lanes
+stand in two rows, and the spine between them holds the distributor, the
+dispatcher, the result switch and the registers.
 
 **Status: not signed off.** The RTL is frozen at 5d599f5 (specification,
-section 15). Both levels are routed and have their final databases, GDS and
-views, and each has had a whole sign-off run (run S2, excerpts in `runs/`).
+section 15). Both levels were rebuilt by make from an empty build folder,
+are routed with no router violation, and have their final databases, GDS
+and views; each has had a whole sign-off run (runs S3 and S4, excerpts in
+`runs/`).
 
-The lane is routed to 2 router violations (M4 spacing at a pin of each upper
-fine store) and meets setup at every corner, with IR drop at 0.51% (VDD)
-and 0.70% (VSS). Function, equivalence, gate simulation, crossings, DRC, LVS
-trace, grid, power and the scan shift pass. Three items stay open: the two
-router violations, hold at -1.8 ps on `scan_en` in shift mode at FF, and
-`scan_out[0]` without a port buffer.
+The lane's run passes 27 checks, routing, DRC, the LVS trace, electrical,
+power and IR drop among them, and leaves one open: slack, which misses by
+1.4 ps of setup at SS and 1.7 ps (func) and 3.5 ps (shift) of hold at FF.
+The ECO that would repair it is switched off, since routing its repair cost
+whole router passes.
 
-The top is routed to 38 router violations, 37 of them its own pins on M6 at
-the west and east die edges beside the power straps. Its clock tree was
-balanced on placement estimates of the clock wires, and with the routed
-wires its registers spread from 484 to 592 ps at SS (108 ps of skew); setup
-misses by 148 ps on the spine path from column 3 to result port 2. The flat
-timing across both levels reads -148.0 ps setup at SS, -25.1 ps hold at FF
-(lane outputs into the switch), insertion up to 591.6 ps and 211 ps of
-spread over every clock pin, SRAM clocks included. The top's first whole run (S2) passes the function, equivalence, gate
-simulation, power, IR drop and grid checks, and leaves routing, DRC and the
-LVS trace (its edge pins against the straps), macros, slack, clocks,
-electrical and levels open; its crossings, unlisted in that run, passed once
-the bridge's crossings were listed. Every open
-check stands in `signoff/pending` with its reason.
+The top routes clean now that its pins keep clear of the lanes' outlines
+and of the spine's last M5 pair. Its run passes routing, the LVS trace,
+clocks, crossings, equivalence and the function checks, and leaves open:
+setup at SS (-89.6 ps, the switch's link registers into the result
+registers, which the tree clocks 80 ps earlier), IR drop (1.54% on VDD
+against 1.25%: the first run to count each lane's own 31.4 mW, where S2's
+0.49% counted only what the lane's Liberty states), electrical
+(the test-mode port buffer's net and post-route slews up to 0.40 ns) and
+levels (the lane is not a pass). DRC passes in the 372 windows drawn.
+The flat timing across
+both levels reads -89.6 ps setup at SS, insertion up to 525 ps and 138 ps
+of spread over every clock pin (SRAM clocks included), and -11.4 ps of hold
+at FF on input ports into the switch. Every open check stands in
+`signoff/pending` with its reason.
 
 ## Targets and results
 
@@ -51,20 +53,20 @@ figure and the run that measured it (runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `core_clk` setup, lane, SS with OCV | 1.111 ns, slack >= 0 | +6.8 ps routed and extracted (sign-off), +2.4 ps at a port | S2 |
-| `core_clk` setup, top, SS with OCV | 1.111 ns, slack >= 0 | -148.0 ps routed and extracted, 25 endpoints (sign-off and flat timing) | S2 |
-| Hold at SS and FF | slack >= 0 | lane +1.6 ps, -1.8 ps on scan_en in shift mode at FF; top -3.5 ps at FF; flat -25.1 ps at FF, lane outputs into the switch | S2 |
+| `core_clk` setup, lane, SS with OCV | 1.111 ns, slack >= 0 | -1.4 ps routed and extracted, 1 endpoint (sign-off) | S3 |
+| `core_clk` setup, top, SS with OCV | 1.111 ns, slack >= 0 | -89.6 ps routed and extracted, 77 endpoints (sign-off and flat timing) | S4 |
+| Hold at SS and FF | slack >= 0 | lane -1.7 ps (func) and -3.5 ps (shift, on scan_en) at FF; top met (sign-off); flat -11.4 ps at FF, input ports into the switch | S3, S4 |
 | First match, descriptor to record | at most 10 cycles | 10 | bench, workload |
 | Throughput per lane | 8 coordinates per operand per cycle | 8.064 | bench, workload |
 | Cells per lane (estimate 26,000) | synthesis at most 78,000 | 31,675 | R3 |
-| Cells at the top (estimate 16,000) | synthesis at most 48,000 | 29,587 (39,782 routed) | S2 |
-| SLVT share | at most 25% of cells | lane 6.9%, top 7.6% (routed) | S2 |
-| Lane outline, utilization | about 1.1:1, 52% | 139.3 x 126.6 um, 53.2% routed | S2 |
+| Cells at the top (estimate 16,000) | synthesis at most 48,000 | 29,587 (40,169 routed) | S4 |
+| SLVT share | at most 25% of cells | lane 7.0%, top 7.5% (routed) | S3, S4 |
+| Lane outline, utilization | about 1.1:1, 52% | 139.3 x 126.6 um, 53.3% routed | S3 |
 | Top outline | about 2:1, channels at most 12 um | 590.3 x 303.5 um, channels 11.0 um | R3 |
-| Insertion delay, skew | 600 ps, 100 ps | flat timing at SS: 591.6 ps at most, 211 ps over every clock pin (188 ps over registers); lane 216 to 266 ps from its pin; top registers 484 to 592 ps | S2 |
-| Static IR drop | 1.25% per level | lane 0.51% VDD, 0.70% VSS; top 0.49% VDD, 0.42% VSS | S2 |
+| Insertion delay, skew | 600 ps, 100 ps | flat timing at SS: 525.0 ps at most, 137.6 ps over every clock pin, SRAM clocks included (66.7 ps at FF); lane 205 to 264 ps from its pin; top registers 453 to 525 ps | S3, S4 |
+| Static IR drop | 1.25% per level | lane 0.30% VDD, 0.32% VSS; top 1.54% VDD, 1.45% VSS | S3, S4 |
 | Withdrawn macro | in no netlist | absent at both levels | CI, check_withdrawn |
-| Routing, DRC, LVS | clean | lane 2 router violations, DRC and LVS trace pass; top 38 router violations, 32 DRC misses and 2 shorts in the LVS trace, all at its edge pins | S2 |
+| Routing, DRC, LVS | clean | lane: no router violation, DRC and LVS trace pass; top: no router violation, LVS trace passes, DRC passes in the windows drawn | S3, S4 |
 
 Timing figures rest on the SRAM macros' typical-only Liberty with a 10%
 derate.
