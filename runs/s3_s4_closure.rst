@@ -242,7 +242,10 @@ row in ``signoff/pending``:
   ruled out: the M6 to M7 vias over each lane are all there (299 on VDD
   over lane 0, its 23 supply straps by 13 top straps), and the sign-off
   layout with the lane view's obstructions taken out read the same 1.54%
-  in a trial of the check's own script;
+  in a trial of the check's own script. Further trials of that script on
+  the unchanged layout, each with one layer's resistance cut to a
+  thousandth, place the drop in M7 and M8: 1.05% with M7 so, 1.14% with
+  M8, 0.57% with both, and 1.54% with M9;
 - electrical: 121 pins over the slew limit at SS. The worst four, 2.92
   ns, hang on the net of ``test_mode``'s port buffer, which repair passes
   over while ``test_mode`` is held by case analysis; the others, up to
@@ -296,7 +299,8 @@ Next
   a check against the routed tree, or the result registers a later branch.
 - ``test_mode`` free in repair, as ``scan_en`` is, so that its port buffer
   is sized for its net.
-- The top's IR drop with the lanes' full power: denser M7, M8 and M9
-  straps over the lanes, judged by the ir check alone.
+- The top's IR drop with the lanes' full power: denser or wider M7 and M8
+  straps over the lanes, where the trials place the drop, judged by the
+  ir check alone.
 - Better tests for the lane's three mutant survivors.
 
