@@ -40,11 +40,10 @@ against 1.25%: the first run to count each lane's own 31.4 mW, where S2's
 0.49% counted only what the lane's Liberty states), electrical
 (the test-mode port buffer's net and post-route slews up to 0.40 ns) and
 levels (the lane is not a pass). DRC passes in the 372 windows drawn.
-The flat timing across
-both levels reads -89.6 ps setup at SS, insertion up to 525 ps and 138 ps
-of spread over every clock pin (SRAM clocks included), and -11.4 ps of hold
-at FF on input ports into the switch. Every open check stands in
-`signoff/pending` with its reason.
+The flat timing across both levels reads -89.6 ps setup at SS, insertion
+up to 525 ps and 138 ps of spread over every clock pin (SRAM clocks
+included), and -11.4 ps of hold at FF on input ports into the switch.
+Every open check stands in `signoff/pending` with its reason.
 
 ## Targets and results
 
