@@ -19,3 +19,16 @@ set congestion_options {-allow_congestion -congestion_iterations 10}
 # which sources this file for the congestion options, balances on the
 # level's route_adjustments and does not read these.
 set grt_route_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+
+# The switch's result paths lost 88 ps of setup (median, up to 115 ps) from
+# the global route's estimate to the extracted routed database, against
+# 14 ps on other endpoints: the crossbar's select nets fan out to 25 gates
+# over 90 um and were routed longer than estimated (run S4). Repair at the
+# clock tree and global route stages therefore works to a setup margin of
+# 60 ps. The ECO repairs on extracted parasitics with no margin.
+set setup_margin 60
+
+# test_mode is held by case analysis in both modes, and repair passes over a
+# constant net: its port buffer's net reached 2.92 ns of slew at four gates
+# (run S4). It is freed until the constraints are read again.
+unset_case_analysis [get_ports test_mode]

@@ -26,7 +26,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # Top straps over the whole die, lanes included
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch $strap_pitch_m7 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch $strap_pitch_m9 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.8   -spacing 1.6   -pitch $strap_pitch_m8 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch $strap_pitch_m9 -offset 5.4
 
 add_pdn_connect -grid core -layers {M1 M2}

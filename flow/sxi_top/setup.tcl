@@ -47,7 +47,15 @@ set tap_halo_y 0.54
 # Power grid
 # -----------------------------------------------------------------------------
 
+# M8 at twice the density of M9. With both at 21.6 um the drop at the
+# lanes' centres was 1.54% against a limit of 1.25%, most of it along the M7
+# and M8 straps that carry each lane's 31.4 mW (run S4). The check's own
+# script on the power grid stage with the lanes' power read 1.54% for that
+# grid, 1.07% with M8 at 10.8 um, 1.00% with those straps 2.0 um wide
+# (1.8 um are used, below the width that needs two cuts in every via), and
+# 0.89% with M7 at 5.4 um too, which would take M7's routing tracks.
 set strap_pitch_m7 10.8
+set strap_pitch_m8 10.8
 set strap_pitch_m9 21.6
 
 # -----------------------------------------------------------------------------
