@@ -91,3 +91,11 @@ set min_clock_layer M4
 # and M3, while M7 carried 2% of its tracks (run S2). Less room on M2 moves
 # wires up; M4, which took the spine's overflow, keeps its share.
 set route_adjustments {M2 0.45 M3 0.3 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
+
+# -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+
+# Buffering and resizing in the ECO, with the changed nets routed again. A
+# router pass over the top takes about 8 minutes (run S4).
+set eco_route_repair 1
