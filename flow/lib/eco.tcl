@@ -2,14 +2,15 @@
 # eco.tcl : timing ECO on the routed database
 # =============================================================================
 
-# Reads the routed database with the parasitics extracted from it, repairs
-# what setup and hold still miss at both corners, and routes the changes
-# incrementally, together with the nets at the router's last violations.
-# Cells that repair leaves alone keep their place; only new and resized
-# cells are legalized, and only their nets and the marked ones are routed
-# again. A database that meets timing with no violation passes through
-# unchanged. Repair is off for now (eco_repair, below): routing it cost
-# whole router passes.
+# Reads the routed database with the parasitics extracted from it and
+# repairs what setup and hold still miss at both corners. Threshold voltage
+# swaps come first: the kit's three flavours of a cell share one layout
+# apart from their implant layers, so a swap leaves every wire in place.
+# Where a level allows it (eco_route_repair), buffering and resizing follow,
+# and the changes are routed incrementally, together with the nets at the
+# router's last violations. Cells that repair leaves alone keep their place;
+# only new and resized cells are legalized, and only their nets and the
+# marked ones are routed again.
 
 source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/markers.tcl
@@ -52,6 +53,135 @@ proc marker_nets {path} {
   return $nets
 }
 
+
+# -----------------------------------------------------------------------------
+# Threshold voltage swaps
+# -----------------------------------------------------------------------------
+
+set vt_order {R L SL}
+
+# The same cell one flavour faster (step 1) or slower (step -1), if the
+# libraries hold it. The list of cells kept out of repair names functions
+# and sizes, so a twin is refused only by a pattern that passes its original
+# (the scan flops, held back from repair, may still swap).
+proc vt_twin {master step} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt]} {
+    return ""
+  }
+  set index [expr {[lsearch $::vt_order $vt] + $step}]
+  if {$index < 0 || $index >= [llength $::vt_order]} {
+    return ""
+  }
+  set twin $stem[lindex $::vt_order $index]
+  foreach pattern $::dont_use {
+    if {[string match $pattern $twin] && ![string match $pattern $master]} {
+      return ""
+    }
+  }
+  if {[get_lib_cells -quiet */$twin] eq ""} {
+    return ""
+  }
+  return $twin
+}
+
+# Output pins of the cells that drive a path's data, from its end back to
+# the launching register or port. Clock nets end the walk, so that the tree
+# is never swapped.
+proc data_drivers {path_end} {
+  set drivers {}
+  foreach pin [[$path_end path] pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      break
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      break
+    }
+    if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      lappend drivers $pin
+    }
+  }
+  return $drivers
+}
+
+proc swap_vt {inst step} {
+  set twin [vt_twin [get_property $inst ref_name] $step]
+  if {$twin eq ""} {
+    return 0
+  }
+  replace_cell $inst $twin
+  return 1
+}
+
+# Setup: every data cell of a failing path one flavour faster, for a few
+# rounds
+proc swap_for_setup {margin rounds} {
+  set swaps 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max [expr {$margin - 1e-3}] -sort_by_slack]
+    set drivers {}
+    foreach path_end $ends {
+      lappend drivers {*}[data_drivers $path_end]
+    }
+    set changed 0
+    set insts {}
+    foreach pin $drivers {
+      lappend insts [$pin instance]
+    }
+    foreach inst [lsort -unique $insts] {
+      incr changed [swap_vt $inst 1]
+    }
+    puts "eco: setup round $round, [llength $ends] endpoints, $changed cells faster"
+    incr swaps $changed
+    if {!$changed} {
+      break
+    }
+  }
+  return $swaps
+}
+
+# Hold: on each failing path, the data cell with the most setup slack one
+# flavour slower, as long as that slack exceeds setup_floor
+proc swap_for_hold {margin setup_floor rounds} {
+  set swaps 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max [expr {$margin - 1e-3}] -sort_by_slack]
+    set paths {}
+    foreach path_end $ends {
+      lappend paths [data_drivers $path_end]
+    }
+    set chosen {}
+    foreach drivers $paths {
+      set best ""
+      set best_slack $setup_floor
+      foreach pin $drivers {
+        set inst [$pin instance]
+        set slack [sta::time_sta_ui [get_property $pin slack_max]]
+        if {$slack > $best_slack && [vt_twin [get_property $inst ref_name] -1] ne ""} {
+          set best $inst
+          set best_slack $slack
+        }
+      }
+      if {$best ne ""} {
+        lappend chosen $best
+      }
+    }
+    set changed 0
+    foreach inst [lsort -unique $chosen] {
+      incr changed [swap_vt $inst -1]
+    }
+    puts "eco: hold round $round, [llength $ends] endpoints, $changed cells slower"
+    incr swaps $changed
+    if {!$changed} {
+      break
+    }
+  }
+  return $swaps
+}
+
 set corners $repair_corners
 set clock_tree_built 1
 open_stage route
@@ -63,6 +193,14 @@ report_timing_summary eco_before
 # Scan shift paths are repaired too, as in global routing.
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
+
+# Swaps first. A cell is slowed for hold only where its own setup slack
+# exceeds eco_hold_setup_floor, since one flavour slower costs a slow-corner
+# gate up to a third of its delay.
+set eco_hold_setup_floor 25
+set vt_swaps [swap_for_setup $setup_margin 4]
+incr vt_swaps [swap_for_hold $hold_margin $eco_hold_setup_floor 6]
+puts "eco: $vt_swaps threshold voltage swaps"
 set setup_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin}]
 set hold_miss  [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0}]
 
@@ -80,20 +218,20 @@ set route_markers [count_markers $build_dir/reports/route_drc.rpt]
 # several minutes a pass: in run S3 the lane kept 3 violations, at clock
 # nets beside supply vias, for two passes, and the top 101 or 102 for ten.
 #
-# Routing a repair costs whole router passes here. On the lane of run S3,
-# the 21 cells that repair changed for -1.4 ps of setup and -0.4 ps of hold
-# sent the router over the whole layout again: 739 violations after its
-# first pass (26 minutes) and its second pass half done after 20 more,
-# beside the top's routing. Until that cost is bounded, eco_repair is 0: the
-# stage reports the routed database's timing and markers and passes it on
-# unchanged, and what it would repair stands in the sign-off run.
-set eco_repair 0
-if {!$eco_repair} {
-  set skip "repair off (eco_repair 0), $route_markers routing violations and the timing above stand"
+# Each router pass after a change covers the whole layout, whatever the
+# change. On the lane of run S3, 21 new or resized cells took a first pass
+# of 26 minutes, as long as the first pass of its whole route, and left 739
+# violations. A level without eco_route_repair therefore keeps to swaps,
+# and what they leave stands in the sign-off run.
+if {![info exists eco_route_repair]} {
+  set eco_route_repair 0
+}
+if {!$setup_miss && !$hold_miss && !$route_markers} {
+  set skip "timing met and no routing violation, nothing to route"
+} elseif {!$eco_route_repair} {
+  set skip "no routing repair at this level, $route_markers routing violations and the timing below stand"
 } elseif {$route_markers > $eco_marker_limit} {
   set skip "$route_markers routing violations left, timing repair not run"
-} elseif {!$setup_miss && !$hold_miss && !$route_markers} {
-  set skip "timing met and no routing violation on the routed database, nothing to repair"
 } else {
   set skip ""
 }
@@ -101,6 +239,7 @@ if {!$eco_repair} {
 if {$skip ne ""} {
   set_case_analysis 0 [get_ports scan_en]
   puts "eco: $skip"
+  report_timing_summary eco
   save_stage eco
 } else {
   set block [ord::get_db_block]
@@ -168,11 +307,11 @@ if {$skip ne ""} {
   global_route -end_incremental -verbose
 
   set drc_report $build_dir/reports/eco_drc.rpt
-  # The first pass routes the open nets and reworks every region that still
-  # holds a violation; the passes after it work around their markers only,
-  # and stop once none is left.
+  # The first three passes route only the nets without wires, though over
+  # the whole layout; the passes after them work around their markers and
+  # stop once none is left.
   detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 \
-    -droute_end_iter 5
+    -droute_end_iter 8
   puts "eco: [count_markers $drc_report] violations left"
 
   estimate_parasitics -global_routing
