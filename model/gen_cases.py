@@ -731,6 +731,41 @@ def build_rowskew(root):
             case.job(Descriptor(lane, (lane + number) % PORTS, 0xB0 + number, first, len(pops) - 3 * number,
                                 64 + number, len(pops) - number), lane_limit=2)
     case.check_counters()
+
+    # Short block against a two-row block whose first window reaches past
+    # its last coordinate, so the pair ends in its first step. Every other
+    # pair ends both windows on one common coordinate. Each lane takes one
+    # short size for all pairs of a job, so that a step lost at the tail adds
+    # up well past the bound.
+    tail_pairs = 10
+    for lane in range(LANES):
+        short = 1 + lane % (ROW_COORDS - 1)
+        for side in range(2):
+            blocks_short = []
+            blocks_long = []
+            for number in range(tail_pairs):
+                block = 2 * number + 1
+                long = sorted(rng.sample(range(64), 2 * ROW_COORDS))
+                while long[ROW_COORDS - 1] < ROW_COORDS + short:
+                    long = sorted(rng.sample(range(64), 2 * ROW_COORDS))
+                reach = long[ROW_COORDS - 1]
+                apart = [offset for offset in range(reach) if offset not in long]
+                part = rng.sample(apart, short)
+                if number % 2:
+                    part[0] = reach
+                part.sort()
+                blocks_short.append((block, [block * 64 + offset for offset in part]))
+                blocks_long.append((block, [block * 64 + offset for offset in long]))
+            blocks_a, blocks_b = (blocks_short, blocks_long) if side == 0 else (blocks_long, blocks_short)
+            entry = 20 + tail_pairs * side
+            Fiber(blocks_a, entry, 66 + tail_pairs * side).place(rng).fill(case, lane, 0)
+            Fiber(blocks_b, entry, 66 + 2 * tail_pairs * side).place(rng).fill(case, lane, 1)
+    for side in range(2):
+        for lane in range(LANES):
+            first = 20 + tail_pairs * side
+            case.job(Descriptor(lane, (lane + 2 * side) % PORTS, 0xA0 + side, first, tail_pairs, first, tail_pairs),
+                     lane_limit=2, bound=True, gap=40 if side == 0 and lane == 0 else 0)
+    case.check_counters()
     case.cycle_limit = 16000
     case.write(root)
 
