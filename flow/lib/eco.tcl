@@ -190,9 +190,23 @@ foreach corner $corners {
 }
 report_timing_summary eco_before
 
-# Scan shift paths are repaired too, as in global routing.
+# Scan shift paths are repaired too, as in global routing, with scan_en
+# taken to arrive 10 ps ahead of the registers' mean clock. Sign-off finds
+# that mean at one corner at a time and measured the lane's scan_en paths
+# at FF 5.5 ps worse than this session, which loads both corners (-3.8 ps
+# against +1.7 ps, run S5).
 unset_case_analysis [get_ports scan_en]
-set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$core -min -10 [get_ports scan_en]
+
+# Where every cell stands and what it is, before any change. A swapped cell
+# counts as changed where its nets are routed again: the router finds no
+# access to the pins of a flavour that the routed layout had not held, and
+# stopped on one such flop ten minutes into its first pass (DRT-1231).
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
 
 # Swaps first. A cell is slowed for hold only where its own setup slack
 # exceeds eco_hold_setup_floor, since one flavour slower costs a slow-corner
@@ -221,10 +235,10 @@ set route_markers [count_markers $build_dir/reports/route_drc.rpt]
 # Each router pass after a change covers the whole layout, whatever the
 # change. On the lane of run S3, 21 new or resized cells took a first pass
 # of 26 minutes, as long as the first pass of its whole route, and left 739
-# violations. A level without eco_route_repair therefore keeps to swaps,
-# and what they leave stands in the sign-off run.
+# violations. The repair is therefore kept for what swaps cannot mend, and
+# a level may keep to swaps by setting eco_route_repair to 0.
 if {![info exists eco_route_repair]} {
-  set eco_route_repair 0
+  set eco_route_repair 1
 }
 if {!$setup_miss && !$hold_miss && !$route_markers} {
   set skip "timing met and no routing violation, nothing to route"
@@ -243,12 +257,6 @@ if {$skip ne ""} {
   save_stage eco
 } else {
   set block [ord::get_db_block]
-
-  # Where every cell stands and what it is, before repair
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
 
   global_route -start_incremental
   if {$setup_miss || $hold_miss} {
