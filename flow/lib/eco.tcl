@@ -105,6 +105,13 @@ proc data_drivers {path_end} {
   return $drivers
 }
 
+# Two masters that differ in flavour alone
+proc same_layout {first second} {
+  return [expr {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $first -> first_stem] &&
+                [regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $second -> second_stem] &&
+                $first_stem eq $second_stem}]
+}
+
 proc swap_vt {inst step} {
   set twin [vt_twin [get_property $inst ref_name] $step]
   if {$twin eq ""} {
@@ -198,10 +205,7 @@ report_timing_summary eco_before
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core -min -10 [get_ports scan_en]
 
-# Where every cell stands and what it is, before any change. A swapped cell
-# counts as changed where its nets are routed again: the router finds no
-# access to the pins of a flavour that the routed layout had not held, and
-# stopped on one such flop ten minutes into its first pass (DRT-1231).
+# Where every cell stands and what it is, before any change
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -266,12 +270,18 @@ if {$skip ne ""} {
   set_case_analysis 0 [get_ports scan_en]
   global_connect
 
-  # Only new and resized cells move in legalization.
+  # Only new and resized cells move in legalization. A cell whose master
+  # changed in flavour alone keeps its place and its wires.
   set changed {}
+  set swapped {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    set master [[$inst getMaster] getName]
+    set original [expr {[dict exists $before $name] ? [lindex [dict get $before $name] 1] : ""}]
+    if {$original ne "" && ($original eq $master || [same_layout $original $master])} {
+      if {$original ne $master} {
+        lappend swapped [list $inst $original $master]
+      }
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
       }
@@ -314,6 +324,16 @@ if {$skip ne ""} {
   puts [format "eco: %d cells new or resized, %d nets to route again" [llength $changed] [dict size $nets]]
   global_route -end_incremental -verbose
 
+  # The router sees each swapped cell with its original master, whose pin
+  # access the routed layout settles: a flavour new to the layout stopped it
+  # ten minutes in with DRT-1231 at an untouched flop. The swaps are made
+  # again once it is done.
+  set db [ord::get_db]
+  foreach swap $swapped {
+    lassign $swap inst original master
+    $inst swapMaster [$db findMaster $original]
+  }
+
   set drc_report $build_dir/reports/eco_drc.rpt
   # The first three passes route only the nets without wires, though over
   # the whole layout; the passes after them work around their markers and
@@ -321,6 +341,12 @@ if {$skip ne ""} {
   detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 \
     -droute_end_iter 8
   puts "eco: [count_markers $drc_report] violations left"
+
+  foreach swap $swapped {
+    lassign $swap inst original master
+    $inst swapMaster [$db findMaster $master]
+  }
+  puts "eco: [llength $swapped] swaps made again after routing"
 
   estimate_parasitics -global_routing
   report_timing_summary eco_estimate
