@@ -916,6 +916,9 @@ Run                     What it shows
                         must end within ``2*(S+K)+16`` cycles of its start, where
                         ``S`` is its fine step count under the rule of section 5.4 and
                         ``K`` the number of its coarse steps that matched no block.
+                        Two more jobs per lane pair one-row blocks of 1 to 7
+                        coordinates with two-row blocks whose first window reaches
+                        past them, so every pair ends in its first step.
 ``test=fillorder``      Descriptors in the same cycle as and the cycle after the last
                         fill beat of their operands, including a beat accepted behind
                         a beat for another lane that has no write credit. The jobs
