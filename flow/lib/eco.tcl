@@ -237,12 +237,14 @@ set route_markers [count_markers $build_dir/reports/route_drc.rpt]
 # nets beside supply vias, for two passes, and the top 101 or 102 for ten.
 #
 # Each router pass after a change covers the whole layout, whatever the
-# change. On the lane of run S3, 21 new or resized cells took a first pass
-# of 26 minutes, as long as the first pass of its whole route, and left 739
-# violations. The repair is therefore kept for what swaps cannot mend, and
-# a level may keep to swaps by setting eco_route_repair to 0.
+# change, and finds violations all over the routed layout. On the lane, 21
+# new or resized cells left 739 violations after a first pass of 26
+# minutes (run S3), and two hold buffers with their four nets 678 after 27
+# minutes (run S5), where the route itself had ended with none. A level
+# therefore keeps to swaps unless it sets eco_route_repair, and a routed
+# repair replaces the swaps only if it routes clean.
 if {![info exists eco_route_repair]} {
-  set eco_route_repair 1
+  set eco_route_repair 0
 }
 if {!$setup_miss && !$hold_miss && !$route_markers} {
   set skip "timing met and no routing violation, nothing to route"
@@ -254,14 +256,16 @@ if {!$setup_miss && !$hold_miss && !$route_markers} {
   set skip ""
 }
 
+# The swaps alone are saved first
+set_case_analysis 0 [get_ports scan_en]
 if {$skip ne ""} {
-  set_case_analysis 0 [get_ports scan_en]
   puts "eco: $skip"
-  report_timing_summary eco
-  save_stage eco
-} else {
-  set block [ord::get_db_block]
+}
+report_timing_summary eco
+save_stage eco
 
+if {$skip eq ""} {
+  unset_case_analysis [get_ports scan_en]
   global_route -start_incremental
   if {$setup_miss || $hold_miss} {
     repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
@@ -336,11 +340,12 @@ if {$skip ne ""} {
 
   set drc_report $build_dir/reports/eco_drc.rpt
   # The first three passes route only the nets without wires, though over
-  # the whole layout; the passes after them work around their markers and
-  # stop once none is left.
+  # the whole layout; the two after them work around their markers. A layout
+  # still short of clean then is discarded below.
   detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 \
-    -droute_end_iter 8
-  puts "eco: [count_markers $drc_report] violations left"
+    -droute_end_iter 4
+  set violations [count_markers $drc_report]
+  puts "eco: $violations violations left"
 
   foreach swap $swapped {
     lassign $swap inst original master
@@ -348,7 +353,11 @@ if {$skip ne ""} {
   }
   puts "eco: [llength $swapped] swaps made again after routing"
 
-  estimate_parasitics -global_routing
-  report_timing_summary eco_estimate
-  save_stage eco
+  if {$violations} {
+    puts "eco: routed repair discarded for its $violations violations, the swaps stand"
+  } else {
+    estimate_parasitics -global_routing
+    report_timing_summary eco_estimate
+    save_stage eco
+  }
 }
