@@ -341,21 +341,27 @@ if {$skip eq ""} {
   set drc_report $build_dir/reports/eco_drc.rpt
   # The first three passes route only the nets without wires, though over
   # the whole layout; the two after them work around their markers. A layout
-  # still short of clean then is discarded below.
-  detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 \
-    -droute_end_iter 4
-  set violations [count_markers $drc_report]
-  puts "eco: $violations violations left"
-
-  foreach swap $swapped {
-    lassign $swap inst original master
-    $inst swapMaster [$db findMaster $master]
+  # still short of clean then is discarded below, as is one that the router
+  # gives up on: on the top of run S5 it found no access to a scan enable
+  # whose net the repair had buffered (DRT-1231), with the wires around it
+  # in place.
+  if {[catch {detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 \
+                -droute_end_iter 4} message]} {
+    puts "eco: detailed_route stopped: $message"
+    set violations -1
+  } else {
+    set violations [count_markers $drc_report]
+    puts "eco: $violations violations left"
   }
-  puts "eco: [llength $swapped] swaps made again after routing"
 
   if {$violations} {
-    puts "eco: routed repair discarded for its $violations violations, the swaps stand"
+    puts "eco: routed repair discarded, the swaps saved above stand"
   } else {
+    foreach swap $swapped {
+      lassign $swap inst original master
+      $inst swapMaster [$db findMaster $master]
+    }
+    puts "eco: [llength $swapped] swaps made again after routing"
     estimate_parasitics -global_routing
     report_timing_summary eco_estimate
     save_stage eco
