@@ -238,7 +238,7 @@ set route_markers [count_markers $build_dir/reports/route_drc.rpt]
 #
 # Each router pass after a change covers the whole layout, whatever the
 # change: on the lane, the first pass after two new buffers took 8 minutes
-# (run S5). A routed repair replaces the swaps only if it routes clean, and
+# (run S6). A routed repair replaces the swaps only if it routes clean, and
 # a level may keep to swaps by setting eco_route_repair to 0.
 if {![info exists eco_route_repair]} {
   set eco_route_repair 1
@@ -336,10 +336,10 @@ if {$skip eq ""} {
   }
 
   # The clock trees' non-default rules are dropped for this route. Read back
-  # with them, the lane's routed tree roots broke the spacing to the M1 and
-  # M2 rails at 678 places in the first pass, where the route had ended
-  # clean and sign-off's DRC passes; without them the pass left none (run
-  # S5). The wires already meet the wider spacing.
+  # with them, the lane's 195 clock nets under such a rule gave 678 spacing
+  # faults on M1 and M2 in the first pass, 559 of them against the rails,
+  # where the route had ended clean and sign-off's DRC passes; without them
+  # the pass left none (run S6). The wires already keep the wider spacing.
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
       $net setNonDefaultRule NULL
