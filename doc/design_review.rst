@@ -43,17 +43,17 @@ listed in runs/README.rst.
 | DR-5  | An output register behind a clock gate   | medium   | The gate enable is forced on while   | ``signoff`` gatesim from |
 |       | enabled by ready or not valid keeps its  |          | its domain reset is asserted         | all ones (synthesized    |
 |       | power-up content through reset, because  |          | (spec. 3.1).                         | lane and top, routed     |
-|       | ready is low, and a beat with a random   |          |                                      | netlists in S3 and S4),  |
+|       | ready is low, and a beat with a random   |          |                                      | netlists in S5 and S6),  |
 |       | tag leaves after reset.                  |          |                                      | four-state Icarus run    |
 |       |                                          |          |                                      | (CI)                     |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------------+
 | DR-6  | ``scan_en`` was held by case analysis in | medium   | ``scan_en`` is a timed input in      | ``signoff`` timing in    |
-|       | both modes, so its nets to scan flops    |          | ``shift``, and only ``test_mode`` is | shift mode (S3 and S4:   |
-|       | and clock gates were timed in no mode,   |          | held there (spec. 3).                | timed at both levels,    |
-|       | which sign-off rejects.                  |          |                                      | lane hold -3.5 ps open), |
-|       |                                          |          |                                      | scan shift simulation    |
-|       |                                          |          |                                      | (placed lane in CI,      |
-|       |                                          |          |                                      | final netlists, S3, S4)  |
+|       | both modes, so its nets to scan flops    |          | ``shift``, and only ``test_mode`` is | shift mode (both levels; |
+|       | and clock gates were timed in no mode,   |          | held there (spec. 3).                | lane met in S6, top      |
+|       | which sign-off rejects.                  |          |                                      | -4.8 ps on scan links    |
+|       |                                          |          |                                      | in S5), scan shift       |
+|       |                                          |          |                                      | simulation (placed lane  |
+|       |                                          |          |                                      | in CI, final netlists)   |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------------+
 | DR-7  | Lane 0 sends to port 0 and lane 4 to     | medium   | The switch has a buffer per column   | ``test=portstall``, run  |
 |       | port 1, both in column 0. With           |          | and port with credits, and a lane    | B1                       |
@@ -93,10 +93,10 @@ listed in runs/README.rst.
 +-------+------------------------------------------+----------+--------------------------------------+--------------------------+
 | SR-3  | The top IR analysis had no power for the | high     | The top power setting adds the full  | ``signoff`` ir at the    |
 |       | lanes, although their current (104 mW of |          | power of each lane (macros, and      | top with the lane power  |
-|       | macros alone, plus about 208,000 cells)  |          | cells from the lane workload run),   | setting (run S4: each    |
+|       | macros alone, plus about 208,000 cells)  |          | cells from the lane workload run),   | setting (run S5: each    |
 |       | flows through the top grid. Loaded with  |          | and the analysed total is checked    | lane at 31.4 mW, drop    |
-|       | only the 16,000 top cells, a weak grid   |          | against the power of the whole block | 1.54% against 1.25%,     |
-|       | passes at both levels while the total    |          | (spec. 11).                          | open)                    |
+|       | only the 16,000 top cells, a weak grid   |          | against the power of the whole block | 1.03% against 1.25%)     |
+|       | passes at both levels while the total    |          | (spec. 11).                          |                          |
 |       | drop exceeds 2.5%.                       |          |                                      |                          |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------------+
 | SR-4  | A write flips the request toggle from 1  | high     | Toggles cross through 3 stages and   | ``test=core_reset`` and  |

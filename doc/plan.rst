@@ -791,6 +791,18 @@ above them. At the top, vertical straps on M7 cross the lanes and land on the
 lane M6 pins, with horizontal straps on M8 and vertical straps on M9. The block
 is fed at its M9 supply pins.
 
+The table gives the top's straps. Each pitch holds one VDD and one VSS strap.
+M8 stands at half the pitch of M9 because it carries each lane's current
+along the lane to the M9 straps, and it carries no signal.
+
+=====  ============  ===========  =============
+Layer  Width (um)    Pitch (um)   Direction
+=====  ============  ===========  =============
+M7     0.544         10.8         vertical
+M8     1.8           10.8         horizontal
+M9     1.6           21.6         vertical
+=====  ============  ===========  =============
+
 The static drop of 2.5% per rail is shared as 1.25% inside a lane, from its M6
 pins to cells and macro pins, and 1.25% at the top, from the M9 pins to the
 lane pins and the top cells. Macro power is taken as 2.5 mW per
@@ -803,7 +815,10 @@ power of the lane, which is its 13 mW of macros plus its cell power from the
 lane workload run. This is set in the power settings of the top, and the
 analysed total must equal the top power plus eight lanes. Without this load the
 top analysis sees only the 29,568 top cells and can pass on a grid far too weak
-for the lanes. IR drop is not yet measured at either level.
+for the lanes. The lanes' own runs give 31.4 mW each. With them, the top's
+drop was 1.54% on a grid with M8 at 21.6 um (run S4) and is 1.03% on VDD and
+0.95% on VSS with M8 at 10.8 um (run S5); the lane's own drop is 0.30% and
+0.32% (run S3).
 
 12. Cells and scan
 ==================
@@ -855,32 +870,32 @@ that made it.
 ================  ============================  ============================  ==================================
 Quantity          Budget                        Measured by                   Status
 ================  ============================  ============================  ==================================
-Cells per lane    about 32,000, limit           synthesis, ``signoff`` size   31,675 after synthesis, 34,606
-                  ``cells = 52000``                                           routed without fill (S3)
-Cells at the top  16,000 (estimate), limit      synthesis, ``signoff`` size   29,587 after synthesis, 40,169
-                  ``cells = 32000``                                           routed without fill (S4)
+Cells per lane    about 32,000, limit           synthesis, ``signoff`` size   31,675 after synthesis, 34,608
+                  ``cells = 52000``                                           routed without fill (S6)
+Cells at the top  16,000 (estimate), limit      synthesis, ``signoff`` size   29,587 after synthesis, 40,185
+                  ``cells = 32000``                                           routed without fill (S5)
 Lane utilization  52% on 138.24 x 125.55 um     utilization script, placed    53.3% routed (S3)
                                                 and routed lane
-Setup             section 2 corners and         ``signoff`` slack at both     lane -1.4 ps, top -89.6 ps,
-                  uncertainty                   levels, flat timing script    flat -89.6 ps, routed and
-                                                                              extracted (S3, S4)
-Hold              section 2 corners and         ``signoff`` slack at both     lane -3.5 ps from scan_en in
-                  uncertainty                   levels, flat timing script    shift mode, top met, flat
-                                                                              -11.4 ps at FF (S3, S4)
+Setup             section 2 corners and         ``signoff`` slack at both     lane +2.6 ps (S6), top met,
+                  uncertainty                   levels, flat timing script    flat +13.4 ps, routed and
+                                                                              extracted (S5)
+Hold              section 2 corners and         ``signoff`` slack at both     lane met (S6), top and flat
+                  uncertainty                   levels, flat timing script    -4.8 ps at FF on three scan
+                                                                              links (S5)
 Routing           no overflow                   global and detailed route of  both levels: no overflow, no
-                                                each level                    router violation (S3, S4)
-Insertion delay   600 ps (300 + 250 + 50        flat timing script            525.0 ps at most, flat at SS
-                  margin)                                                     (S4)
-Skew              100 ps (30 + 40 + 30)         flat timing script            137.6 ps over every clock pin
-                                                                              at SS, 66.7 ps at FF (S4)
-SLVT share        25% of cells per level        project script                lane 7.0%, top 7.5% on the final
-                                                                              netlists (S3, S4)
+                                                each level                    router violation (S5, S6)
+Insertion delay   600 ps (300 + 250 + 50        flat timing script            534.8 ps at most, flat at SS
+                  margin)                                                     (S5)
+Skew              100 ps (30 + 40 + 30)         flat timing script            148.5 ps over every clock pin
+                                                                              at SS, 77.3 ps at FF (S5)
+SLVT share        25% of cells per level        project script                lane 7.0% (S6), top 8.5% (S5)
+                                                                              on the final netlists
 Static IR drop    1.25% per level               ``signoff`` ir at each level  lane 0.30% VDD, 0.32% VSS
-                                                                              (S3); top 1.54% VDD, 1.45% VSS
-                                                                              (S4)
-DRC and LVS       clean at both levels          ``signoff``                   lane: pass (S3); top: LVS trace
-                                                                              passes, DRC passes in
-                                                                              the windows drawn (S4)
+                                                                              (S3); top 1.03% VDD, 0.95% VSS
+                                                                              (S5)
+DRC and LVS       clean at both levels          ``signoff``                   lane: pass (S6); top: LVS trace
+                                                                              passes, DRC passes in the
+                                                                              windows drawn (S5)
 First match       10 cycles                     ``bench_first_match_cycles``  10 (B1)
 Throughput        8 coordinates per operand     ``bench_coords_per_cycle``    8.064 (B1)
                   per cycle per lane

@@ -40,6 +40,10 @@ S2    946cfc4   sxi_top   final, GDS       -148.0     -521.4    -9.5     102    
 S3    02928e1   sxi_lane  final, GDS       -1.4       -1.4      -0.4     0           0       34,606 cells, 53.3%; signoff OPEN (slack)
 S3    a70cf4a   sxi_top   detailed route   0.0        0         +5.0     0           31      at global route; 30 violations at pins
 S4    02928e1   sxi_top   final, GDS       -89.6      -2191.2   -6.9     0           0       40,169 cells; signoff FAIL (ir)
+S5    b22323d   sxi_lane  final, GDS       +2.6       0         +5.1     0           0       35 swaps; signoff OPEN (slack)
+S5    6bfe5c9   sxi_top   global route     +43.1      0         +5.0     0           n/a     repair to a 60 ps margin
+S5    b971ea3   sxi_top   final, GDS       +13.4      0         -4.8     0           0       40,185 cells; signoff FAIL (ir row, clocks)
+S6    e1cfb0e   sxi_lane  final, GDS       +2.6       0         +5.1     0           0       34,608 cells; signoff PASS
 ====  ========  ========  ===============  =========  ========  =======  ==========  ======  =========================
 
 Sign-off runs of the function group are listed in the same way.
@@ -53,6 +57,9 @@ M1    9f39c2c   sxi_lane  lock, design, bench, mutants  mutants pass in both dra
 M2    2af373c   sxi_top   lock, design, bench, mutants  mutants 96.7% and 90% caught, pass
 V1    18348bf   sxi_lane  coverage                      lines 100%, branches 100%, pass
 V1    18348bf   sxi_top   coverage                      lines 100%, branches 99.4%, pass
+M3    3c54292   sxi_lane  lock, design, bench, mutants  mutants 90.0% on the lane bench, 93.3% with
+                                                        the top bench, pass
+M3    3c54292   sxi_top   lock, design, bench, mutants  mutants 100% and 90.0% (control), pass
 ====  ========  ========  ============================  ==========================================
 
 2. Records
@@ -79,3 +86,7 @@ V1    18348bf   sxi_top   coverage                      lines 100%, branches 99.
   lane routed clean with only its slack open at sign-off, the top's first
   route (S3) and the top laid out again with its pins clear of the lanes
   (S4); s3_signoff_lane.txt and s4_signoff_top.txt are the runs' excerpts.
+- s5_eco_grid.rst: the ECO by threshold voltage swaps and its routed
+  repair, the lane's sign-off runs S5 and S6, and the top laid out again
+  with a denser M8 grid and a setup margin; s5_signoff_lane.txt,
+  s6_signoff_lane.txt and s5_signoff_top.txt are the runs' excerpts.

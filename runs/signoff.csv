@@ -2,31 +2,31 @@ name,figure,value
 sxi_lane,bench_coords_per_cycle,8.064
 sxi_lane,bench_fill_limited_coords_per_cycle,0.747
 sxi_lane,bench_first_match_cycles,10
-sxi_lane,cell_area_um2,5673.87
+sxi_lane,cell_area_um2,5674.01
 sxi_lane,core_area_um2,17356
 sxi_lane,die_area_um2,17642.1
 sxi_lane,excepted_endpoints,0
 sxi_lane,exceptions,3
-sxi_lane,hold_slack_ns,-0.003501
+sxi_lane,hold_slack_ns,0.001492
 sxi_lane,period_ns,1.111
 sxi_lane,power_mw,31.3745
-sxi_lane,setup_slack_ns,-0.001447
+sxi_lane,setup_slack_ns,0.002617
 sxi_lane,synth_cells,31675
 sxi_lane,timed_endpoints,38993
-sxi_lane,wire_length_um,319366
+sxi_lane,wire_length_um,319367
 sxi_top,bench_coords_per_cycle,8.064
 sxi_top,bench_fill_limited_coords_per_cycle,0.747
 sxi_top,bench_first_match_cycles,10
-sxi_top,cell_area_um2,7309.11
+sxi_top,cell_area_um2,7313.68
 sxi_top,core_area_um2,179153
 sxi_top,die_area_um2,179153
 sxi_top,excepted_endpoints,12362
 sxi_top,exceptions,11
-sxi_top,hold_slack_ns,0.0001
+sxi_top,hold_slack_ns,-0.004804
 sxi_top,max_delays_ns,1.111
 sxi_top,period_ns,1.111
-sxi_top,power_mw,258.933
-sxi_top,setup_slack_ns,-0.089578
+sxi_top,power_mw,258.95
+sxi_top,setup_slack_ns,0.013376
 sxi_top,synth_cells,29587
 sxi_top,timed_endpoints,65430
-sxi_top,wire_length_um,808773
+sxi_top,wire_length_um,808234

@@ -13,37 +13,41 @@ all) and no use of the withdrawn 256x128 macro.
 
 <img src="runs/images/lane_final_signals.png" width="320" alt="Routed lane: fine stores west and east, summary stores at the north centre, signal routing over the logic"> <img src="runs/images/top_final_signals.png" width="480" alt="Routed top: eight lanes in two rows, the switch and distributor routed in the spine between them">
 
-The routed lane (run S3) and top (run S4). In the lane, fine stores A
+The routed lane (run S3) and top (run S5). In the lane, fine stores A
 (west) and B (east) face the compare logic, the summary stores sit at the
 north centre and the pins on the south edge. At the top, the eight lanes
 stand in two rows, and the spine between them holds the distributor, the
 dispatcher, the result switch and the registers.
 
 **Status: not signed off.** The RTL is frozen at 5d599f5 (specification,
-section 15). Both levels were rebuilt by make from an empty build folder,
-are routed with no router violation, and have their final databases, GDS
-and views; each has had a whole sign-off run (runs S3 and S4, excerpts in
-`runs/`).
+section 15). Both levels are routed with no router violation and have their
+final databases, GDS and views, and each has had a whole sign-off run since
+its last change (runs S5 and S6, excerpts in `runs/`).
 
-The lane's run passes 27 checks, routing, DRC, the LVS trace, electrical,
-power and IR drop among them, and leaves one open: slack, which misses by
-1.4 ps of setup at SS and 1.7 ps (func) and 3.5 ps (shift) of hold at FF.
-The ECO that would repair it is switched off, since routing its repair cost
-whole router passes.
+The lane's run S6 gives SIGNOFF PASS. Its ECO swaps cells between
+threshold voltage flavours, which keeps every wire, and then buffers
+`scan_en`'s shift paths and routes the change; the router now reads the
+clock trees back without their non-default rules, which had made it see
+678 spacing faults in the routed layout.
 
-The top routes clean now that its pins keep clear of the lanes' outlines
-and of the spine's last M5 pair. Its run passes routing, the LVS trace,
-clocks, crossings, equivalence and the function checks, and leaves open:
-setup at SS (-89.6 ps, the switch's link registers into the result
-registers, which the tree clocks 80 ps earlier), IR drop (1.54% on VDD
-against 1.25%: the first run to count each lane's own 31.4 mW, where S2's
-0.49% counted only what the lane's Liberty states), electrical
-(the test-mode port buffer's net and post-route slews up to 0.40 ns) and
-levels (the lane is not a pass). DRC passes in the 372 windows drawn.
-The flat timing across both levels reads -89.6 ps setup at SS, insertion
-up to 525 ps and 138 ps of spread over every clock pin (SRAM clocks
-included), and -11.4 ps of hold at FF on input ports into the switch.
-Every open check stands in `signoff/pending` with its reason.
+The top was laid out again with M8 straps at twice the density, a 60 ps
+setup margin in repair before routing and `test_mode` free in repair. Its
+run S5 meets setup at SS (S4: -89.6 ps) and IR drop (1.03% against 1.25%;
+S4: 1.54%), and passes routing, DRC in the 372 windows drawn, the LVS
+trace, crossings, equivalence and the function checks. Open: hold at FF
+(-4.8 ps at three scan links, where the router gave up the ECO's routed
+repair), electrical (88 pins over the 0.32 ns slew limit after routing, up
+to 0.435 ns), clock slew at TT (63.6 ps at four clock pins, limit 60 ps)
+and levels (the top's run read the lane of run S5, before its routed
+repair). The verdict reads FAIL for ir, whose pending row had nothing left
+to cover, and for clocks, which had no row yet. Both rows are now right.
+
+On the current commit, make redoes the lane's ECO (its script's comments
+changed) and the top's ECO onward on the lane of S6. The flat timing
+across both levels (lane of S5) reads +13.4 ps setup at SS, insertion up
+to 534.8 ps, 148.5 ps of spread over every clock pin (SRAM clocks
+included) and -4.8 ps of hold at FF. Every open check stands in
+`signoff/pending` with its reason.
 
 ## Targets and results
 
@@ -52,20 +56,20 @@ figure and the run that measured it (runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `core_clk` setup, lane, SS with OCV | 1.111 ns, slack >= 0 | -1.4 ps routed and extracted, 1 endpoint (sign-off) | S3 |
-| `core_clk` setup, top, SS with OCV | 1.111 ns, slack >= 0 | -89.6 ps routed and extracted, 77 endpoints (sign-off and flat timing) | S4 |
-| Hold at SS and FF | slack >= 0 | lane -1.7 ps (func) and -3.5 ps (shift, on scan_en) at FF; top met (sign-off); flat -11.4 ps at FF, input ports into the switch | S3, S4 |
+| `core_clk` setup, lane, SS with OCV | 1.111 ns, slack >= 0 | +2.6 ps routed and extracted (sign-off) | S6 |
+| `core_clk` setup, top, SS with OCV | 1.111 ns, slack >= 0 | met (sign-off); +13.4 ps in flat timing | S5 |
+| Hold at SS and FF | slack >= 0 | lane met in both modes (sign-off); top -4.8 ps at FF, 3 scan links (sign-off and flat timing) | S5, S6 |
 | First match, descriptor to record | at most 10 cycles | 10 | bench, workload |
 | Throughput per lane | 8 coordinates per operand per cycle | 8.064 | bench, workload |
 | Cells per lane (estimate 26,000) | synthesis at most 78,000 | 31,675 | R3 |
-| Cells at the top (estimate 16,000) | synthesis at most 48,000 | 29,587 (40,169 routed) | S4 |
-| SLVT share | at most 25% of cells | lane 7.0%, top 7.5% (routed) | S3, S4 |
+| Cells at the top (estimate 16,000) | synthesis at most 48,000 | 29,587 (40,185 routed) | S5 |
+| SLVT share | at most 25% of cells | lane 7.0%, top 8.5% (routed) | S5, S6 |
 | Lane outline, utilization | about 1.1:1, 52% | 139.3 x 126.6 um, 53.3% routed | S3 |
 | Top outline | about 2:1, channels at most 12 um | 590.3 x 303.5 um, channels 11.0 um | R3 |
-| Insertion delay, skew | 600 ps, 100 ps | flat timing at SS: 525.0 ps at most, 137.6 ps over every clock pin, SRAM clocks included (66.7 ps at FF); lane 205 to 264 ps from its pin; top registers 453 to 525 ps | S3, S4 |
-| Static IR drop | 1.25% per level | lane 0.30% VDD, 0.32% VSS; top 1.54% VDD, 1.45% VSS | S3, S4 |
+| Insertion delay, skew | 600 ps, 100 ps | flat timing at SS: 534.8 ps at most, 148.5 ps over every clock pin, SRAM clocks included (77.3 ps at FF); lane 205 to 264 ps from its pin | S3, S5 |
+| Static IR drop | 1.25% per level | lane 0.30% VDD, 0.32% VSS; top 1.03% VDD, 0.95% VSS | S5, S6 |
 | Withdrawn macro | in no netlist | absent at both levels | CI, check_withdrawn |
-| Routing, DRC, LVS | clean | lane: no router violation, DRC and LVS trace pass; top: no router violation, LVS trace passes, DRC passes in the windows drawn | S3, S4 |
+| Routing, DRC, LVS | clean | lane: no router violation, DRC and LVS trace pass; top: no router violation, LVS trace passes, DRC passes in the windows drawn | S5, S6 |
 
 Timing figures rest on the SRAM macros' typical-only Liberty with a 10%
 derate.
