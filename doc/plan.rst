@@ -887,7 +887,7 @@ Routing           no overflow                   global and detailed route of  bo
 Insertion delay   600 ps (300 + 250 + 50        flat timing script            534.8 ps at most, flat at SS
                   margin)                                                     (S5)
 Skew              100 ps (30 + 40 + 30)         flat timing script            148.5 ps over every clock pin
-                                                                              at SS, 77.3 ps at FF (S5)
+                                                                              at SS, 77.2 ps at FF (S5, S6)
 SLVT share        25% of cells per level        project script                lane 7.0% (S6), top 8.5% (S5)
                                                                               on the final netlists
 Static IR drop    1.25% per level               ``signoff`` ir at each level  lane 0.30% VDD, 0.32% VSS

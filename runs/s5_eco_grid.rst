@@ -182,7 +182,9 @@ clocks for four register clock pins of one switch buffer at TT, a check
 that S4 passed; both now have the right rows. The flat timing across both
 levels (lane of S5) reads +13.4 ps of setup and 534.8 ps of insertion at
 SS, 148.5 ps of spread over every clock pin at SS (S4: 137.6 ps) and
-77.3 ps at FF, and -4.8 ps of hold at FF, the same three scan links.
+77.3 ps at FF, and -4.8 ps of hold at FF, the same three scan links. On
+the lane of S6 it reads the same, but for 77.2 ps of spread at FF and
+-18.8 ps of hold in all (-18.4 ps).
 
 The three hold misses are scan links between registers whose clocks differ
 by up to 69 ps. The slews lie at input buffers and at the scan enables of

@@ -44,8 +44,8 @@ to cover, and for clocks, which had no row yet. Both rows are now right.
 
 On the current commit, make redoes the lane's ECO (its script's comments
 changed) and the top's ECO onward on the lane of S6. The flat timing
-across both levels (lane of S5) reads +13.4 ps setup at SS, insertion up
-to 534.8 ps, 148.5 ps of spread over every clock pin (SRAM clocks
+across both levels, on the lane of S6, reads +13.4 ps setup at SS,
+insertion up to 534.8 ps, 148.5 ps of spread over every clock pin (SRAM clocks
 included) and -4.8 ps of hold at FF. Every open check stands in
 `signoff/pending` with its reason.
 
@@ -66,7 +66,7 @@ figure and the run that measured it (runs/README.rst).
 | SLVT share | at most 25% of cells | lane 7.0%, top 8.5% (routed) | S5, S6 |
 | Lane outline, utilization | about 1.1:1, 52% | 139.3 x 126.6 um, 53.3% routed | S3 |
 | Top outline | about 2:1, channels at most 12 um | 590.3 x 303.5 um, channels 11.0 um | R3 |
-| Insertion delay, skew | 600 ps, 100 ps | flat timing at SS: 534.8 ps at most, 148.5 ps over every clock pin, SRAM clocks included (77.3 ps at FF); lane 205 to 264 ps from its pin | S3, S5 |
+| Insertion delay, skew | 600 ps, 100 ps | flat timing at SS: 534.8 ps at most, 148.5 ps over every clock pin, SRAM clocks included (77.2 ps at FF); lane 205 to 264 ps from its pin | S3, S5 |
 | Static IR drop | 1.25% per level | lane 0.30% VDD, 0.32% VSS; top 1.03% VDD, 0.95% VSS | S5, S6 |
 | Withdrawn macro | in no netlist | absent at both levels | CI, check_withdrawn |
 | Routing, DRC, LVS | clean | lane: no router violation, DRC and LVS trace pass; top: no router violation, LVS trace passes, DRC passes in the windows drawn | S5, S6 |
