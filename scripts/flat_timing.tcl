@@ -125,37 +125,53 @@ if {$wns < 0} {
 
 # Every register and macro clock pin on core_clk, lanes included, with the
 # latency that the port budgets use (the mean of early and late arrival).
-# With ideal clocks the arrival at a register pin still holds the wire delay
-# of the untreed clock net, so a database without a tree is timed for slack
-# alone.
+# The specification sets insertion from the block pin to any flop and skew
+# among them, so both limits are judged at the flops; the SRAM clock pins,
+# which each lane clocks ahead of its flops, are listed and reported beside
+# them. With ideal clocks the arrival at a register pin still holds the wire
+# delay of the untreed clock net, so a database without a tree is timed for
+# slack alone.
 if {$clocks eq "propagated"} {
   set latencies [dict create]
+  set macro_pins {}
   set sinks [::clock_arrival::latencies]
   if {[dict exists $sinks core_clk]} {
     dict for {pin corners} [dict get $sinks core_clk] {
-      dict set latencies [get_full_name $pin] [sta::time_sta_ui [dict get $corners $corner]]
+      set name [get_full_name $pin]
+      dict set latencies $name [sta::time_sta_ui [dict get $corners $corner]]
+      if {[string match fakeram* [get_property [$pin instance] ref_name]]} {
+        lappend macro_pins $name
+      }
     }
   }
-  if {![dict size $latencies]} {
-    fail "no register reached by core_clk"
+  set flops [dict filter $latencies script {name latency} {expr {$name ni $macro_pins}}]
+  if {![dict size $flops]} {
+    fail "no flop reached by core_clk"
   }
 
   set ordered [lsort -real -stride 2 -index 1 $latencies]
-  lassign [lrange $ordered 0 1] earliest_pin earliest
-  lassign [lrange $ordered end-1 end] latest_pin latest
+  set ordered_flops [lsort -real -stride 2 -index 1 $flops]
+  lassign [lrange $ordered_flops 0 1] earliest_pin earliest
+  lassign [lrange $ordered_flops end-1 end] latest_pin latest
   set skew [expr {$latest - $earliest}]
 
   set file [open $reports/${corner}_clock.rpt w]
-  puts $file "# core_clk latency at every register and macro clock pin, ps"
+  puts $file "# core_clk latency at every register and macro clock pin, ps (macros marked)"
   foreach {pin latency} $ordered {
-    puts $file [format "%8.1f  %s" $latency $pin]
+    puts $file [format "%8.1f  %s%s" $latency $pin [expr {$pin in $macro_pins ? "  (macro)" : ""}]]
   }
   close $file
 
   puts [format "flat_timing: %-20s %9.1f ps  (%s)" "core_clk insertion" $latest $latest_pin]
-  puts [format "flat_timing: %-20s %9.1f ps  (%s)" "earliest register" $earliest $earliest_pin]
-  puts [format "flat_timing: %-20s %9.1f ps  over %d clock pins" "core_clk skew" $skew \
-    [expr {[llength $ordered] / 2}]]
+  puts [format "flat_timing: %-20s %9.1f ps  (%s)" "earliest flop" $earliest $earliest_pin]
+  puts [format "flat_timing: %-20s %9.1f ps  over %d flops" "core_clk skew" $skew \
+    [expr {[llength $ordered_flops] / 2}]]
+  if {[llength $macro_pins]} {
+    lassign [lrange $ordered 0 1] first_pin first
+    puts [format "flat_timing: %-20s %9.1f ps  over %d flops and %d macro clock pins, earliest %.1f ps (%s)" \
+      "spread with macros" [expr {$latest - min($first, $earliest)}] \
+      [expr {[llength $ordered_flops] / 2}] [llength $macro_pins] $first $first_pin]
+  }
 
   if {$latest > $insertion_limit} {
     lappend missed "insertion [format %.1f $latest] ps over $insertion_limit"

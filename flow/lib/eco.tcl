@@ -189,6 +189,270 @@ proc swap_for_hold {margin setup_floor rounds} {
   return $swaps
 }
 
+# -----------------------------------------------------------------------------
+# Clock slew
+# -----------------------------------------------------------------------------
+
+# A leaf clock net whose register clock pins see more slew than
+# eco_clock_slew (ps, at the slowest corner loaded) is split: a twin of its
+# buffer, fed from the same net, takes the half of the sinks that lies
+# further from the buffer, and sits at their centre. The top's run S5 read 68.2 ps at SS and 63.6 ps at
+# TT (limit 60, at TT) at the far sinks of one BUFx12 with 12 flops spread
+# over 25 um by 24 um; the wire, not the buffer, made that slew.
+proc split_clock_nets {limit} {
+  set block [ord::get_db_block]
+  set split {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || [llength $sinks] < 4} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]]} {
+      continue
+    }
+    # Only leaf nets: a net into a buffer or into a hardened block's clock
+    # pin is part of the trunk, whose balance the tree set. A leaf may also
+    # feed clock gates and the inverters of lock-up latches. Slew is judged
+    # at the registers, as sign-off judges it.
+    set worst 0
+    foreach iterm $sinks {
+      set sink_master [[$iterm getInst] getMaster]
+      if {[$sink_master isBlock] || [string match BUF* [$sink_master getName]]} {
+        set worst -1
+        break
+      }
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin ne "" && [get_property $pin is_register_clock]} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst > $limit} {
+      lappend split [list $net $driver $sinks $worst]
+    }
+  }
+  set index 0
+  set touched {}
+  foreach item $split {
+    lassign $item net driver sinks worst
+    set inst [$driver getInst]
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    lassign [$driver getAvgXY] ok dx dy
+    # Split across the wider spread of the sinks at its median; the half
+    # whose centre lies further from the buffer moves to the twin.
+    set points {}
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] ok x y
+      lappend points [list $iterm $x $y]
+      lappend xs $x
+      lappend ys $y
+    }
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                     ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set points [lsort -real -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    set groups [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]]
+    set far ""
+    set far_distance -1
+    foreach group $groups {
+      set cx 0.0
+      set cy 0.0
+      foreach point $group {
+        set cx [expr {$cx + [lindex $point 1]}]
+        set cy [expr {$cy + [lindex $point 2]}]
+      }
+      set cx [expr {$cx / [llength $group]}]
+      set cy [expr {$cy / [llength $group]}]
+      set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+      if {$distance > $far_distance} {
+        set far $group
+        set far_distance $distance
+        set centre [list [expr {int($cx)}] [expr {int($cy)}]]
+      }
+    }
+    while {[$block findInst eco_clock_twin_$index] ne "NULL"} {
+      incr index
+    }
+    set twin [odb::dbInst_create $block [$inst getMaster] eco_clock_twin_$index]
+    set twin_net [odb::dbNet_create $block eco_clock_net_$index]
+    $twin_net setSigType CLOCK
+    foreach iterm [$twin getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $input
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $twin_net
+      }
+    }
+    foreach point $far {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    $twin setLocation {*}$centre
+    $twin setPlacementStatus PLACED
+    lappend touched $net $input
+    puts [format "eco: clock net %s, %.1f ps at its sinks, split: %d of %d sinks to %s" \
+      [$net getName] $worst [llength $far] [llength $sinks] [$twin getName]]
+  }
+  return $touched
+}
+
+# -----------------------------------------------------------------------------
+# Clock delay into the hardened blocks
+# -----------------------------------------------------------------------------
+
+# The top's tree was balanced against the lanes' latest flops, which left
+# the lanes' earliest flops 124.7 ps ahead of the top's latest at SS in
+# flat timing (run S6), against a skew limit of 100 ps among flops. Each
+# hardened block's clock pin gets the chain of buffers, from a level's
+# candidates ({master count} each), that brings the window of its flops
+# closest to the middle of the top's own register window at the slow
+# corner. The block's window is its pin's arrival plus the minimum and
+# maximum clock tree paths of its timing view.
+
+# Latency at a pin, ps at the slow corner
+proc pin_latency {name} {
+  # Arrivals are searched again after each change of the netlist.
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin $name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $times core_clk [lindex $::corners 0]]]
+}
+
+proc iterm_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# A chain of count buffers ahead of a pin, placed at the net's driver;
+# returns its instances and nets. Placed at a lane's clock pin, the rows
+# along the lanes' spine edges took them, whose rails sign-off finds up to
+# 13.4 mV (1.9%) below the supply (run S7).
+proc add_chain {iterm master count prefix} {
+  set block [ord::get_db_block]
+  lassign [[[[$iterm getNet] getFirstOutput] getInst] getLocation] lx ly
+  set made {}
+  for {set k 0} {$k < $count} {incr k} {
+    set index 0
+    while {[$block findInst ${prefix}_$index] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    # A net and an instance of one name make the netlist unreadable.
+    set output [odb::dbNet_create $block ${prefix}_${index}_net]
+    $output setSigType CLOCK
+    $buffer setLocation $lx $ly
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$iterm getNet]
+    [$buffer findITerm Y] connect $output
+    $iterm disconnect
+    $iterm connect $output
+    lappend made [list $buffer $output]
+  }
+  return $made
+}
+
+# Takes a chain out again, the pin back on the net ahead of it
+proc remove_chain {iterm made} {
+  set input [[[lindex $made 0 0] findITerm A] getNet]
+  $iterm disconnect
+  foreach pair [lreverse $made] {
+    lassign $pair buffer output
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  $iterm connect $input
+}
+
+proc delay_block_clocks {candidates} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set slow [lindex $::corners 0]
+
+  # The top's own registers on core_clk
+  set values {}
+  dict for {pin times} [dict get [::clock_arrival::latencies] core_clk] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![[$inst getMaster] isBlock]} {
+      lappend values [sta::time_sta_ui [dict get $times $slow]]
+    }
+  }
+  set t0 [tcl::mathfunc::min {*}$values]
+  set t1 [tcl::mathfunc::max {*}$values]
+  puts [format "eco: top registers at %.1f to %.1f ps" $t0 $t1]
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set view [lsearch -inline $::libs($slow) */[$master getName]_$slow.lib]
+    set file [open $view]
+    set text [read $file]
+    close $file
+    if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> m0] ||
+        ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> m1]} {
+      error "eco: no clock tree paths in $view"
+    }
+    if {$m1 - $m0 <= $t1 - $t0} {
+      set target [expr {(($t0 - $m0) + ($t1 - $m1)) / 2.0}]
+    } else {
+      set target [expr {(($t0 + $t1) - ($m0 + $m1)) / 2.0}]
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} {
+        continue
+      }
+      set name [iterm_name $iterm]
+      set before [pin_latency $name]
+      set need [expr {$target - $before}]
+      set best ""
+      set best_error [expr {abs($need)}]
+      foreach candidate $candidates {
+        lassign $candidate master_name count
+        set made [add_chain $iterm [$db findMaster $master_name] $count eco_block_clock]
+        set delay [expr {[pin_latency $name] - [pin_latency [iterm_name [[lindex $made 0 0] findITerm A]]]}]
+        remove_chain $iterm $made
+        if {abs($need - $delay) < $best_error} {
+          set best $candidate
+          set best_error [expr {abs($need - $delay)}]
+          set best_delay $delay
+        }
+      }
+      if {$best eq ""} {
+        puts [format "eco: %s at %.1f ps, target %.1f ps, left as it is" $name $before $target]
+        continue
+      }
+      lappend touched $net
+      lassign $best master_name count
+      add_chain $iterm [$db findMaster $master_name] $count eco_block_clock
+      puts [format "eco: %s at %.1f ps, target %.1f ps: %d %s, %.1f ps" \
+        $name $before $target $count $master_name $best_delay]
+    }
+  }
+  return $touched
+}
+
 set corners $repair_corners
 set clock_tree_built 1
 open_stage route
@@ -222,6 +486,29 @@ puts "eco: $vt_swaps threshold voltage swaps"
 set setup_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin}]
 set hold_miss  [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0}]
 
+# Slew and capacitance are counted with the test ports free, since sign-off
+# checks both modes and a pin held constant has no slew. The top's run S5
+# kept 88 pins over the slew limit at SS after routing (up to 0.435 ns, at
+# input buffers and at the enables of cloned clock gates), which the global
+# route's repair had met on its own estimates.
+unset_case_analysis [get_ports test_mode]
+set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set_case_analysis 0 [get_ports test_mode]
+puts "eco: $electrical_misses pins over their slew or capacitance limit"
+
+# Clock slew is repaired where a level names its limit (eco_clock_slew, ps
+# at the slow corner), and the hardened blocks' clocks are delayed where it
+# names candidate buffer chains (eco_block_clock_delay), in its own
+# flow/LEVEL/eco.tcl.
+set eco_clock_slew 0
+set eco_block_clock_delay {}
+# Slew and capacitance repair in the routed repair, unless a level turns it
+# off (eco_slew_repair 0)
+set eco_slew_repair 1
+if {[file exists $root/flow/$level/eco.tcl]} {
+  source $root/flow/$level/eco.tcl
+}
+
 # On a layout that still breaks the routing rules, the router's pass after
 # the repair reworks every region with a violation, which took as long as a
 # whole routing pass on the lane with its 2,174 violations (run S1). Above
@@ -243,8 +530,9 @@ set route_markers [count_markers $build_dir/reports/route_drc.rpt]
 if {![info exists eco_route_repair]} {
   set eco_route_repair 1
 }
-if {!$setup_miss && !$hold_miss && !$route_markers} {
-  set skip "timing met and no routing violation, nothing to route"
+if {!$setup_miss && !$hold_miss && !$route_markers && !($electrical_misses && $eco_slew_repair) && !$eco_clock_slew &&
+    ![llength $eco_block_clock_delay]} {
+  set skip "timing met, no slew miss and no routing violation, nothing to route"
 } elseif {!$eco_route_repair} {
   set skip "no routing repair at this level, $route_markers routing violations and the timing below stand"
 } elseif {$route_markers > $eco_marker_limit} {
@@ -264,6 +552,21 @@ save_stage eco
 if {$skip eq ""} {
   unset_case_analysis [get_ports scan_en]
   global_route -start_incremental
+  # Nets whose sinks change while their driver stays in place
+  set touched_nets {}
+  if {[llength $eco_block_clock_delay]} {
+    lappend touched_nets {*}[delay_block_clocks $eco_block_clock_delay]
+  }
+  if {$eco_clock_slew} {
+    lappend touched_nets {*}[split_clock_nets $eco_clock_slew]
+  }
+  if {$electrical_misses && $eco_slew_repair} {
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
+    set_case_analysis 0 [get_ports test_mode]
+  }
+  set setup_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin}]
+  set hold_miss  [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0}]
   if {$setup_miss || $hold_miss} {
     repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
       -max_buffer_percent 10 -verbose
@@ -308,6 +611,9 @@ if {$skip eq ""} {
       }
     }
   }
+  foreach net $touched_nets {
+    dict set nets [$net getName] $net
+  }
   set rerouted 0
   foreach net [marker_nets $build_dir/reports/route_drc.rpt] {
     if {![dict exists $nets [$net getName]]} {
@@ -346,32 +652,66 @@ if {$skip eq ""} {
     }
   }
 
-  set drc_report $build_dir/reports/eco_drc.rpt
-  # The first three passes route only the nets without wires, though over
-  # the whole layout; the two after them work around their markers. A layout
-  # still short of clean then is discarded below, as is one that the router
-  # gives up on: on the top of run S5 it found no access to a scan enable
-  # whose net the repair had buffered (DRT-1231), with the wires around it
-  # in place.
-  if {[catch {detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 \
-                -droute_end_iter 4} message]} {
-    puts "eco: detailed_route stopped: $message"
-    set violations -1
-  } else {
-    set violations [count_markers $drc_report]
-    puts "eco: $violations violations left"
+  # The route runs in sessions of its own, from the database as it stands
+  # here. The router may stop with no access point at the pin of a net that
+  # kept its wires (DRT-1231): on the top of run S5 at a scan enable of a
+  # flop 100 um from any change. Run again in the same session after that
+  # net's wires were destroyed, it stopped at another scan enable, with the
+  # layout's violations in the thousands (run S7). Each new session
+  # therefore starts from this database, with the wires of every net that
+  # stopped an earlier one destroyed as well, up to eco_route_attempts
+  # times. On a trial with slew repair, destroying the wires of all 252 nets
+  # on the scan enables of SDFHx1 cells at once gave 7,705 violations after
+  # the first pass; one net at a time, the third session routed clean, in
+  # six passes (run S7). A session that ends
+  # with violations, or stops otherwise, leaves the swaps saved above
+  # standing.
+  write_db $build_dir/eco_route_input.odb
+  set file [open $build_dir/reports/eco_swaps.txt w]
+  foreach swap $swapped {
+    lassign $swap inst original master
+    puts $file [list [$inst getName] $master]
   }
-
-  if {$violations} {
-    puts "eco: routed repair discarded, the swaps saved above stand"
-  } else {
-    foreach swap $swapped {
-      lassign $swap inst original master
-      $inst swapMaster [$db findMaster $master]
+  close $file
+  set blocked_file $build_dir/reports/eco_blocked_nets.txt
+  close [open $blocked_file w]
+  set blocked {}
+  set eco_route_attempts 5
+  set routed 0
+  for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
+    set log $build_dir/logs/eco_route_$attempt.log
+    file mkdir [file dirname $log]
+    set failed [catch {exec bash -c "set -o pipefail; [info nameofexecutable] -no_init -no_splash -exit \
+      -threads $threads $root/flow/lib/eco_route.tcl 2>&1 | tee $log" >@ stdout} message]
+    set file [open $log]
+    set text [read $file]
+    close $file
+    if {!$failed && [regexp {eco_route: clean} $text]} {
+      set routed 1
+      puts "eco: route attempt $attempt routed clean"
+      break
     }
-    puts "eco: [llength $swapped] swaps made again after routing"
-    estimate_parasitics -global_routing
-    report_timing_summary eco_estimate
-    save_stage eco
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {![llength $pins]} {
+      puts "eco: route attempt $attempt failed: [lindex [split [string trim $message] \n] end]"
+      break
+    }
+    foreach {match name} $pins {
+      set slash [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: instance of pin $name not found"
+      }
+      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+      lappend blocked [$net getName]
+      puts "eco: route attempt $attempt stopped at $name, its net [$net getName] to route again"
+    }
+    set file [open $blocked_file w]
+    puts $file [join $blocked \n]
+    close $file
   }
+  if {!$routed} {
+    puts "eco: routed repair discarded, the swaps saved above stand"
+  }
+  file delete $build_dir/eco_route_input.odb
 }

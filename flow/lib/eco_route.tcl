@@ -1,0 +1,64 @@
+# =============================================================================
+# eco_route.tcl : detailed route of the ECO's changes, in a session of its own
+# =============================================================================
+
+# Started by eco.tcl, which leaves the database to route in
+# eco_route_input.odb, the swaps to make again after routing in
+# reports/eco_swaps.txt and the nets whose wires go as well in
+# reports/eco_blocked_nets.txt. Saves the eco stage only if the route ends
+# without violations, and prints "eco_route: clean" then.
+
+source [file dirname [info script]]/session.tcl
+source [file dirname [info script]]/markers.tcl
+
+set corners $repair_corners
+set clock_tree_built 1
+open_stage eco_route_input
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set file [open $build_dir/reports/eco_blocked_nets.txt]
+set names [split [string trim [read $file]] "\n"]
+close $file
+set destroyed 0
+foreach name $names {
+  if {$name eq ""} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco_route: net $name not found"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco_route: wires of $destroyed more nets destroyed"
+
+# The first passes route the nets without wires, though over the whole
+# layout; the later ones work around their markers.
+set drc_report $build_dir/reports/eco_drc.rpt
+file delete $drc_report
+detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 -droute_end_iter 6
+set violations [count_markers $drc_report]
+puts "eco_route: $violations violations left"
+if {$violations} {
+  exit 3
+}
+
+set file [open $build_dir/reports/eco_swaps.txt]
+set swaps [split [string trim [read $file]] "\n"]
+close $file
+foreach line $swaps {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line name master
+  [$block findInst $name] swapMaster [$db findMaster $master]
+}
+puts "eco_route: [llength $swaps] swaps made again after routing"
+estimate_parasitics -global_routing
+report_timing_summary eco_estimate
+save_stage eco
+puts "eco_route: clean"
