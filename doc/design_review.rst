@@ -43,15 +43,14 @@ listed in runs/README.rst.
 | DR-5  | An output register behind a clock gate   | medium   | The gate enable is forced on while   | ``signoff`` gatesim from |
 |       | enabled by ready or not valid keeps its  |          | its domain reset is asserted         | all ones (synthesized    |
 |       | power-up content through reset, because  |          | (spec. 3.1).                         | lane and top, routed     |
-|       | ready is low, and a beat with a random   |          |                                      | netlists in S5 and S6),  |
+|       | ready is low, and a beat with a random   |          |                                      | netlists in S6 and S8),  |
 |       | tag leaves after reset.                  |          |                                      | four-state Icarus run    |
 |       |                                          |          |                                      | (CI)                     |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------------+
 | DR-6  | ``scan_en`` was held by case analysis in | medium   | ``scan_en`` is a timed input in      | ``signoff`` timing in    |
 |       | both modes, so its nets to scan flops    |          | ``shift``, and only ``test_mode`` is | shift mode (both levels; |
 |       | and clock gates were timed in no mode,   |          | held there (spec. 3).                | lane met in S6, top      |
-|       | which sign-off rejects.                  |          |                                      | -4.8 ps on scan links    |
-|       |                                          |          |                                      | in S5), scan shift       |
+|       | which sign-off rejects.                  |          |                                      | met in S8), scan shift   |
 |       |                                          |          |                                      | simulation (placed lane  |
 |       |                                          |          |                                      | in CI, final netlists)   |
 +-------+------------------------------------------+----------+--------------------------------------+--------------------------+

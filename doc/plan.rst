@@ -749,24 +749,38 @@ up the channel to the centre of the spine, and feeds a buffered trunk along the
 spine with one tap per lane column. Each tap drives the clock pins of its two
 lanes, at the centre of their spine edges, and the spine registers of its
 column. Each lane builds a tree from its pin to its registers and macro
-clock pins. The top balances its registers against the mean arrival at the
-lane registers, using the lane insertion delay from the lane abstract.
+clock pins. The top's clock tree stage balances its registers against the
+lanes' latest registers, using the lane's maximum clock tree path from the
+lane abstract. The routed top's ECO then puts one buffer ahead of each
+lane's clock pin, chosen so that the window of the lane's flops (its pin's
+arrival plus the minimum and maximum clock tree paths of the abstract)
+stands in the middle of the top's own register window at SS. The buffer
+stands at the driver of the lane's clock net in the spine; the rows along
+the lanes' edges, where the legalizer first put it, failed IR drop (runs S7
+and S8).
+
+The specification sets insertion from the block pin to any flop and skew
+within 100 ps; the flat timing script judges both at the flops and reports
+the SRAM clock pins beside them. Each lane clocks its SRAMs ahead of its
+flops (up to 24 ps at SS), so the spread over every clock pin is the larger
+figure.
 
 The 600 ps insertion delay and the 100 ps skew are shared as below. The
 budgets were set before the trees were built; the measured column gives the
-routed trees at SS, from each level's own pin, and the flat timing (runs S3
-and S4).
+routed trees at SS, from each level's own pin (run S3), and the flat timing
+(run S8).
 
 ================================================  ==========  ================  ==========================
 Segment                                           Delay (ps)  Skew (ps)         Measured at SS
 ================================================  ==========  ================  ==========================
 Block pin to a lane clock pin (about 400 um)      300         30 between lanes  not separately extracted
 Lane clock pin to a lane register or macro        250         40 within a lane  204.5 to 263.8, routed (S3)
-Top registers against the mean lane arrival       (balanced)  30                452.8 to 525.0 from the
-                                                                                block pin, routed (S4)
+Top registers against the mean lane arrival       (balanced)  30                454.1 to 534.8 from the
+                                                                                block pin, routed (S8)
 Margin                                            50
-Total                                             600         100               flat: 525.0 at most, 137.6
-                                                                                over every clock pin (S4)
+Total                                             600         100               flat: 534.8 at most, skew
+                                                                                89.3 over the flops, 113.0
+                                                                                with SRAM clocks (S8)
 ================================================  ==========  ================  ==========================
 
 Both trees use SLVT buffers (``BUFx12_ASAP7_75t_SL``, and ``BUFx24`` for the
@@ -816,9 +830,11 @@ lane workload run. This is set in the power settings of the top, and the
 analysed total must equal the top power plus eight lanes. Without this load the
 top analysis sees only the 29,568 top cells and can pass on a grid far too weak
 for the lanes. The lanes' own runs give 31.4 mW each. With them, the top's
-drop was 1.54% on a grid with M8 at 21.6 um (run S4) and is 1.03% on VDD and
-0.95% on VSS with M8 at 10.8 um (run S5); the lane's own drop is 0.30% and
-0.32% (run S3).
+drop was 1.54% on a grid with M8 at 21.6 um (run S4) and is 1.03% on VDD
+and 0.95% on VSS with M8 at 10.8 um (runs S5 and S8); the lane's own drop is
+0.30% and 0.32% (run S3). The rows along the lanes' spine edges are fed from
+far off: a single clock buffer there read 1.92% (run S7), so the ECO places
+its lane clock buffers at their nets' drivers in the spine.
 
 12. Cells and scan
 ==================
@@ -872,30 +888,30 @@ Quantity          Budget                        Measured by                   St
 ================  ============================  ============================  ==================================
 Cells per lane    about 32,000, limit           synthesis, ``signoff`` size   31,675 after synthesis, 34,608
                   ``cells = 52000``                                           routed without fill (S6)
-Cells at the top  16,000 (estimate), limit      synthesis, ``signoff`` size   29,587 after synthesis, 40,185
-                  ``cells = 32000``                                           routed without fill (S5)
+Cells at the top  16,000 (estimate), limit      synthesis, ``signoff`` size   29,587 after synthesis, 40,200
+                  ``cells = 32000``                                           routed without fill (S8)
 Lane utilization  52% on 138.24 x 125.55 um     utilization script, placed    53.3% routed (S3)
                                                 and routed lane
 Setup             section 2 corners and         ``signoff`` slack at both     lane +2.6 ps (S6), top met,
                   uncertainty                   levels, flat timing script    flat +13.4 ps, routed and
-                                                                              extracted (S5)
-Hold              section 2 corners and         ``signoff`` slack at both     lane met (S6), top and flat
-                  uncertainty                   levels, flat timing script    -4.8 ps at FF on three scan
-                                                                              links (S5)
+                                                                              extracted (S8)
+Hold              section 2 corners and         ``signoff`` slack at both     lane met (S6), top met (S8),
+                  uncertainty                   levels, flat timing script    flat +4.9 ps at FF (S8)
 Routing           no overflow                   global and detailed route of  both levels: no overflow, no
-                                                each level                    router violation (S5, S6)
+                                                each level                    router violation (S6, S8)
 Insertion delay   600 ps (300 + 250 + 50        flat timing script            534.8 ps at most, flat at SS
-                  margin)                                                     (S5)
-Skew              100 ps (30 + 40 + 30)         flat timing script            148.5 ps over every clock pin
-                                                                              at SS, 77.2 ps at FF (S5, S6)
-SLVT share        25% of cells per level        project script                lane 7.0% (S6), top 8.5% (S5)
+                  margin)                                                     (S8)
+Skew              100 ps (30 + 40 + 30)         flat timing script            over the flops 89.3 ps at SS,
+                                                                              64.8 ps at FF; 113.0 ps at SS
+                                                                              with SRAM clocks (S8)
+SLVT share        25% of cells per level        project script                lane 7.0% (S6), top 8.5% (S8)
                                                                               on the final netlists
 Static IR drop    1.25% per level               ``signoff`` ir at each level  lane 0.30% VDD, 0.32% VSS
                                                                               (S3); top 1.03% VDD, 0.95% VSS
-                                                                              (S5)
+                                                                              (S8)
 DRC and LVS       clean at both levels          ``signoff``                   lane: pass (S6); top: LVS trace
                                                                               passes, DRC passes in the
-                                                                              windows drawn (S5)
+                                                                              windows drawn (S8)
 First match       10 cycles                     ``bench_first_match_cycles``  10 (B1)
 Throughput        8 coordinates per operand     ``bench_coords_per_cycle``    8.064 (B1)
                   per cycle per lane

@@ -44,6 +44,8 @@ S5    b22323d   sxi_lane  final, GDS       +2.6       0         +5.1     0      
 S5    6bfe5c9   sxi_top   global route     +43.1      0         +5.0     0           n/a     repair to a 60 ps margin
 S5    b971ea3   sxi_top   final, GDS       +13.4      0         -4.8     0           0       40,185 cells; signoff FAIL (ir row, clocks)
 S6    e1cfb0e   sxi_lane  final, GDS       +2.6       0         +5.1     0           0       34,608 cells; signoff PASS
+S7    b462a10   sxi_top   final, GDS       +13.4      0         +5.3     0           0       lane buffers at pins; signoff FAIL (ir)
+S8    b462a10   sxi_top   final, GDS       +13.4      0         +5.0     0           0       40,200 cells; signoff OPEN (electrical)
 ====  ========  ========  ===============  =========  ========  =======  ==========  ======  =========================
 
 Sign-off runs of the function group are listed in the same way.
@@ -90,3 +92,7 @@ M3    3c54292   sxi_top   lock, design, bench, mutants  mutants 100% and 90.0% (
   repair, the lane's sign-off runs S5 and S6, and the top laid out again
   with a denser M8 grid and a setup margin; s5_signoff_lane.txt,
   s6_signoff_lane.txt and s5_signoff_top.txt are the runs' excerpts.
+- s7_s8_top_eco.rst: the top's routed ECO with a clock delay into each
+  lane, split leaf clock nets and hold buffers, routed in sessions of their
+  own, and its sign-off runs S7 and S8; s7_signoff_top.txt and
+  s8_signoff_top.txt are the runs' excerpts.

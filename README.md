@@ -13,7 +13,7 @@ all) and no use of the withdrawn 256x128 macro.
 
 <img src="runs/images/lane_final_signals.png" width="320" alt="Routed lane: fine stores west and east, summary stores at the north centre, signal routing over the logic"> <img src="runs/images/top_final_signals.png" width="480" alt="Routed top: eight lanes in two rows, the switch and distributor routed in the spine between them">
 
-The routed lane (run S3) and top (run S5). In the lane, fine stores A
+The routed lane (run S3) and top (run S8). In the lane, fine stores A
 (west) and B (east) face the compare logic, the summary stores sit at the
 north centre and the pins on the south edge. At the top, the eight lanes
 stand in two rows, and the spine between them holds the distributor, the
@@ -22,32 +22,33 @@ dispatcher, the result switch and the registers.
 **Status: not signed off.** The RTL is frozen at 5d599f5 (specification,
 section 15). Both levels are routed with no router violation and have their
 final databases, GDS and views, and each has had a whole sign-off run since
-its last change (runs S5 and S6, excerpts in `runs/`).
+its last change (runs S6 and S8, excerpts in `runs/`).
 
 The lane's run S6 gives SIGNOFF PASS. Its ECO swaps cells between
 threshold voltage flavours, which keeps every wire, and then buffers
-`scan_en`'s shift paths and routes the change; the router now reads the
-clock trees back without their non-default rules, which had made it see
-678 spacing faults in the routed layout.
+`scan_en`'s shift paths and routes the change.
 
-The top was laid out again with M8 straps at twice the density, a 60 ps
-setup margin in repair before routing and `test_mode` free in repair. Its
-run S5 meets setup at SS (S4: -89.6 ps) and IR drop (1.03% against 1.25%;
-S4: 1.54%), and passes routing, DRC in the 372 windows drawn, the LVS
-trace, crossings, equivalence and the function checks. Open: hold at FF
-(-4.8 ps at three scan links, where the router gave up the ECO's routed
-repair), electrical (88 pins over the 0.32 ns slew limit after routing, up
-to 0.435 ns), clock slew at TT (63.6 ps at four clock pins, limit 60 ps)
-and levels (the top's run read the lane of run S5, before its routed
-repair). The verdict reads FAIL for ir, whose pending row had nothing left
-to cover, and for clocks, which had no row yet. Both rows are now right.
+The top's ECO (runs S7 and S8, on the routed top of S5 and the lane of S6)
+now also puts one buffer ahead of each lane's clock pin, chosen so that
+the lanes' flops stand in the middle of the top's register window, splits
+the two leaf clock nets over 58 ps of slew at SS, and buffers five hold
+endpoints. The change is routed in sessions of their own: the router stops
+twice at scan enables far from any change (DRT-1231), and the third
+session, with those two nets' wires destroyed too, routes clean. Run S8
+passes 28 checks: setup and hold in both modes at every corner, clock slew,
+IR drop (1.03% VDD, 0.95% VSS against 1.25%), routing, DRC in the 372
+windows drawn, the LVS trace, levels (the lane of S6) and the function
+checks. Only electrical is open: 85 pins over the 0.32 ns slew limit at SS,
+up to 0.436 ns, at input buffers and at the enables of the switch's cloned
+clock gates, which the routed repair leaves, since with the 43 buffers of a
+slew repair its router did not converge. They need buffers before
+detailed routing, that is, a new layout of the top from its global route.
 
-On the current commit, make redoes the lane's ECO (its script's comments
-changed) and the top's ECO onward on the lane of S6. The flat timing
-across both levels, on the lane of S6, reads +13.4 ps setup at SS,
-insertion up to 534.8 ps, 148.5 ps of spread over every clock pin (SRAM clocks
-included) and -4.8 ps of hold at FF. Every open check stands in
-`signoff/pending` with its reason.
+The flat timing across both levels (S8) reads +13.4 ps of setup at SS,
+insertion up to 534.8 ps, +4.9 ps of hold at FF, and skew over the flops
+of 89.3 ps at SS and 64.8 ps at FF (limit 100 ps; 113.0 ps at SS with the
+SRAM clock pins, which each lane clocks ahead of its flops). Every open
+check stands in `signoff/pending` with its reason.
 
 ## Targets and results
 
@@ -57,19 +58,19 @@ figure and the run that measured it (runs/README.rst).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | `core_clk` setup, lane, SS with OCV | 1.111 ns, slack >= 0 | +2.6 ps routed and extracted (sign-off) | S6 |
-| `core_clk` setup, top, SS with OCV | 1.111 ns, slack >= 0 | met (sign-off); +13.4 ps in flat timing | S5 |
-| Hold at SS and FF | slack >= 0 | lane met in both modes (sign-off); top -4.8 ps at FF, 3 scan links (sign-off and flat timing) | S5, S6 |
+| `core_clk` setup, top, SS with OCV | 1.111 ns, slack >= 0 | met (sign-off); +13.4 ps in flat timing | S8 |
+| Hold at SS and FF | slack >= 0 | met at both levels in both modes (sign-off); +4.9 ps at FF in flat timing | S6, S8 |
 | First match, descriptor to record | at most 10 cycles | 10 | bench, workload |
 | Throughput per lane | 8 coordinates per operand per cycle | 8.064 | bench, workload |
 | Cells per lane (estimate 26,000) | synthesis at most 78,000 | 31,675 | R3 |
-| Cells at the top (estimate 16,000) | synthesis at most 48,000 | 29,587 (40,185 routed) | S5 |
-| SLVT share | at most 25% of cells | lane 7.0%, top 8.5% (routed) | S5, S6 |
+| Cells at the top (estimate 16,000) | synthesis at most 48,000 | 29,587 (40,200 routed) | S8 |
+| SLVT share | at most 25% of cells | lane 7.0%, top 8.5% (routed) | S6, S8 |
 | Lane outline, utilization | about 1.1:1, 52% | 139.3 x 126.6 um, 53.3% routed | S3 |
 | Top outline | about 2:1, channels at most 12 um | 590.3 x 303.5 um, channels 11.0 um | R3 |
-| Insertion delay, skew | 600 ps, 100 ps | flat timing at SS: 534.8 ps at most, 148.5 ps over every clock pin, SRAM clocks included (77.2 ps at FF); lane 205 to 264 ps from its pin | S3, S5 |
-| Static IR drop | 1.25% per level | lane 0.30% VDD, 0.32% VSS; top 1.03% VDD, 0.95% VSS | S5, S6 |
+| Insertion delay, skew | 600 ps, 100 ps | flat timing: 534.8 ps at most at SS; skew over the flops 89.3 ps at SS, 64.8 ps at FF (113.0 ps at SS with the SRAM clock pins); lane 205 to 264 ps from its pin | S3, S8 |
+| Static IR drop | 1.25% per level | lane 0.30% VDD, 0.32% VSS; top 1.03% VDD, 0.95% VSS | S6, S8 |
 | Withdrawn macro | in no netlist | absent at both levels | CI, check_withdrawn |
-| Routing, DRC, LVS | clean | lane: no router violation, DRC and LVS trace pass; top: no router violation, LVS trace passes, DRC passes in the windows drawn | S5, S6 |
+| Routing, DRC, LVS | clean | lane: no router violation, DRC and LVS trace pass; top: no router violation, LVS trace passes, DRC passes in the windows drawn | S6, S8 |
 
 Timing figures rest on the SRAM macros' typical-only Liberty with a 10%
 derate.
@@ -91,7 +92,7 @@ the scan shift simulation `scripts/scan_sim.py` on the placed lane). It ends wit
 Other targets: `make lane-place`, `make lane-route`, `make lane-eco`,
 `make lane-gds`, `make lane-abstract`,
 `make top-place`, `make top-gds`, `make views` (the hand-off set of both
-levels under `build/handoff/`), `make signoff` (every level from a clean
+levels under `build/handoff/`), `make signoff` (not yet run in one go: every level from a clean
 checkout to GDS, then `signoff run` on both levels and the scripts below),
 `make checks` (scan shift, four-state reset check), `make checks-routed`
 (withdrawn shape, floorplan and utilization, SLVT share and scan shift on
