@@ -136,30 +136,51 @@ handoff_files = $(BUILD)/$1/final.gds $(BUILD)/$1/final.v \
                 $(wildcard constraints/$1.*.sdc)
 
 # Views and layout of both levels, gathered for the chip.
-views: $(foreach level,sxi_lane sxi_top,$(call handoff_files,$(level)))
-	@for level in sxi_lane sxi_top; do \
-	  rm -rf $(BUILD)/handoff/$$level; \
-	  mkdir -p $(BUILD)/handoff/$$level; \
-	  cp $(BUILD)/$$level/final.gds $(BUILD)/handoff/$$level/$$level.gds; \
-	  cp $(BUILD)/$$level/final.v   $(BUILD)/handoff/$$level/$$level.v; \
-	  for corner in ss ff; do \
-	    cp $(BUILD)/$$level/final_$$corner.spef $(BUILD)/handoff/$$level/$${level}_$$corner.spef; \
-	  done; \
-	  cp $(BUILD)/$$level/abstract/$$level.lef $(BUILD)/$$level/abstract/$${level}_*.lib \
-	     constraints/$$level.*.sdc $(BUILD)/handoff/$$level/; \
-	done
+views: views-sxi_lane views-sxi_top
 	@ls -l $(BUILD)/handoff/*
 
+views-sxi_lane views-sxi_top: views-%: $$(call handoff_files,$$*)
+	rm -rf $(BUILD)/handoff/$*
+	mkdir -p $(BUILD)/handoff/$*
+	cp $(BUILD)/$*/final.gds $(BUILD)/handoff/$*/$*.gds
+	cp $(BUILD)/$*/final.v   $(BUILD)/handoff/$*/$*.v
+	for corner in ss ff; do \
+	  cp $(BUILD)/$*/final_$$corner.spef $(BUILD)/handoff/$*/$*_$$corner.spef; \
+	done
+	cp $(BUILD)/$*/abstract/$*.lef $(BUILD)/$*/abstract/$*_*.lib \
+	   constraints/$*.*.sdc $(BUILD)/handoff/$*/
+
 # The sign-off configurations read build/, so this target runs only there.
-# Every part runs, and the target fails if any of them failed.
-signoff: views
+# Every part runs, and the target fails if any of them failed. With -j2 the
+# lane's sign-off runs while the top is still in its ECO, and the scripts
+# beside the top's sign-off. The top's run reads the lane's result, so it
+# waits for it.
+SIGNOFF_JOBS_sxi_lane ?= 4
+SIGNOFF_JOBS_sxi_top  ?= 8
+
+.PHONY: views-sxi_lane views-sxi_top signoff-sxi_lane signoff-sxi_top signoff-scripts
+
+# A part that fails leaves a mark in signoff-failed/, and the target then
+# fails.
+signoff:
 	@test "$$(realpath $(BUILD))" = "$$(realpath build)" || \
 	  { echo "signoff reads build/LEVEL: run with BUILD=build"; exit 1; }
-	status=0; \
-	$(SIGNOFF) run signoff/sxi_lane.toml -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/sxi_top.toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory -k checks-routed flat-timing || status=1; \
-	exit $$status
+	rm -rf $(BUILD)/signoff-failed
+	mkdir -p $(BUILD)/signoff-failed
+	$(MAKE) --no-print-directory -k signoff-sxi_lane signoff-sxi_top signoff-scripts || \
+	  touch $(BUILD)/signoff-failed/make
+	@if ls $(BUILD)/signoff-failed/* >/dev/null 2>&1; then \
+	  echo "signoff: failed: $$(ls $(BUILD)/signoff-failed | tr '\n' ' ')"; exit 1; fi
+
+signoff-sxi_lane signoff-sxi_top: signoff-%: views-%
+	mkdir -p $(BUILD)/signoff-failed
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) || touch $(BUILD)/signoff-failed/$*
+
+signoff-sxi_top: | signoff-sxi_lane
+
+signoff-scripts: views
+	mkdir -p $(BUILD)/signoff-failed
+	$(MAKE) --no-print-directory -k checks-routed flat-timing || touch $(BUILD)/signoff-failed/scripts
 
 # -----------------------------------------------------------------------------
 # Stage inputs

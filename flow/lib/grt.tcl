@@ -31,8 +31,18 @@ report_timing_summary grt_before_repair
 # constant net: the top's scan enable, which the tree's cloned clock gates
 # had loaded after placement, reached their SE pins at 1.8 to 2.1 ns (run
 # S2). It is freed for the repair.
+#
+# A level's hook may set a larger slew margin (grt_slew_margin, in percent
+# of the limit) and repeat the electrical repair at the start of each timing
+# round (grt_round_slew_repair), on the buffers that the round before added.
+if {![info exists grt_slew_margin]} {
+  set grt_slew_margin 10
+}
+if {![info exists grt_round_slew_repair]} {
+  set grt_round_slew_repair 0
+}
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $grt_slew_margin -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 global_connect
 global_route -start_incremental
@@ -49,6 +59,9 @@ set_input_delay {*}$core -min 0 [get_ports scan_en]
 foreach round {1 2} {
   estimate_parasitics -global_routing
   unset_case_analysis [get_ports scan_en]
+  if {$grt_round_slew_repair && $round > 1} {
+    repair_design -slew_margin $grt_slew_margin -cap_margin 10
+  }
   repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
     -max_buffer_percent 40 -verbose
   set_case_analysis 0 [get_ports scan_en]
@@ -61,6 +74,7 @@ foreach round {1 2} {
 check_placement -verbose
 
 estimate_parasitics -global_routing
+puts "grt: [sta::max_slew_violation_count] pins over their slew limit"
 report_clock_tree grt
 report_timing_summary grt
 save_stage grt

@@ -32,3 +32,14 @@ set setup_margin 60
 # constant net: its port buffer's net reached 2.92 ns of slew at four gates
 # (run S4). It is freed until the constraints are read again.
 unset_case_analysis [get_ports test_mode]
+
+# Slew at the routed top came out above the global route's estimate on long
+# nets: 85 pins over the 0.32 ns limit at SS after the routed ECO, worst
+# 0.436 ns at the input buffer input413 and 0.416 ns at the scan enables of
+# the switch's cloned clock gates in column 1 (run S8), where this stage's
+# repair worked to 90% of the limit: 0.436 ns is 1.51 times that target.
+# Repair here therefore works to 60% of the limit, which allows 1.67. The
+# hold buffers that the timing rounds put on scan_en can drive those same
+# enables, so the second round repairs slew again first.
+set grt_slew_margin 40
+set grt_round_slew_repair 1
