@@ -17,8 +17,12 @@ set eco_block_clock_delay {
   {BUFx2_ASAP7_75t_L 1} {BUFx2_ASAP7_75t_L 2} {BUFx2_ASAP7_75t_L 3}
 }
 
-# The top's slew misses are left to the layout before routing: with the 43
-# buffers that repair_design placed for them, the routed repair's first
-# router pass reached 1,151 violations by 60% of the layout, where three
-# hold buffers alone had left one (run S7).
-set eco_slew_repair 0
+# The top's slew misses are repaired here too. With the 43 buffers that
+# repair_design placed for the 85 misses of run S5, the routed repair's
+# first router pass reached 1,151 violations by 60% of the layout, where
+# three hold buffers alone had left one (run S7 trials). The global route
+# now repairs to 60% of the limit, and run S9 left 9 pins over it after
+# routing, on three nets: a placement buffer driving 124 um to one gate, an
+# input port 128 um from its buffer, and a scan enable buffer driving 23
+# clock gate and register enables over 86 um.
+set eco_slew_repair 1
