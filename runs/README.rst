@@ -46,6 +46,10 @@ S5    b971ea3   sxi_top   final, GDS       +13.4      0         -4.8     0      
 S6    e1cfb0e   sxi_lane  final, GDS       +2.6       0         +5.1     0           0       34,608 cells; signoff PASS
 S7    b462a10   sxi_top   final, GDS       +13.4      0         +5.3     0           0       lane buffers at pins; signoff FAIL (ir)
 S8    b462a10   sxi_top   final, GDS       +13.4      0         +5.0     0           0       40,200 cells; signoff OPEN (electrical)
+S9    a4c32d5   sxi_lane  final, GDS       +2.6       0         +1.5     0           0       34,608 cells; signoff PASS; make signoff in one go
+S9    a4c32d5   sxi_top   global route     -15.6      -15.6     -1.0     0           n/a     slew repaired to 60% of the limit
+S9    a4c32d5   sxi_top   final, GDS       +24.3      0         +2.9     0           0       41,122 cells; signoff OPEN (electrical, 9 pins)
+S10   51e3e5c   sxi_top   final, GDS       +31.4      0         +1.4     0           0       41,127 cells; signoff OPEN (electrical, 7 pins)
 ====  ========  ========  ===============  =========  ========  =======  ==========  ======  =========================
 
 Sign-off runs of the function group are listed in the same way.
@@ -96,3 +100,8 @@ M3    3c54292   sxi_top   lock, design, bench, mutants  mutants 100% and 90.0% (
   lane, split leaf clock nets and hold buffers, routed in sessions of their
   own, and its sign-off runs S7 and S8; s7_signoff_top.txt and
   s8_signoff_top.txt are the runs' excerpts.
+- s9_s10_one_go.rst: both levels from an empty build folder to sign-off
+  in one command, with the top's global route repairing slew to 60% of the
+  limit (S9), and the top's ECO with its slew repair on (S10);
+  s9_signoff_lane.txt, s9_signoff_top.txt and s10_signoff_top.txt are the
+  runs' excerpts.

@@ -20,35 +20,26 @@ stand in two rows, and the spine between them holds the distributor, the
 dispatcher, the result switch and the registers.
 
 **Status: not signed off.** The RTL is frozen at 5d599f5 (specification,
-section 15). Both levels are routed with no router violation and have their
-final databases, GDS and views, and each has had a whole sign-off run since
-its last change (runs S6 and S8, excerpts in `runs/`).
+section 15). `make -j2 signoff` has run in one go from an empty build
+folder (run S9, on a4c32d5, 3 hours 25 minutes): both levels to GDS and
+views, `signoff run` on each and the scripts below. Both levels are routed
+with no router violation (excerpts and record `runs/s9_s10_one_go.rst`).
 
-The lane's run S6 gives SIGNOFF PASS. Its ECO swaps cells between
-threshold voltage flavours, which keeps every wire, and then buffers
-`scan_en`'s shift paths and routes the change.
+The lane gives SIGNOFF PASS (S9, the same figures as S6). The top's global
+route now repairs slew to 60% of the limit, and its ECO repairs slew on
+the routed database too (S10, on the routed top of S9). The top's run S10
+passes 29 checks: setup (+31.4 ps) and hold (+1.4 ps) in both modes at
+every corner, clock slew, IR drop (1.03% VDD against 1.25%), routing, DRC
+in the 372 windows drawn, the LVS trace, levels and the function checks.
+Only electrical is open: 7 pins over the 0.32 ns slew limit, up to 0.341 ns,
+all on one scan enable net of the switch (85 pins up to 0.436 ns in S8).
 
-The top's ECO (runs S7 and S8, on the routed top of S5 and the lane of S6)
-now also puts one buffer ahead of each lane's clock pin, chosen so that
-the lanes' flops stand in the middle of the top's register window, splits
-the two leaf clock nets over 58 ps of slew at SS, and buffers five hold
-endpoints. The change is routed in sessions of their own: the router stops
-twice at scan enables far from any change (DRT-1231), and the third
-session, with those two nets' wires destroyed too, routes clean. Run S8
-passes 28 checks: setup and hold in both modes at every corner, clock slew,
-IR drop (1.03% VDD, 0.95% VSS against 1.25%), routing, DRC in the 372
-windows drawn, the LVS trace, levels (the lane of S6) and the function
-checks. Only electrical is open: 85 pins over the 0.32 ns slew limit at SS,
-up to 0.436 ns, at input buffers and at the enables of the switch's cloned
-clock gates, which the routed repair leaves, since with the 43 buffers of a
-slew repair its router did not converge. They need buffers before
-detailed routing, that is, a new layout of the top from its global route.
-
-The flat timing across both levels (S8) reads +13.4 ps of setup at SS,
-insertion up to 534.8 ps, +4.9 ps of hold at FF, and skew over the flops
-of 89.3 ps at SS and 64.8 ps at FF (limit 100 ps; 113.0 ps at SS with the
+The flat timing across both levels (S10) reads +13.2 ps of setup at SS,
+insertion up to 529.7 ps, +4.8 ps of hold at FF, and skew over the flops
+of 91.3 ps at SS and 67.3 ps at FF (limit 100 ps; 114.9 ps at SS with the
 SRAM clock pins, which each lane clocks ahead of its flops). Every open
-check stands in `signoff/pending` with its reason.
+check stands in `signoff/pending` with its reason. The layout pictures of
+the top are those of S8.
 
 ## Targets and results
 
@@ -58,19 +49,19 @@ figure and the run that measured it (runs/README.rst).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | `core_clk` setup, lane, SS with OCV | 1.111 ns, slack >= 0 | +2.6 ps routed and extracted (sign-off) | S6 |
-| `core_clk` setup, top, SS with OCV | 1.111 ns, slack >= 0 | met (sign-off); +13.4 ps in flat timing | S8 |
-| Hold at SS and FF | slack >= 0 | met at both levels in both modes (sign-off); +4.9 ps at FF in flat timing | S6, S8 |
+| `core_clk` setup, top, SS with OCV | 1.111 ns, slack >= 0 | met (sign-off, +31.4 ps); +13.2 ps in flat timing | S10 |
+| Hold at SS and FF | slack >= 0 | met at both levels in both modes (sign-off); +4.8 ps at FF in flat timing | S9, S10 |
 | First match, descriptor to record | at most 10 cycles | 10 | bench, workload |
 | Throughput per lane | 8 coordinates per operand per cycle | 8.064 | bench, workload |
 | Cells per lane (estimate 26,000) | synthesis at most 78,000 | 31,675 | R3 |
-| Cells at the top (estimate 16,000) | synthesis at most 48,000 | 29,587 (40,200 routed) | S8 |
-| SLVT share | at most 25% of cells | lane 7.0%, top 8.5% (routed) | S6, S8 |
+| Cells at the top (estimate 16,000) | synthesis at most 48,000 | 29,587 (41,127 routed) | S10 |
+| SLVT share | at most 25% of cells | lane 7.0%, top 8.8% (routed) | S9, S10 |
 | Lane outline, utilization | about 1.1:1, 52% | 139.3 x 126.6 um, 53.3% routed | S3 |
 | Top outline | about 2:1, channels at most 12 um | 590.3 x 303.5 um, channels 11.0 um | R3 |
-| Insertion delay, skew | 600 ps, 100 ps | flat timing: 534.8 ps at most at SS; skew over the flops 89.3 ps at SS, 64.8 ps at FF (113.0 ps at SS with the SRAM clock pins); lane 205 to 264 ps from its pin | S3, S8 |
-| Static IR drop | 1.25% per level | lane 0.30% VDD, 0.32% VSS; top 1.03% VDD, 0.95% VSS | S6, S8 |
+| Insertion delay, skew | 600 ps, 100 ps | flat timing: 529.7 ps at most at SS; skew over the flops 91.3 ps at SS, 67.3 ps at FF (114.9 ps at SS with the SRAM clock pins); lane 205 to 264 ps from its pin | S3, S10 |
+| Static IR drop | 1.25% per level | lane 0.32% (sign-off figure); top 1.03% | S9, S10 |
 | Withdrawn macro | in no netlist | absent at both levels | CI, check_withdrawn |
-| Routing, DRC, LVS | clean | lane: no router violation, DRC and LVS trace pass; top: no router violation, LVS trace passes, DRC passes in the windows drawn | S6, S8 |
+| Routing, DRC, LVS | clean | lane: no router violation, DRC and LVS trace pass; top: no router violation, LVS trace passes, DRC passes in the windows drawn | S9, S10 |
 
 Timing figures rest on the SRAM macros' typical-only Liberty with a 10%
 derate.
@@ -92,8 +83,8 @@ the scan shift simulation `scripts/scan_sim.py` on the placed lane). It ends wit
 Other targets: `make lane-place`, `make lane-route`, `make lane-eco`,
 `make lane-gds`, `make lane-abstract`,
 `make top-place`, `make top-gds`, `make views` (the hand-off set of both
-levels under `build/handoff/`), `make signoff` (not yet run in one go: every level from a clean
-checkout to GDS, then `signoff run` on both levels and the scripts below),
+levels under `build/handoff/`), `make -j2 signoff` (every level from a clean checkout to GDS, then
+`signoff run` on both levels and the scripts below; run S9),
 `make checks` (scan shift, four-state reset check), `make checks-routed`
 (withdrawn shape, floorplan and utilization, SLVT share and scan shift on
 the final databases) and `make flat-timing`, and `make clean`. The top's
