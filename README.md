@@ -13,7 +13,7 @@ all) and no use of the withdrawn 256x128 macro.
 
 <img src="runs/images/lane_final_signals.png" width="320" alt="Routed lane: fine stores west and east, summary stores at the north centre, signal routing over the logic"> <img src="runs/images/top_final_signals.png" width="480" alt="Routed top: eight lanes in two rows, the switch and distributor routed in the spine between them">
 
-The routed lane (run S3) and top (run S8). In the lane, fine stores A
+The routed lane (run S3) and top (run S10). In the lane, fine stores A
 (west) and B (east) face the compare logic, the summary stores sit at the
 north centre and the pins on the south edge. At the top, the eight lanes
 stand in two rows, and the spine between them holds the distributor, the
@@ -38,8 +38,7 @@ The flat timing across both levels (S10) reads +13.2 ps of setup at SS,
 insertion up to 529.7 ps, +4.8 ps of hold at FF, and skew over the flops
 of 91.3 ps at SS and 67.3 ps at FF (limit 100 ps; 114.9 ps at SS with the
 SRAM clock pins, which each lane clocks ahead of its flops). Every open
-check stands in `signoff/pending` with its reason. The layout pictures of
-the top are those of S8.
+check stands in `signoff/pending` with its reason.
 
 ## Targets and results
 
