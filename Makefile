@@ -217,13 +217,13 @@ inputs_grt       = $(call session,$1,early) $(BUILD)/$1/cts.odb flow/lib/grt.tcl
                    $(wildcard flow/$1/grt.tcl)
 inputs_route     = $(call session,$1,early) $(BUILD)/$1/grt.odb flow/lib/route.tcl flow/lib/markers.tcl
 inputs_eco       = $(call session,$1,final) $(BUILD)/$1/route.odb flow/lib/eco.tcl flow/lib/eco_route.tcl \
-                   flow/lib/markers.tcl \
+                   flow/lib/markers.tcl flow/lib/slew.tcl \
                    $(wildcard flow/$1/eco.tcl)
 inputs_final     = $(call session,$1,final) $(BUILD)/$1/eco.odb flow/lib/final.tcl flow/lib/port_names.tcl
 inputs_gds       = flow/lib/setup.tcl flow/$1/setup.tcl flow/lib/gds.tcl \
                    $(BUILD)/$1/final.odb $(layout_$1)
-inputs_abstract  = $(call session,$1,final) $(BUILD)/$1/final.odb flow/lib/abstract.tcl
-inputs_abstract_early = $(call session,$1,final) $(BUILD)/$1/grt.odb flow/lib/abstract.tcl
+inputs_abstract  = $(call session,$1,final) $(BUILD)/$1/final.odb flow/lib/abstract.tcl flow/lib/slew.tcl
+inputs_abstract_early = $(call session,$1,final) $(BUILD)/$1/grt.odb flow/lib/abstract.tcl flow/lib/slew.tcl
 
 layout_sxi_top = $(BUILD)/sxi_lane/final.gds
 

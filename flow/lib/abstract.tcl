@@ -8,6 +8,7 @@
 # detailed routing. The top's ECO and sign-off read the routed views.
 
 source [file dirname [info script]]/session.tcl
+source [file dirname [info script]]/slew.tcl
 
 set source_stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "final"}]
 set abstract_dir $build_dir/[expr {$source_stage eq "final" ? "abstract" : "abstract_early"}]
@@ -40,6 +41,36 @@ if {$source_stage eq "final"} {
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corners -cell_name $design \
   $abstract_dir/${design}_$corners.lib
+
+# write_timing_model gives the level's pins no slew limit, and its arcs no
+# input slew axis, so the top neither repairs nor times the slew at a
+# lane's inputs. On the routed top of run S11, up to 1.08 ns reached the
+# lanes' pins (u_lane7/test_mode, and 912 ps at u_lane3/job_data[43]), where
+# the first cells inside have the kit's limit, and sign-off, which reads the
+# view as given, judged none of them. The view therefore carries the kit's
+# limit as its library default.
+proc limit_view_slew {path limit} {
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  set out {}
+  set done 0
+  foreach line $lines {
+    lappend out $line
+    if {!$done && [regexp {^(\s*)time_unit\s*:\s*"1ps"\s*;} $line -> indent]} {
+      lappend out "${indent}default_max_transition : $limit ;"
+      set done 1
+    }
+  }
+  if {!$done} {
+    error "abstract: no time_unit of 1ps in $path"
+  }
+  set file [open $path w]
+  puts -nonewline $file [join $out "\n"]
+  close $file
+  puts "abstract: pins of $path limited to $limit ps of slew"
+}
+limit_view_slew $abstract_dir/${design}_$corners.lib [kit_slew_limit]
 
 # The obstruction of every occupied layer covers the whole outline. Written
 # as it comes, it ends where the level's last shape ends, which the fill

@@ -13,6 +13,7 @@
 # marked ones are routed again.
 
 source [file dirname [info script]]/session.tcl
+source [file dirname [info script]]/slew.tcl
 source [file dirname [info script]]/markers.tcl
 
 # Signal nets that a router report names beside its markers. The supplies
@@ -503,11 +504,55 @@ puts "eco: $electrical_misses pins over their slew or capacitance limit"
 set eco_clock_slew 0
 set eco_block_clock_delay {}
 # Slew and capacitance repair in the routed repair, unless a level turns it
-# off (eco_slew_repair 0)
+# off (eco_slew_repair 0).
+#
+# The estimates that the repair works on read a fraction of the routed
+# slew: on the top of run S11, the placement estimate gave 155, 158 and 185
+# ps where the routed parasitics gave 339, 421 and 330 ps (a scan enable net
+# of 23 loads, a placement buffer's 124 um net whose route ran 189 um, mostly
+# on M4, and an input port's net). The global route had repaired them to
+# 60% of the limit on its own estimates, and the ECO's repair_design,
+# whose changed nets got no estimate at all (EST-0027, wire load models),
+# left the first one at 0.34 ns after routing (run S10). A net whose routed
+# slew at any load exceeds eco_slew_threshold percent of the kit's limit is
+# therefore repaired on its own: to eco_slew_margin percent below the limit,
+# with wires of at most eco_slew_wire_length um, so that a segment stays
+# under the limit even at two to three times its estimate, and with its
+# changed parts estimated on placement.
 set eco_slew_repair 1
+set eco_slew_threshold 90
+set eco_slew_margin 40
+set eco_slew_wire_length 80
 if {[file exists $root/flow/$level/eco.tcl]} {
   source $root/flow/$level/eco.tcl
 }
+
+# Signal nets with a load pin whose slew exceeds threshold ps, at the worst
+# corner loaded
+proc slew_nets {threshold} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin ne "NULL" && $pin ne "" && [get_property $pin slew_max] > $threshold} {
+        lappend names [$net getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+unset_case_analysis [get_ports test_mode]
+set slew_repair_nets [expr {$eco_slew_repair ?
+  [slew_nets [expr {$eco_slew_threshold / 100.0 * [kit_slew_limit]}]] : {}}]
+set_case_analysis 0 [get_ports test_mode]
+puts "eco: [llength $slew_repair_nets] nets over $eco_slew_threshold% of the slew limit to repair"
 
 # On a layout that still breaks the routing rules, the router's pass after
 # the repair reworks every region with a violation, which took as long as a
@@ -530,7 +575,8 @@ set route_markers [count_markers $build_dir/reports/route_drc.rpt]
 if {![info exists eco_route_repair]} {
   set eco_route_repair 1
 }
-if {!$setup_miss && !$hold_miss && !$route_markers && !($electrical_misses && $eco_slew_repair) && !$eco_clock_slew &&
+if {!$setup_miss && !$hold_miss && !$route_markers && !($electrical_misses && $eco_slew_repair) &&
+    ![llength $slew_repair_nets] && !$eco_clock_slew &&
     ![llength $eco_block_clock_delay]} {
   set skip "timing met, no slew miss and no routing violation, nothing to route"
 } elseif {!$eco_route_repair} {
@@ -560,8 +606,15 @@ if {$skip eq ""} {
   if {$eco_clock_slew} {
     lappend touched_nets {*}[split_clock_nets $eco_clock_slew]
   }
-  if {$electrical_misses && $eco_slew_repair} {
+  if {$eco_slew_repair && ($electrical_misses || [llength $slew_repair_nets])} {
     unset_case_analysis [get_ports test_mode]
+    est::set_parasitics_src placement
+    set buffers [rsz::repair_design_buffer_count]
+    foreach name $slew_repair_nets {
+      rsz::repair_net_cmd [sta::find_net $name] [sta::distance_ui_sta $eco_slew_wire_length] \
+        $eco_slew_margin 10
+    }
+    puts "eco: [expr {[rsz::repair_design_buffer_count] - $buffers}] buffers in [llength $slew_repair_nets] nets over $eco_slew_threshold% of the slew limit"
     repair_design -slew_margin 10 -cap_margin 10 -verbose
     set_case_analysis 0 [get_ports test_mode]
   }

@@ -24,5 +24,7 @@ set eco_block_clock_delay {
 # now repairs to 60% of the limit, and run S9 left 9 pins over it after
 # routing, on three nets: a placement buffer driving 124 um to one gate, an
 # input port 128 um from its buffer, and a scan enable buffer driving 23
-# clock gate and register enables over 86 um.
+# clock gate and register enables over 86 um. Their routed slew read two to
+# three times the estimates, so the ECO repairs each net over 90% of the
+# limit on its own, with short wires (flow/lib/eco.tcl, run S11).
 set eco_slew_repair 1
