@@ -167,7 +167,10 @@ proc swap_for_hold {margin setup_floor rounds} {
       set best_slack $setup_floor
       foreach pin $drivers {
         set inst [$pin instance]
-        set slack [sta::time_sta_ui [get_property $pin slack_max]]
+        # get_property gives the slack in the SDC's unit, ps. Until run S12
+        # it was converted once more, to 1e12 times its value, so that any
+        # positive slack passed the floor.
+        set slack [get_property $pin slack_max]
         if {$slack > $best_slack && [vt_twin [get_property $inst ref_name] -1] ne ""} {
           set best $inst
           set best_slack $slack
