@@ -768,19 +768,22 @@ figure.
 The 600 ps insertion delay and the 100 ps skew are shared as below. The
 budgets were set before the trees were built; the measured column gives the
 routed trees at SS, from each level's own pin (run S3), and the flat timing
-(run S8).
+with the parasitics joined across the lanes' edges (run S11's databases;
+the figures of S8 and earlier left the wire into each lane out).
 
 ================================================  ==========  ================  ==========================
 Segment                                           Delay (ps)  Skew (ps)         Measured at SS
 ================================================  ==========  ================  ==========================
 Block pin to a lane clock pin (about 400 um)      300         30 between lanes  not separately extracted
 Lane clock pin to a lane register or macro        250         40 within a lane  204.5 to 263.8, routed (S3)
-Top registers against the mean lane arrival       (balanced)  30                454.1 to 534.8 from the
-                                                                                block pin, routed (S8)
+Top registers against the mean lane arrival       (balanced)  30                447.0 to 529.7 from the
+                                                                                block pin; lanes' means
+                                                                                515.8 to 548.2 (S11)
 Margin                                            50
-Total                                             600         100               flat: 534.8 at most, skew
-                                                                                89.3 over the flops, 113.0
-                                                                                with SRAM clocks (S8)
+Total                                             600         100               flat: 565.4 at most, skew
+                                                                                118.4 over the flops
+                                                                                (missed), 119.3 with SRAM
+                                                                                clocks (S11)
 ================================================  ==========  ================  ==========================
 
 Both trees use SLVT buffers (``BUFx12_ASAP7_75t_SL``, and ``BUFx24`` for the
@@ -893,17 +896,18 @@ Cells at the top  16,000 (estimate), limit      synthesis, ``signoff`` size   29
 Lane utilization  52% on 138.24 x 125.55 um     utilization script, placed    53.3% routed (S3)
                                                 and routed lane
 Setup             section 2 corners and         ``signoff`` slack at both     lane +2.6 ps (S6), top met,
-                  uncertainty                   levels, flat timing script    flat +13.4 ps, routed and
-                                                                              extracted (S8)
+                  uncertainty                   levels, flat timing script    flat +13.1 ps, routed and
+                                                                              extracted (S11)
 Hold              section 2 corners and         ``signoff`` slack at both     lane met (S6), top met (S8),
-                  uncertainty                   levels, flat timing script    flat +4.9 ps at FF (S8)
+                  uncertainty                   levels, flat timing script    flat +4.1 ps at FF (S11)
 Routing           no overflow                   global and detailed route of  both levels: no overflow, no
                                                 each level                    router violation (S6, S8)
-Insertion delay   600 ps (300 + 250 + 50        flat timing script            534.8 ps at most, flat at SS
-                  margin)                                                     (S8)
-Skew              100 ps (30 + 40 + 30)         flat timing script            over the flops 89.3 ps at SS,
-                                                                              64.8 ps at FF; 113.0 ps at SS
-                                                                              with SRAM clocks (S8)
+Insertion delay   600 ps (300 + 250 + 50        flat timing script            565.4 ps at most, flat at SS
+                  margin)                                                     (S11)
+Skew              100 ps (30 + 40 + 30)         flat timing script            over the flops 118.4 ps at SS
+                                                                              (missed), 81.7 ps at FF;
+                                                                              119.3 ps at SS with SRAM
+                                                                              clocks (S11)
 SLVT share        25% of cells per level        project script                lane 7.0% (S6), top 8.5% (S8)
                                                                               on the final netlists
 Static IR drop    1.25% per level               ``signoff`` ir at each level  lane 0.30% VDD, 0.32% VSS
@@ -1010,7 +1014,7 @@ Check                                  Covers
                                        simulation from all ones, equivalence, crossings,
                                        power and IR drop, DRC and LVS
 Flat timing script                     setup and hold across the hierarchy, insertion
-                                       delay and skew
+                                       delay, skew, slew and capacitance
 Scan shift simulation                  all chains of both levels
 Four-state Icarus run                  no control output unknown after reset
 Utilization and floorplan script (CI)  utilization, keep-outs, pin sides, macro

@@ -50,6 +50,9 @@ S9    a4c32d5   sxi_lane  final, GDS       +2.6       0         +1.5     0      
 S9    a4c32d5   sxi_top   global route     -15.6      -15.6     -1.0     0           n/a     slew repaired to 60% of the limit
 S9    a4c32d5   sxi_top   final, GDS       +24.3      0         +2.9     0           0       41,122 cells; signoff OPEN (electrical, 9 pins)
 S10   51e3e5c   sxi_top   final, GDS       +31.4      0         +1.4     0           0       41,127 cells; signoff OPEN (electrical, 7 pins)
+S11   d548fac   sxi_lane  final, GDS       +2.6       0         +1.5     0           0       34,608 cells; signoff PASS; make signoff, new machine
+S11   d548fac   sxi_top   final, GDS       +31.4      0         +1.4     0           0       41,127 cells; signoff OPEN (electrical, 7 pins)
+S11   d548fac   flat      flat timing      +13.1      0         +4.1     n/a         n/a     parasitics joined: skew 118.4 ps SS, FAIL
 ====  ========  ========  ===============  =========  ========  =======  ==========  ======  =========================
 
 Sign-off runs of the function group are listed in the same way.
@@ -105,3 +108,10 @@ M3    3c54292   sxi_top   lock, design, bench, mutants  mutants 100% and 90.0% (
   limit (S9), and the top's ECO with its slew repair on (S10);
   s9_signoff_lane.txt, s9_signoff_top.txt and s10_signoff_top.txt are the
   runs' excerpts.
+- s11_s12_views_flat.rst: both levels again in one command on a new
+  machine (S11), the causes of the top's last slew misses, the flat timing
+  with the parasitics joined across the lanes' edges, and the lanes' views
+  with a slew limit and the ECO's repair of each net near it (S12).
+
+The excerpts from S12 on are written by ``scripts/excerpt.py`` from the
+run's console output; the earlier ones kept the same lines.

@@ -81,11 +81,20 @@ link_design sxi_top
 puts "flat_timing: $lane_netlist as $lanes"
 puts "flat_timing: $top_netlist, linked at [elapsed]"
 
-foreach lane $lanes {
-  read_spef -path $lane $lane_spef
+# The top's SPEF comes first: its nets end at the lanes' pins, and each
+# lane's SPEF, read after it, joins the lane's side of those nets to them.
+# Read the other way round, as up to run S11, a net from the top into a lane
+# reached the loads inside with no wire at all: place10746 to
+# u_lane3/hold7383/A gave 0 ps of wire delay and the driver's 163 ps of
+# slew, where the joined networks give 305 ps and 911 ps.
+proc read_parasitics {} {
+  read_spef $::top_spef
+  foreach lane $::lanes {
+    read_spef -path $lane $::lane_spef
+  }
 }
-read_spef $top_spef
-puts "flat_timing: $lane_spef on each lane, $top_spef on the top, read at [elapsed]"
+read_parasitics
+puts "flat_timing: $top_spef on the top, then $lane_spef on each lane, read at [elapsed]"
 
 # The SDC propagates the clocks and counts port budgets from the mean
 # register arrival once the tree is marked as built.
@@ -94,8 +103,8 @@ read_sdc $sdc
 puts "flat_timing: $sdc, corner $corner, $clocks clocks, read at [elapsed]"
 
 # Output loads set by the SDC reach annotated nets only when the parasitics
-# are read again, and only the top's nets end at ports.
-read_spef $top_spef
+# are read again, and the lanes' are read after the top's once more.
+read_parasitics
 
 # -----------------------------------------------------------------------------
 # Slack
@@ -117,6 +126,28 @@ puts [format "flat_timing: %-20s %9.1f ps" "$kind TNS" $tns]
 set missed {}
 if {$wns < 0} {
   lappend missed "$kind WNS [format %.1f $wns] ps"
+}
+
+# -----------------------------------------------------------------------------
+# Slew and capacitance
+# -----------------------------------------------------------------------------
+
+# Every pin against its cell's limit, across the lanes' edges. A lane's
+# timing view gave its input pins no slew limit up to run S11, so that the
+# slew which the top brings to the first cells inside a lane was judged
+# nowhere: neither by the top's repair nor by sign-off, which reads that
+# view. In the functional mode of the SDC, as the rest of this script.
+set electrical_report $reports/${corner}_electrical.rpt
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $electrical_report
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses  [sta::max_capacitance_violation_count]
+puts [format "flat_timing: %-20s %9d pins" "over slew limit" $slew_misses]
+puts [format "flat_timing: %-20s %9d pins" "over cap limit" $cap_misses]
+if {$slew_misses} {
+  lappend missed "$slew_misses pins over their slew limit"
+}
+if {$cap_misses} {
+  lappend missed "$cap_misses pins over their capacitance limit"
 }
 
 # -----------------------------------------------------------------------------
@@ -192,8 +223,8 @@ if {[llength $missed]} {
   fail [join $missed ", "]
 }
 if {$clocks eq "propagated"} {
-  puts "PASS flat_timing $corner: $kind slack, insertion and skew within limits"
+  puts "PASS flat_timing $corner: $kind slack, slew, capacitance, insertion and skew within limits"
 } else {
-  puts "PASS flat_timing $corner: $kind slack met with ideal clocks"
+  puts "PASS flat_timing $corner: $kind slack, slew and capacitance met with ideal clocks"
 }
 exit 0

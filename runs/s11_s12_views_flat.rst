@@ -1,0 +1,125 @@
+=====================================================================
+Runs S11 and S12: the lanes' input slew, the flat timing's parasitics
+=====================================================================
+
+Run S11 is ``make -j2 signoff`` on d548fac, on a new machine with an empty
+build folder. Its routed top was then read in sessions of its own, which
+found the causes behind the top's last slew misses and an error in the
+flat timing script (sections 2 to 4). Run S12 is the same command on the
+changes that follow from them (section 5).
+
+1. Run S11
+==========
+
+``make -j2 signoff`` rebuilt both levels from synthesis to GDS and views
+and ran ``signoff run`` on each and the scripts, in 2 hours 44 minutes
+(S9: 3 hours 25 minutes; stage times at four threads, eight for routing
+and the ECO: lane route 4,788 s, top tree 1,665 s, top global route 637 s,
+top route 1,722 s, top ECO 693 s). Every figure equals S9's for the lane
+and S10's for the top, which shows the flow repeats exactly at its pinned
+thread counts:
+
+- Lane: SIGNOFF PASS, 29 checks, setup +2.617 ps, hold +1.492 ps, 34,608
+  cells.
+- Top: SIGNOFF OPEN, 29 checks passed, electrical open with the same 7
+  scan enable pins up to 0.3406 ns; setup +31.4 ps, hold +1.4 ps, IR drop
+  1.03%, 41,127 cells.
+- The scripts on the routed databases pass, the flat timing as written
+  then included (+13.2 ps setup at SS, +4.8 ps hold at FF, skew 91.3 and
+  67.3 ps); section 4 shows why those flat figures were wrong.
+
+2. Where the top's routed slew misses come from
+================================================
+
+A session on S11's routed top with its extracted wires, scan_en and
+test_mode free, listed the worst load pin of every net. Three kinds of net
+stand out:
+
+- Nets into the lanes: 44 nets over the 0.32 ns limit, up to 1.08 ns at
+  ``u_lane7/test_mode`` and 912 ps at ``u_lane3/job_data[43]``. None is
+  counted by the flow's repair or by sign-off: the lane's timing view from
+  ``write_timing_model`` gives its pins no slew limit (and its arcs no
+  input slew axis), and sign-off reads the views as given.
+- Three nets that the global route had repaired to 60% of the limit on its
+  estimates, and which routed far over it. The placement estimate of the
+  routed database reads 155, 158 and 185 ps where the extracted wires give
+  339, 421 and 330 ps: ``net16123`` (the scan enable of 20 clock gates and
+  three registers, driven by ``wire16123``, a buffer of the global route),
+  ``net8781`` (a BUFx3 driving one gate 124 um away, whose route runs
+  189 um, 81 um of it on M4) and the input port net of ``input403``.
+- 568 nets over 60% of the limit, 60 over 80%, 47 over 90%.
+
+The ECO of S10 had repaired with ``repair_design -slew_margin 10``. Its
+log shows ``EST-0027: no estimated parasitics. Using wire load models``:
+the nets that it changed were judged with no wire at all, so its repair of
+``net16123`` passed on paper and read 0.341 ns after routing. Record
+``s9_s10_one_go.rst`` took that net for a split of the ECO's; it already
+stood after the global route.
+
+A trial on S11's routed database (not committed) repaired each net over
+90% of the limit on its own (``rsz::repair_net_cmd``) with changed nets
+estimated on placement: with wires of at most 50 um and a 40% margin, 258
+buffers in 47 nets, after which no net read over 90% on the estimates.
+
+3. The fix in the flow
+======================
+
+- The lane's views now carry the kit's pin limit (320 ps, the
+  ``max_transition`` of every pin of its cell libraries) as their library
+  default (``flow/lib/abstract.tcl``, ``flow/lib/slew.tcl``). The top's
+  placement and global route repair the nets into the lanes, and sign-off
+  judges the lanes' pins.
+- The ECO repairs each net whose routed slew at any load exceeds 90% of
+  the limit on its own, to 40% below the limit and with wires of at most
+  80 um, its changed parts estimated on placement (``flow/lib/eco.tcl``);
+  ``repair_design`` with a 10% margin follows for the rest.
+- ``swap_for_hold`` in the ECO converted a pin's slack from ps to ps once
+  more (a factor of 1e12), so that any cell with positive setup slack
+  could be slowed for hold where 25 ps was meant. Found by reading the
+  code; corrected.
+
+4. The flat timing script read the parasitics in the wrong order
+================================================================
+
+``scripts/flat_timing.tcl`` read each lane's SPEF (``read_spef -path``)
+and then the top's. The top's nets end at the lanes' pins; read in that
+order, OpenSTA kept no wire between a top driver and the loads inside a
+lane. A session on S11 timed ``place10746`` to ``u_lane3/hold7383/A``
+with 0.0 ps of wire delay and the driver's 163 ps of slew; with the top's
+SPEF read first and the lanes' after it, the same pin reads 304.6 ps of
+wire delay and 911 ps of slew. The same holds for the clock: each lane's
+clock pin sits behind the top's wire and delay buffer, which the flat
+figures of S8 to S11 left out.
+
+The script now reads the top's SPEF first, and again after the SDC with
+the lanes' once more. It also counts every pin over its slew or
+capacitance limit across the lanes' edges (``reports/flat/CORNER_electrical.rpt``),
+which it did not before. On S11's databases (d548fac's netlists and SPEF):
+
+=========================  ================  ================
+Figure                     SS                FF
+=========================  ================  ================
+Setup WNS                  +13.1 ps          n/a
+Hold WNS                   n/a               +4.1 ps
+Insertion, latest flop     565.4 ps          380.0 ps
+Skew over the flops        118.4 ps          81.7 ps
+Pins over the slew limit   97 (90 in lanes)  78 (71 in lanes)
+Verdict                    FAIL              FAIL
+=========================  ================  ================
+
+The earlier script, on the same databases, gave 529.7 ps and 91.3 ps at SS
+and passed. The new check was thereby seen to fail. Per lane, the flops at
+SS stand at (first, last, mean, in ps): top 447.0, 529.7, 495.1; lane 0
+473.7, 532.9, 515.8; lane 2 506.1, 565.4, 548.2; lane 6 504.8, 564.0,
+546.8; the others between. The ECO had placed each lane's window at the
+middle of the top's (target 290.2 ps at the lane's pin) with the lane's
+view, which counts the lane's tree from an ideal edge: the ``BUFx2``
+delay buffer ahead of lane 2 drives its pin with 100 ps of slew, which the
+view cannot see, and the chains' steps overshoot the target by up to 18 ps.
+The lanes' flops therefore stand 20 to 53 ps later than planned, and the
+skew across the hierarchy misses its 100 ps limit at SS.
+
+5. Run S12
+==========
+
+Not yet complete at the time of this record's first version.

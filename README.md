@@ -21,8 +21,9 @@ dispatcher, the result switch and the registers.
 
 **Status: not signed off.** The RTL is frozen at 5d599f5 (specification,
 section 15). `make -j2 signoff` has run in one go from an empty build
-folder (run S9, on a4c32d5, 3 hours 25 minutes): both levels to GDS and
-views, `signoff run` on each and the scripts below. Both levels are routed
+folder (run S9, on a4c32d5, 3 hours 25 minutes; run S11, on d548fac on
+another machine, 2 hours 44 minutes, with the same figures): both levels
+to GDS and views, `signoff run` on each and the scripts below. Both levels are routed
 with no router violation (excerpts and record `runs/s9_s10_one_go.rst`).
 
 The lane gives SIGNOFF PASS (S9, the same figures as S6). The top's global
@@ -34,11 +35,16 @@ in the 372 windows drawn, the LVS trace, levels and the function checks.
 Only electrical is open: 7 pins over the 0.32 ns slew limit, up to 0.341 ns,
 all on one scan enable net of the switch (85 pins up to 0.436 ns in S8).
 
-The flat timing across both levels (S10) reads +13.2 ps of setup at SS,
-insertion up to 529.7 ps, +4.8 ps of hold at FF, and skew over the flops
-of 91.3 ps at SS and 67.3 ps at FF (limit 100 ps; 114.9 ps at SS with the
-SRAM clock pins, which each lane clocks ahead of its flops). Every open
-check stands in `signoff/pending` with its reason.
+The flat timing across both levels misses its skew limit. Up to run S11 the
+script read the lanes' parasitics before the top's, so that every net from
+the top into a lane, the clock included, reached the loads inside with no
+wire; read in the right order (run S11's databases), it gives +13.1 ps of
+setup at SS and +4.1 ps of hold at FF, insertion up to 565.4 ps, and skew
+over the flops of 118.4 ps at SS (limit 100 ps) and 81.7 ps at FF, with 97
+pins over the slew limit at SS, 90 of them at the lanes' inputs
+(`runs/s11_s12_views_flat.rst`). Every open check of `signoff` stands in
+`signoff/pending` with its reason; the flat timing's misses stand in the
+table below.
 
 ## Targets and results
 
@@ -48,8 +54,8 @@ figure and the run that measured it (runs/README.rst).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | `core_clk` setup, lane, SS with OCV | 1.111 ns, slack >= 0 | +2.6 ps routed and extracted (sign-off) | S6 |
-| `core_clk` setup, top, SS with OCV | 1.111 ns, slack >= 0 | met (sign-off, +31.4 ps); +13.2 ps in flat timing | S10 |
-| Hold at SS and FF | slack >= 0 | met at both levels in both modes (sign-off); +4.8 ps at FF in flat timing | S9, S10 |
+| `core_clk` setup, top, SS with OCV | 1.111 ns, slack >= 0 | met (sign-off, +31.4 ps); +13.1 ps in flat timing | S10, S11 |
+| Hold at SS and FF | slack >= 0 | met at both levels in both modes (sign-off); +4.1 ps at FF in flat timing | S9, S10, S11 |
 | First match, descriptor to record | at most 10 cycles | 10 | bench, workload |
 | Throughput per lane | 8 coordinates per operand per cycle | 8.064 | bench, workload |
 | Cells per lane (estimate 26,000) | synthesis at most 78,000 | 31,675 | R3 |
@@ -57,7 +63,7 @@ figure and the run that measured it (runs/README.rst).
 | SLVT share | at most 25% of cells | lane 7.0%, top 8.8% (routed) | S9, S10 |
 | Lane outline, utilization | about 1.1:1, 52% | 139.3 x 126.6 um, 53.3% routed | S3 |
 | Top outline | about 2:1, channels at most 12 um | 590.3 x 303.5 um, channels 11.0 um | R3 |
-| Insertion delay, skew | 600 ps, 100 ps | flat timing: 529.7 ps at most at SS; skew over the flops 91.3 ps at SS, 67.3 ps at FF (114.9 ps at SS with the SRAM clock pins); lane 205 to 264 ps from its pin | S3, S10 |
+| Insertion delay, skew | 600 ps, 100 ps | flat timing: 565.4 ps at most at SS; skew over the flops 118.4 ps at SS (missed), 81.7 ps at FF; lane 205 to 264 ps from its pin | S3, S11 |
 | Static IR drop | 1.25% per level | lane 0.32% (sign-off figure); top 1.03% | S9, S10 |
 | Withdrawn macro | in no netlist | absent at both levels | CI, check_withdrawn |
 | Routing, DRC, LVS | clean | lane: no router violation, DRC and LVS trace pass; top: no router violation, LVS trace passes, DRC passes in the windows drawn | S9, S10 |
