@@ -11,10 +11,21 @@ set eco_clock_slew 58
 # Buffer chains that may stand ahead of each lane's clock pin. The ECO takes
 # the one whose delay at SS brings the lane's flops closest to the middle of
 # the top's register window (flow/lib/eco.tcl).
+#
+# The lane's view counts its tree from an ideal edge, and the chain is
+# timed here as driving the lane's pin without the wire (about 26 um, 4 fF)
+# that it takes over. With BUFx2 chains, the flat timing of run S11 with
+# the parasitics joined put the lanes' flops 20 to 53 ps later than planned:
+# lane 2's BUFx2 (44.3 ps here) drove its pin with 100 ps of slew, which
+# slowed the lane's first clock buffer by about 12 ps, its wire added about
+# 10 ps, and its step overshot the target by 18 ps. The chains are
+# therefore of strong buffers only, whose slew at the pin (23 to 55 ps) and
+# whose wire (2 to 7 ps) the estimate misses little: from about 19 ps (one
+# BUFx12f) over 24 (one BUFx6f) and 41 ps (one BUFx4) upward.
 set eco_block_clock_delay {
-  {BUFx2_ASAP7_75t_R 1} {BUFx2_ASAP7_75t_R 2} {BUFx2_ASAP7_75t_R 3} {BUFx2_ASAP7_75t_R 4}
-  {BUFx4_ASAP7_75t_R 1} {BUFx4_ASAP7_75t_R 2} {BUFx4_ASAP7_75t_R 3}
-  {BUFx2_ASAP7_75t_L 1} {BUFx2_ASAP7_75t_L 2} {BUFx2_ASAP7_75t_L 3}
+  {BUFx12f_ASAP7_75t_R 1} {BUFx6f_ASAP7_75t_R 1} {BUFx4_ASAP7_75t_R 1}
+  {BUFx12f_ASAP7_75t_R 2} {BUFx6f_ASAP7_75t_R 2} {BUFx4_ASAP7_75t_R 2}
+  {BUFx12f_ASAP7_75t_R 3} {BUFx6f_ASAP7_75t_R 3} {BUFx4_ASAP7_75t_R 3}
 }
 
 # The top's slew misses are repaired here too. With the 43 buffers that
