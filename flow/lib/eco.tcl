@@ -623,9 +623,12 @@ if {$skip eq ""} {
   }
   set setup_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin}]
   set hold_miss  [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0}]
+  # Removing a buffer while the global route is incremental stopped the
+  # top's run S12 in its first setup move (GRT-0703: no segment connects to
+  # the pin position), so repair keeps the buffers that stand.
   if {$setup_miss || $hold_miss} {
     repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
-      -max_buffer_percent 10 -verbose
+      -max_buffer_percent 10 -skip_buffer_removal -verbose
   }
   set_case_analysis 0 [get_ports scan_en]
   global_connect
