@@ -53,6 +53,9 @@ S10   51e3e5c   sxi_top   final, GDS       +31.4      0         +1.4     0      
 S11   d548fac   sxi_lane  final, GDS       +2.6       0         +1.5     0           0       34,608 cells; signoff PASS; make signoff, new machine
 S11   d548fac   sxi_top   final, GDS       +31.4      0         +1.4     0           0       41,127 cells; signoff OPEN (electrical, 7 pins)
 S11   d548fac   flat      flat timing      +13.1      0         +4.1     n/a         n/a     parasitics joined: skew 118.4 ps SS, FAIL
+S12   13acab7   sxi_lane  final, GDS       +2.6       0         +1.5     0           0       34,608 cells; signoff PASS; views with slew limit
+S12   13acab7   sxi_top   global route     -30.6      -185.5    +5.0     0           n/a     2,319 slew buffers; 1,127,165 um
+S12   ab338a5   sxi_top   ECO              -42.4      -180.6    +1.2     0           0       stopped in repair_timing, GRT-0703
 ====  ========  ========  ===============  =========  ========  =======  ==========  ======  =========================
 
 Sign-off runs of the function group are listed in the same way.
@@ -111,7 +114,8 @@ M3    3c54292   sxi_top   lock, design, bench, mutants  mutants 100% and 90.0% (
 - s11_s12_views_flat.rst: both levels again in one command on a new
   machine (S11), the causes of the top's last slew misses, the flat timing
   with the parasitics joined across the lanes' edges, and the lanes' views
-  with a slew limit and the ECO's repair of each net near it (S12).
+  with a slew limit and the ECO's repair of each net near it (S12);
+  s12_signoff_lane.txt is the lane's excerpt.
 
 The excerpts from S12 on are written by ``scripts/excerpt.py`` from the
 run's console output; the earlier ones kept the same lines.

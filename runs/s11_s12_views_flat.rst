@@ -122,4 +122,71 @@ skew across the hierarchy misses its 100 ps limit at SS.
 5. Run S12
 ==========
 
-Not yet complete at the time of this record's first version.
+Run S12 is ``make -j2 signoff`` on 13acab7 in a build folder that held
+S11's results, so that the lane reran from its ECO and the top from its
+floorplan (the lane's early views changed). The top's ECO ran on ab338a5,
+whose one change to the flow is the top's delay chains into the lanes
+(``flow/sxi_top/eco.tcl``, section 6).
+
+The lane came out as in S11, figure for figure, and signs off (excerpt
+``s12_signoff_lane.txt``: SIGNOFF PASS, 29 checks). Its ECO found no net
+over 90% of the slew limit, and the corrected hold swap chose the same
+cells.
+
+The top changed much more than the lanes' views did:
+
+==========================  ========================  ========================
+Stage                       S11                       S12
+==========================  ========================  ========================
+Placement repair            123 slew misses,          416 slew misses,
+                            566 buffers               1,017 buffers
+Clock tree, SS registers    491.3 to 551.9 ps         506.2 to 589.4 ps
+Clock tree, timing          setup -40.9 ps,           setup -182.5 ps,
+                            hold -4.5 ps              hold -20.4 ps
+Global route repair         681 slew misses, 1,128    1,437 slew misses, 2,319
+                            buffers; 445 hold         buffers; 979 hold
+                            buffers                   buffers
+Global route                907,014 um, 23.3% used,   1,127,165 um, 29.4%
+                            setup -15.6 ps            used, setup -30.6 ps
+Global route, SS registers  482.4 to 546.7 ps         482.7 to 583.8 ps
+Detailed route              0 violations, 1,722 s     0 violations, 1,806 s
+ECO start                   setup -82.8 ps            setup -54.5 ps
+ECO, top registers          447.0 to 529.7 ps         514.8 to 600.6 ps
+==========================  ========================  ========================
+
+With a limit at their pins, the lanes' inputs drew slew repair at
+placement and global route (the nets that fan out to several lanes, and
+``test_mode`` with 17 fF at each lane), and the wire grew by a quarter.
+The routed top left 23 nets over 90% of the limit, which the ECO repaired
+one by one with 43 buffers (its own count line reads 2: it reads a counter
+that each ``rsz::repair_net_cmd`` call resets). Then ``repair_timing``
+stopped in its first setup move, the removal of a buffer, with GRT-0703
+(no segment of the incremental global route connects to the pin
+position). S10 had met setup before that step and never removed a buffer
+there. The ECO now keeps the buffers that stand
+(``-skip_buffer_removal``, 6dc6d8b), and runs again from S12's route.
+
+6. The top's delay chains into the lanes
+========================================
+
+Section 4 traced the lanes' late flops to the ECO's delay chains. A
+session on S11's routed top timed each candidate ahead of the lanes' clock
+pins, with and without the wire it takes over (about 26 um, 3.8 fF on the
+platform's clock layer):
+
+====================  =================  ================  ===============
+Chain                 Delay, no wire     With wire         Slew at pin
+====================  =================  ================  ===============
+BUFx2 (LVT), 1        33.8 ps            43.4 ps           79 ps
+BUFx2 (RVT), 1        45.9 ps            58.1 ps           96 ps
+BUFx4 (RVT), 1        41.1 ps            47.6 ps           55 ps
+BUFx6f (RVT), 1       23.8 ps            28.1 ps           37 ps
+BUFx12f (RVT), 1      18.8 ps            21.3 ps           23 ps
+====================  =================  ================  ===============
+
+The BUFx2 chains miss 10 to 12 ps of their own delay and drive the pin
+with up to 96 ps of slew, which the lane's view, counted from an ideal
+edge, cannot see. The top's chains are now of BUFx12f, BUFx6f and BUFx4
+only. In S12's ECO they came out at 49 to 68 ps, towards a target of
+359.6 ps at the lanes' pins (S11: 290.2 ps), since the top's own
+registers now stand 70 ps later.

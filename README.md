@@ -34,6 +34,15 @@ every corner, clock slew, IR drop (1.03% VDD against 1.25%), routing, DRC
 in the 372 windows drawn, the LVS trace, levels and the function checks.
 Only electrical is open: 7 pins over the 0.32 ns slew limit, up to 0.341 ns,
 all on one scan enable net of the switch (85 pins up to 0.436 ns in S8).
+Run S11 found the cause: the nets' routed slew reads two to three times the
+estimates that the repairs work on. It also found that the lanes' timing
+views gave their pins no slew limit, so that up to 1.08 ns reached the
+lanes' inputs unseen by the flow and by sign-off. The views now carry the
+kit's limit, and the top's ECO repairs each net over 90% of it on its own
+(run S12); with the new limit the top draws twice the slew repair before
+routing, and its registers' clock moved 70 ps later. S12 stopped in the
+top's ECO (GRT-0703) before sign-off; the ECO's fix is 6dc6d8b
+(`runs/s11_s12_views_flat.rst`).
 
 The flat timing across both levels misses its skew limit. Up to run S11 the
 script read the lanes' parasitics before the top's, so that every net from
