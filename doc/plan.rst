@@ -768,22 +768,22 @@ figure.
 The 600 ps insertion delay and the 100 ps skew are shared as below. The
 budgets were set before the trees were built; the measured column gives the
 routed trees at SS, from each level's own pin (run S3), and the flat timing
-with the parasitics joined across the lanes' edges (run S11's databases;
-the figures of S8 and earlier left the wire into each lane out).
+with the parasitics joined across the lanes' edges (run S12; the figures
+of S8 and earlier left the wire into each lane out).
 
 ================================================  ==========  ================  ==========================
 Segment                                           Delay (ps)  Skew (ps)         Measured at SS
 ================================================  ==========  ================  ==========================
 Block pin to a lane clock pin (about 400 um)      300         30 between lanes  not separately extracted
 Lane clock pin to a lane register or macro        250         40 within a lane  204.5 to 263.8, routed (S3)
-Top registers against the mean lane arrival       (balanced)  30                447.0 to 529.7 from the
-                                                                                block pin; lanes' means
-                                                                                515.8 to 548.2 (S11)
+Top registers against the mean lane arrival       (balanced)  30                514.8 to 600.6 from the
+                                                                                block pin, at the ECO
+                                                                                (S12)
 Margin                                            50
-Total                                             600         100               flat: 565.4 at most, skew
-                                                                                118.4 over the flops
-                                                                                (missed), 119.3 with SRAM
-                                                                                clocks (S11)
+Total                                             600         100               flat: 613.6 at most
+                                                                                (missed), skew 98.6 over
+                                                                                the flops, 102.7 with SRAM
+                                                                                clocks (S12)
 ================================================  ==========  ================  ==========================
 
 Both trees use SLVT buffers (``BUFx12_ASAP7_75t_SL``, and ``BUFx24`` for the
@@ -895,19 +895,19 @@ Cells at the top  16,000 (estimate), limit      synthesis, ``signoff`` size   29
                   ``cells = 32000``                                           routed without fill (S8)
 Lane utilization  52% on 138.24 x 125.55 um     utilization script, placed    53.3% routed (S3)
                                                 and routed lane
-Setup             section 2 corners and         ``signoff`` slack at both     lane +2.6 ps (S6), top met,
-                  uncertainty                   levels, flat timing script    flat +13.1 ps, routed and
-                                                                              extracted (S11)
-Hold              section 2 corners and         ``signoff`` slack at both     lane met (S6), top met (S8),
-                  uncertainty                   levels, flat timing script    flat +4.1 ps at FF (S11)
+Setup             section 2 corners and         ``signoff`` slack at both     lane +2.6 ps (S6); top -63.3
+                  uncertainty                   levels, flat timing script    ps, sign-off and flat (S12,
+                                                                              missed; met up to S11)
+Hold              section 2 corners and         ``signoff`` slack at both     lane met (S6); top -3.1 ps at
+                  uncertainty                   levels, flat timing script    FF (S12, missed; met up to
+                                                                              S11)
 Routing           no overflow                   global and detailed route of  both levels: no overflow, no
                                                 each level                    router violation (S6, S8)
-Insertion delay   600 ps (300 + 250 + 50        flat timing script            565.4 ps at most, flat at SS
-                  margin)                                                     (S11)
-Skew              100 ps (30 + 40 + 30)         flat timing script            over the flops 118.4 ps at SS
-                                                                              (missed), 81.7 ps at FF;
-                                                                              119.3 ps at SS with SRAM
-                                                                              clocks (S11)
+Insertion delay   600 ps (300 + 250 + 50        flat timing script            613.6 ps at most, flat at SS
+                  margin)                                                     (S12, missed)
+Skew              100 ps (30 + 40 + 30)         flat timing script            over the flops 98.6 ps at SS,
+                                                                              63.6 ps at FF; 102.7 ps at
+                                                                              SS with SRAM clocks (S12)
 SLVT share        25% of cells per level        project script                lane 7.0% (S6), top 8.5% (S8)
                                                                               on the final netlists
 Static IR drop    1.25% per level               ``signoff`` ir at each level  lane 0.30% VDD, 0.32% VSS

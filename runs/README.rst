@@ -56,6 +56,8 @@ S11   d548fac   flat      flat timing      +13.1      0         +4.1     n/a    
 S12   13acab7   sxi_lane  final, GDS       +2.6       0         +1.5     0           0       34,608 cells; signoff PASS; views with slew limit
 S12   13acab7   sxi_top   global route     -30.6      -185.5    +5.0     0           n/a     2,319 slew buffers; 1,127,165 um
 S12   ab338a5   sxi_top   ECO              -42.4      -180.6    +1.2     0           0       stopped in repair_timing, GRT-0703
+S12   6dc6d8b   sxi_top   final, GDS       -63.3      -919.1    -3.1     0           0       43,231 cells; signoff FAIL (slack); electrical met
+S12   6dc6d8b   flat      flat timing      -63.3      -1127.2   -3.1     n/a         n/a     insertion 613.6 ps, skew 98.6 ps, FAIL
 ====  ========  ========  ===============  =========  ========  =======  ==========  ======  =========================
 
 Sign-off runs of the function group are listed in the same way.
@@ -115,7 +117,8 @@ M3    3c54292   sxi_top   lock, design, bench, mutants  mutants 100% and 90.0% (
   machine (S11), the causes of the top's last slew misses, the flat timing
   with the parasitics joined across the lanes' edges, and the lanes' views
   with a slew limit and the ECO's repair of each net near it (S12);
-  s12_signoff_lane.txt is the lane's excerpt.
+  s12_signoff_lane.txt and s12_signoff_top.txt are the runs' excerpts, and
+  images/top_s12_final*.png the top's layout pictures of S12.
 
 The excerpts from S12 on are written by ``scripts/excerpt.py`` from the
 run's console output; the earlier ones kept the same lines.

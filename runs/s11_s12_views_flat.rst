@@ -164,7 +164,8 @@ stopped in its first setup move, the removal of a buffer, with GRT-0703
 (no segment of the incremental global route connects to the pin
 position). S10 had met setup before that step and never removed a buffer
 there. The ECO now keeps the buffers that stand
-(``-skip_buffer_removal``, 6dc6d8b), and runs again from S12's route.
+(``-skip_buffer_removal``, 6dc6d8b), and ran again from S12's route
+(section 7).
 
 6. The top's delay chains into the lanes
 ========================================
@@ -190,3 +191,71 @@ edge, cannot see. The top's chains are now of BUFx12f, BUFx6f and BUFx4
 only. In S12's ECO they came out at 49 to 68 ps, towards a target of
 359.6 ps at the lanes' pins (S11: 290.2 ps), since the top's own
 registers now stand 70 ps later.
+
+7. The top's ECO and sign-off of S12, on 6dc6d8b
+================================================
+
+``make -j2 signoff`` on 6dc6d8b in S12's build folder reran the lane's ECO
+(its database came out byte for byte as before, so nothing after it
+reran) and the top from its ECO. The ECO::
+
+    eco_before: setup WNS -54.5 TNS -1016.2, hold WNS -2.5 TNS -10.8
+    eco: 152 threshold voltage swaps
+    eco: 23 nets over 90% of the slew limit to repair
+    eco: top registers at 514.8 to 600.6 ps
+    eco: u_lane0/core_clk at 311.5 ps, target 359.6 ps: 2 BUFx12f_ASAP7_75t_R, 49.4 ps
+    [INFO RSZ-0094] Found 11 endpoints with setup violations.
+    [INFO RSZ-0032] Inserted 10 hold buffers.
+    eco: 81 cells new or resized, 127 nets to route again
+    eco: route attempt 1 stopped at u_switch.g_column\[1\].g_port\[1\].u_buffer.entry\[256\]_reg/SE, its net net14165 to route again
+    eco_route: 0 violations left
+    eco_estimate: setup WNS -28.3 TNS -214.4, hold WNS 0.9 TNS 0.0
+    eco_route: clean
+
+The top's sign-off run (excerpt ``s12_signoff_top.txt``) passes
+electrical for the first time: no pin over its slew or capacitance limit
+at any corner in either mode, the lanes' pins included; the pending row
+of electrical is therefore taken out (the run, which still had it, fails
+the check for that reason alone). Slack now fails: setup -63.3 ps at SS
+(44 endpoints, ``u_switch.link_hit[6]_reg`` to ``res2_data[81]_reg``) and
+hold -3.1 ps at FF (one endpoint, ``u_bridge.hold_addr[7]_reg`` to
+``reg_rdata[20]_reg/SI``, in both modes), against +31.4 and +1.4 ps in
+S10. It stands in ``signoff/pending``. The record check fails as well,
+since the figures moved by more than 2% from those recorded in
+``runs/signoff.csv`` (S8): wire length 1.024e6 against 8.08e5 um, cell
+area 7,838.9 against 7,315.1 um2, setup slack; it stands in
+``signoff/pending`` until the top meets its slack and the record is
+written again. Every other check passes: IR drop (1.03%), DRC in the 372 windows
+drawn, routing, the LVS trace, clocks, levels and the function checks.
+
+The flat timing of S12, with the parasitics joined:
+
+=========================  ================  ================
+Figure                     SS                FF
+=========================  ================  ================
+Setup WNS                  -63.3 ps          n/a
+Hold WNS                   n/a               -3.1 ps
+Insertion, latest flop     613.6 ps          415.7 ps
+Earliest flop              514.9 ps          n/a
+Skew over the flops        98.6 ps           63.6 ps
+Pins over the slew limit   0                 0
+Verdict                    FAIL              FAIL
+=========================  ================  ================
+
+Skew now meets its limit (S11: 118.4 ps), since the strong delay chains
+put the lanes where the ECO planned them, and no pin across the lanes'
+edges is over its slew limit (S11: 97). Insertion misses 600 ps by
+13.6 ps, since the top's tree now reaches its registers 70 ps later
+(section 5).
+
+8. What is left
+===============
+
+The top's closure has to be found again with the lanes' pins limited:
+setup by 63 ps and hold by 3 ps at sign-off, insertion by 14 ps in flat
+timing. The causes lie before routing: twice the slew repair at placement
+and global route, a quarter more wire and a slower tree. The next steps
+are to look at where the new buffers stand and how the spine's wiring
+changed (the layout picture ``images/top_s12_final_signals.png`` against
+``images/top_final_signals.png`` of S10), to give the nets that fan out to several lanes a planned
+buffer tree, and to rebuild the top's tree on the new placement.

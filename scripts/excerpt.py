@@ -17,7 +17,7 @@ import re
 import sys
 import textwrap
 
-VERDICT = re.compile(r"^(PASS|OPEN|FAIL|N/A) +\S+ ")
+VERDICT = re.compile(r"^((PASS|OPEN|FAIL) +\S+ +\d+ of \d+ items passed|N/A +\S+ )")
 DETAIL = re.compile(r"^ {8}\S")
 FINAL = re.compile(r"^SIGNOFF (PASS|OPEN|FAIL) ")
 FIRST = re.compile(r"^signoff \S+: ")

@@ -26,34 +26,31 @@ another machine, 2 hours 44 minutes, with the same figures): both levels
 to GDS and views, `signoff run` on each and the scripts below. Both levels are routed
 with no router violation (excerpts and record `runs/s9_s10_one_go.rst`).
 
-The lane gives SIGNOFF PASS (S9, the same figures as S6). The top's global
-route now repairs slew to 60% of the limit, and its ECO repairs slew on
-the routed database too (S10, on the routed top of S9). The top's run S10
-passes 29 checks: setup (+31.4 ps) and hold (+1.4 ps) in both modes at
-every corner, clock slew, IR drop (1.03% VDD against 1.25%), routing, DRC
-in the 372 windows drawn, the LVS trace, levels and the function checks.
-Only electrical is open: 7 pins over the 0.32 ns slew limit, up to 0.341 ns,
-all on one scan enable net of the switch (85 pins up to 0.436 ns in S8).
-Run S11 found the cause: the nets' routed slew reads two to three times the
-estimates that the repairs work on. It also found that the lanes' timing
-views gave their pins no slew limit, so that up to 1.08 ns reached the
-lanes' inputs unseen by the flow and by sign-off. The views now carry the
-kit's limit, and the top's ECO repairs each net over 90% of it on its own
-(run S12); with the new limit the top draws twice the slew repair before
-routing, and its registers' clock moved 70 ps later. S12 stopped in the
-top's ECO (GRT-0703) before sign-off; the ECO's fix is 6dc6d8b
+The lane gives SIGNOFF PASS (runs S9, S11 and S12, the figures of S6).
+The top's last run, S12 (6dc6d8b), passes electrical for the first time:
+no pin over its slew or capacitance limit at any corner in either mode,
+the lanes' pins included. Its slack fails: setup -63.3 ps at SS and hold
+-3.1 ps at FF, where S10 had met both (+31.4 ps, +1.4 ps). Every other
+check passes as in S10 but the record, whose figures moved with the
+layout; both misses stand in `signoff/pending`.
+
+What changed between them: run S11 found that the lanes' timing views
+gave their pins no slew limit, so that up to 1.08 ns reached the lanes'
+inputs unseen by the flow and by sign-off, and that the routed slew of the
+top's last misses read two to three times the estimates that the repairs
+work on. The views now carry the kit's limit, and the top's ECO repairs
+each net over 90% of it on its own. With the lanes' pins limited, the top
+draws twice the slew repair before routing and a quarter more wire, and
+its registers' clock comes 70 ps later; its closure has to be found again
 (`runs/s11_s12_views_flat.rst`).
 
-The flat timing across both levels misses its skew limit. Up to run S11 the
-script read the lanes' parasitics before the top's, so that every net from
-the top into a lane, the clock included, reached the loads inside with no
-wire; read in the right order (run S11's databases), it gives +13.1 ps of
-setup at SS and +4.1 ps of hold at FF, insertion up to 565.4 ps, and skew
-over the flops of 118.4 ps at SS (limit 100 ps) and 81.7 ps at FF, with 97
-pins over the slew limit at SS, 90 of them at the lanes' inputs
-(`runs/s11_s12_views_flat.rst`). Every open check of `signoff` stands in
-`signoff/pending` with its reason; the flat timing's misses stand in the
-table below.
+The flat timing script joins the top's parasitics to the lanes' since run
+S11: before, every net from the top into a lane, the clock included,
+reached the loads inside with no wire. On S12 it reads setup -63.3 ps at
+SS, hold -3.1 ps at FF, insertion up to 613.6 ps (limit 600 ps), skew over
+the flops of 98.6 ps at SS (limit 100 ps; 102.7 ps with the SRAM clock
+pins) and 63.6 ps at FF, and no pin over its slew limit. The flat timing's
+misses stand in the table below.
 
 ## Targets and results
 
@@ -63,16 +60,16 @@ figure and the run that measured it (runs/README.rst).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | `core_clk` setup, lane, SS with OCV | 1.111 ns, slack >= 0 | +2.6 ps routed and extracted (sign-off) | S6 |
-| `core_clk` setup, top, SS with OCV | 1.111 ns, slack >= 0 | met (sign-off, +31.4 ps); +13.1 ps in flat timing | S10, S11 |
-| Hold at SS and FF | slack >= 0 | met at both levels in both modes (sign-off); +4.1 ps at FF in flat timing | S9, S10, S11 |
+| `core_clk` setup, top, SS with OCV | 1.111 ns, slack >= 0 | missed: -63.3 ps (sign-off and flat timing); met in S10 (+31.4 ps) before the lanes' pins were limited | S12 |
+| Hold at SS and FF | slack >= 0 | lane met in both modes; top missed by 3.1 ps at FF in both modes (sign-off and flat timing) | S12 |
 | First match, descriptor to record | at most 10 cycles | 10 | bench, workload |
 | Throughput per lane | 8 coordinates per operand per cycle | 8.064 | bench, workload |
 | Cells per lane (estimate 26,000) | synthesis at most 78,000 | 31,675 | R3 |
-| Cells at the top (estimate 16,000) | synthesis at most 48,000 | 29,587 (41,127 routed) | S10 |
-| SLVT share | at most 25% of cells | lane 7.0%, top 8.8% (routed) | S9, S10 |
+| Cells at the top (estimate 16,000) | synthesis at most 48,000 | 29,587 (43,231 routed) | S12 |
+| SLVT share | at most 25% of cells | lane 7.0%, top 11.7% (routed) | S12 |
 | Lane outline, utilization | about 1.1:1, 52% | 139.3 x 126.6 um, 53.3% routed | S3 |
 | Top outline | about 2:1, channels at most 12 um | 590.3 x 303.5 um, channels 11.0 um | R3 |
-| Insertion delay, skew | 600 ps, 100 ps | flat timing: 565.4 ps at most at SS; skew over the flops 118.4 ps at SS (missed), 81.7 ps at FF; lane 205 to 264 ps from its pin | S3, S11 |
+| Insertion delay, skew | 600 ps, 100 ps | flat timing: 613.6 ps at most at SS (missed); skew over the flops 98.6 ps at SS, 63.6 ps at FF (102.7 ps at SS with the SRAM clock pins); lane 205 to 264 ps from its pin | S3, S12 |
 | Static IR drop | 1.25% per level | lane 0.32% (sign-off figure); top 1.03% | S9, S10 |
 | Withdrawn macro | in no netlist | absent at both levels | CI, check_withdrawn |
 | Routing, DRC, LVS | clean | lane: no router violation, DRC and LVS trace pass; top: no router violation, LVS trace passes, DRC passes in the windows drawn | S9, S10 |
