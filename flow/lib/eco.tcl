@@ -612,12 +612,16 @@ if {$skip eq ""} {
   if {$eco_slew_repair && ($electrical_misses || [llength $slew_repair_nets])} {
     unset_case_analysis [get_ports test_mode]
     est::set_parasitics_src placement
-    set buffers [rsz::repair_design_buffer_count]
+    # The resizer's buffer count starts again at each net, so the count of
+    # each call is summed (the one count over all calls read 2 buffers in
+    # run S12, where its log's RSZ-0055 lines gave 43).
+    set buffers 0
     foreach name $slew_repair_nets {
       rsz::repair_net_cmd [sta::find_net $name] [sta::distance_ui_sta $eco_slew_wire_length] \
         $eco_slew_margin 10
+      incr buffers [rsz::repair_design_buffer_count]
     }
-    puts "eco: [expr {[rsz::repair_design_buffer_count] - $buffers}] buffers in [llength $slew_repair_nets] nets over $eco_slew_threshold% of the slew limit"
+    puts "eco: $buffers buffers in [llength $slew_repair_nets] nets over $eco_slew_threshold% of the slew limit"
     repair_design -slew_margin 10 -cap_margin 10 -verbose
     set_case_analysis 0 [get_ports test_mode]
   }

@@ -69,7 +69,17 @@ global_placement -skip_io -density $place_density
 source $root/flow/$level/pins.tcl
 
 # Timing-driven placement
-global_placement -timing_driven -routability_driven -density $place_density
+# A level may set gpl_keep_resize_overflow in flow/LEVEL/gplace.tcl, the
+# overflow below which the placer keeps the buffers of its timing-driven
+# rounds; unset, the placer's default holds.
+if {[file exists $root/flow/$level/gplace.tcl]} {
+  source $root/flow/$level/gplace.tcl
+}
+set keep_options {}
+if {[info exists gpl_keep_resize_overflow]} {
+  lappend keep_options -keep_resize_below_overflow $gpl_keep_resize_overflow
+}
+global_placement -timing_driven -routability_driven -density $place_density {*}$keep_options
 
 # Scan stitch
 source_hook flow/scan/stitch.tcl
