@@ -348,9 +348,26 @@ set_route_adjustments
 global_route {*}$congestion_options
 set cts_parasitics global_routing
 
+# The lanes' flops stand between the view's minimum and maximum clock tree
+# paths after their pin (165 and 255 ps in the early view of run S12). The
+# top's registers are balanced to the middle of that window. Balanced to its
+# end, as up to run S12, the top's registers came out 506 to 589 ps at SS,
+# the ECO then delayed every lane's pin by about 50 ps to centre the lanes'
+# window on the top's, and the lanes' latest flops read 613.6 ps in flat
+# timing, over the insertion limit of 600 ps.
 set file [open [lsearch -inline $libs($slow) *sxi_lane_$slow.lib]]
-regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} [read $file] -> lane_tree
+set text [read $file]
 close $file
+foreach bound {min max} {
+  set pattern [string map [list BOUND $bound] \
+    {BOUND_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)}]
+  if {![regexp $pattern $text -> lane_tree_$bound]} {
+    error "clock: no $bound clock tree path in the lane's view"
+  }
+}
+set lane_tree [expr {($lane_tree_min + $lane_tree_max) / 2.0}]
+puts [format "clock: lanes' flops %.1f to %.1f ps after their pin, balanced to %.1f ps" \
+  $lane_tree_min $lane_tree_max $lane_tree]
 
 set delay_master [[ord::get_db] findMaster $delay_buffer]
 set delay_count 0
