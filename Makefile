@@ -209,8 +209,9 @@ inputs_floorplan = $(call session,$1,early) $(BUILD)/$1/synth.v flow/lib/floorpl
                    flow/$1/floorplan.tcl flow/$1/pins.tcl $(wildcard flow/scan/swap.tcl)
 inputs_pdn       = $(call session,$1,early) $(BUILD)/$1/floorplan.odb flow/lib/pdn.tcl flow/$1/pdn.tcl
 inputs_gplace    = $(call session,$1,early) $(BUILD)/$1/pdn.odb flow/lib/gplace.tcl \
-                   flow/$1/pins.tcl $(wildcard flow/$1/gplace.tcl flow/scan/stitch.tcl flow/scan/nets.tcl)
-inputs_place     = $(call session,$1,early) $(BUILD)/$1/gplace.odb flow/lib/place.tcl
+                   flow/$1/pins.tcl $(wildcard flow/$1/placement.tcl flow/scan/stitch.tcl flow/scan/nets.tcl)
+inputs_place     = $(call session,$1,early) $(BUILD)/$1/gplace.odb flow/lib/place.tcl \
+                   $(wildcard flow/$1/placement.tcl)
 inputs_cts       = $(call session,$1,early) $(BUILD)/$1/place.odb flow/lib/cts.tcl flow/$1/clock.tcl \
                    flow/scan/restitch.tcl flow/scan/nets.tcl $(wildcard flow/$1/grt.tcl)
 inputs_grt       = $(call session,$1,early) $(BUILD)/$1/cts.odb flow/lib/grt.tcl \

@@ -69,11 +69,11 @@ global_placement -skip_io -density $place_density
 source $root/flow/$level/pins.tcl
 
 # Timing-driven placement
-# A level may set gpl_keep_resize_overflow in flow/LEVEL/gplace.tcl, the
+# A level may set gpl_keep_resize_overflow in flow/LEVEL/placement.tcl, the
 # overflow below which the placer keeps the buffers of its timing-driven
 # rounds; unset, the placer's default holds.
-if {[file exists $root/flow/$level/gplace.tcl]} {
-  source $root/flow/$level/gplace.tcl
+if {[file exists $root/flow/$level/placement.tcl]} {
+  source $root/flow/$level/placement.tcl
 }
 set keep_options {}
 if {[info exists gpl_keep_resize_overflow]} {

@@ -6,6 +6,11 @@ source [file dirname [info script]]/session.tcl
 
 open_stage gplace
 
+# The level's placement settings (flow/LEVEL/placement.tcl)
+if {[file exists $root/flow/$level/placement.tcl]} {
+  source $root/flow/$level/placement.tcl
+}
+
 # Repair
 estimate_parasitics -placement
 
@@ -14,6 +19,11 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
+# A level may have the repair buffers rebuilt as timing-driven trees
+# (place_rebuffer), as the placer's kept timing-driven rounds do.
+if {[info exists place_rebuffer] && $place_rebuffer} {
+  rsz::fully_rebuffer NULL
+}
 repair_tie_fanout -separation 1.0 [lindex $tie_high_cell 0]/[lindex $tie_high_cell 1]
 repair_tie_fanout -separation 1.0 [lindex $tie_low_cell 0]/[lindex $tie_low_cell 1]
 
