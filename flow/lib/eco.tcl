@@ -726,9 +726,9 @@ if {$skip eq ""} {
   # times. On a trial with slew repair, destroying the wires of all 252 nets
   # on the scan enables of SDFHx1 cells at once gave 7,705 violations after
   # the first pass; one net at a time, the third session routed clean, in
-  # six passes (run S7). A session that ends
-  # with violations, or stops otherwise, leaves the swaps saved above
-  # standing.
+  # six passes (run S7). A session that ends with violations runs again
+  # with the nets at its markers destroyed too; one that stops otherwise,
+  # or the last, leaves the swaps saved above standing.
   write_db $build_dir/eco_route_input.odb
   set file [open $build_dir/reports/eco_swaps.txt w]
   foreach swap $swapped {
@@ -755,6 +755,25 @@ if {$skip eq ""} {
       break
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    # A session whose passes end with violations left (12 after six passes
+    # in the top's run S13, third session) is run again with the wires of
+    # the nets at its markers destroyed as well.
+    if {![llength $pins] && [regexp {eco_route: (\d+) violations left} $text -> left]} {
+      set marked {}
+      foreach net [marker_nets $build_dir/reports/eco_drc.rpt] {
+        if {[$net getName] ni $blocked} {
+          lappend marked [$net getName]
+        }
+      }
+      if {[llength $marked]} {
+        lappend blocked {*}$marked
+        puts "eco: route attempt $attempt left $left violations, [llength $marked] nets at them to route again"
+        set file [open $blocked_file w]
+        puts $file [join $blocked \n]
+        close $file
+        continue
+      }
+    }
     if {![llength $pins]} {
       puts "eco: route attempt $attempt failed: [lindex [split [string trim $message] \n] end]"
       break
