@@ -750,12 +750,16 @@ spine with one tap per lane column. Each tap drives the clock pins of its two
 lanes, at the centre of their spine edges, and the spine registers of its
 column. Each lane builds a tree from its pin to its registers and macro
 clock pins. The top's clock tree stage balances its registers against the
-lanes' latest registers, using the lane's maximum clock tree path from the
-lane abstract. The routed top's ECO then puts one buffer ahead of each
-lane's clock pin, chosen so that the window of the lane's flops (its pin's
-arrival plus the minimum and maximum clock tree paths of the abstract)
-stands in the middle of the top's own register window at SS. The buffer
-stands at the driver of the lane's clock net in the spine; the rows along
+middle of the lanes' register window: each lane pin's arrival plus the mean
+of the minimum and maximum clock tree paths of the lane abstract. Up to run
+S12 it balanced them against the lanes' latest registers (the maximum
+path), which left the top's registers about 50 ps later than the lanes'
+window; the ECO's centring then moved the lanes' latest flops to 613.6 ps
+(S12). The routed top's ECO puts a chain of one to three strong buffers
+ahead of each lane's clock pin, or none, chosen so that the window of the
+lane's flops (its pin's arrival plus the minimum and maximum clock tree
+paths of the routed abstract) stands in the middle of the top's own
+register window at SS. The chain stands at the driver of the lane's clock net in the spine; the rows along
 the lanes' edges, where the legalizer first put it, failed IR drop (runs S7
 and S8).
 
@@ -768,7 +772,7 @@ figure.
 The 600 ps insertion delay and the 100 ps skew are shared as below. The
 budgets were set before the trees were built; the measured column gives the
 routed trees at SS, from each level's own pin (run S3), and the flat timing
-with the parasitics joined across the lanes' edges (run S12; the figures
+with the parasitics joined across the lanes' edges (run S13; the figures
 of S8 and earlier left the wire into each lane out).
 
 ================================================  ==========  ================  ==========================
@@ -776,14 +780,14 @@ Segment                                           Delay (ps)  Skew (ps)         
 ================================================  ==========  ================  ==========================
 Block pin to a lane clock pin (about 400 um)      300         30 between lanes  not separately extracted
 Lane clock pin to a lane register or macro        250         40 within a lane  204.5 to 263.8, routed (S3)
-Top registers against the mean lane arrival       (balanced)  30                514.8 to 600.6 from the
+Top registers against the mean lane arrival       (balanced)  30                430.6 to 482.1 from the
                                                                                 block pin, at the ECO
-                                                                                (S12)
+                                                                                (S13)
 Margin                                            50
-Total                                             600         100               flat: 613.6 at most
-                                                                                (missed), skew 98.6 over
-                                                                                the flops, 102.7 with SRAM
-                                                                                clocks (S12)
+Total                                             600         100               flat: 502.5 at most,
+                                                                                skew 86.2 over the
+                                                                                flops, 114.2 with SRAM
+                                                                                clocks (S13)
 ================================================  ==========  ================  ==========================
 
 Both trees use SLVT buffers (``BUFx12_ASAP7_75t_SL``, and ``BUFx24`` for the
@@ -891,24 +895,22 @@ Quantity          Budget                        Measured by                   St
 ================  ============================  ============================  ==================================
 Cells per lane    about 32,000, limit           synthesis, ``signoff`` size   31,675 after synthesis, 34,608
                   ``cells = 52000``                                           routed without fill (S6)
-Cells at the top  16,000 (estimate), limit      synthesis, ``signoff`` size   29,587 after synthesis, 40,200
-                  ``cells = 32000``                                           routed without fill (S8)
+Cells at the top  16,000 (estimate), limit      synthesis, ``signoff`` size   29,587 after synthesis, 40,996
+                  ``cells = 32000``                                           routed without fill (S13)
 Lane utilization  52% on 138.24 x 125.55 um     utilization script, placed    53.3% routed (S3)
                                                 and routed lane
-Setup             section 2 corners and         ``signoff`` slack at both     lane +2.6 ps (S6); top -63.3
-                  uncertainty                   levels, flat timing script    ps, sign-off and flat (S12,
-                                                                              missed; met up to S11)
-Hold              section 2 corners and         ``signoff`` slack at both     lane met (S6); top -3.1 ps at
-                  uncertainty                   levels, flat timing script    FF (S12, missed; met up to
-                                                                              S11)
+Setup             section 2 corners and         ``signoff`` slack at both     lane +2.6 ps (S6); top +4.4
+                  uncertainty                   levels, flat timing script    ps, sign-off and flat (S13)
+Hold              section 2 corners and         ``signoff`` slack at both     lane met (S6); top +5.0 ps at
+                  uncertainty                   levels, flat timing script    FF (S13)
 Routing           no overflow                   global and detailed route of  both levels: no overflow, no
                                                 each level                    router violation (S6, S8)
-Insertion delay   600 ps (300 + 250 + 50        flat timing script            613.6 ps at most, flat at SS
-                  margin)                                                     (S12, missed)
-Skew              100 ps (30 + 40 + 30)         flat timing script            over the flops 98.6 ps at SS,
-                                                                              63.6 ps at FF; 102.7 ps at
-                                                                              SS with SRAM clocks (S12)
-SLVT share        25% of cells per level        project script                lane 7.0% (S6), top 8.5% (S8)
+Insertion delay   600 ps (300 + 250 + 50        flat timing script            502.5 ps at most, flat at SS
+                  margin)                                                     (S13)
+Skew              100 ps (30 + 40 + 30)         flat timing script            over the flops 86.2 ps at SS,
+                                                                              63.8 ps at FF; 114.2 ps at
+                                                                              SS with SRAM clocks (S13)
+SLVT share        25% of cells per level        project script                lane 7.0% (S6), top 8.3% (S13)
                                                                               on the final netlists
 Static IR drop    1.25% per level               ``signoff`` ir at each level  lane 0.30% VDD, 0.32% VSS
                                                                               (S3); top 1.03% VDD, 0.95% VSS

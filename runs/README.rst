@@ -58,6 +58,11 @@ S12   13acab7   sxi_top   global route     -30.6      -185.5    +5.0     0      
 S12   ab338a5   sxi_top   ECO              -42.4      -180.6    +1.2     0           0       stopped in repair_timing, GRT-0703
 S12   6dc6d8b   sxi_top   final, GDS       -63.3      -919.1    -3.1     0           0       43,231 cells; signoff FAIL (slack); electrical met
 S12   6dc6d8b   flat      flat timing      -63.3      -1127.2   -3.1     n/a         n/a     insertion 613.6 ps, skew 98.6 ps, FAIL
+P1    5d9185f   sxi_top   global route     -49.1      -137.6    +5.0     0           n/a     placer rounds virtual; 910,939 um; reset chain
+P2    d050313   sxi_top   detailed place   +29.7      0         +12.9    n/a         n/a     buffers rebuilt as trees, no tree deeper than 6
+S13   d050313   sxi_top   global route     +15.8      0         +5.0     0           n/a     928,347 um; registers 447 to 525 ps
+S13   d050313   sxi_top   final, GDS       +4.4       0         +5.0     0           0       40,996 cells; signoff FAIL (electrical, clocks)
+S13   d050313   flat      flat timing      +4.4       0         +5.0     n/a         n/a     insertion 502.5 ps, skew 86.2 ps; 13 slew pins
 ====  ========  ========  ===============  =========  ========  =======  ==========  ======  =========================
 
 Sign-off runs of the function group are listed in the same way.
@@ -119,6 +124,11 @@ M3    3c54292   sxi_top   lock, design, bench, mutants  mutants 100% and 90.0% (
   with a slew limit and the ECO's repair of each net near it (S12);
   s12_signoff_lane.txt and s12_signoff_top.txt are the runs' excerpts, and
   images/top_s12_final*.png the top's layout pictures of S12.
+- s13_placement_tree.rst: the cause of S12's wire in global placement, the
+  placement probes P1 and P2, the clock tree balanced to the middle of the
+  lanes' window, and run S13 from the top's placement to sign-off;
+  s13_signoff_top.txt is the run's excerpt, and images/top_final*.png the
+  top's layout pictures of S13.
 
 The excerpts from S12 on are written by ``scripts/excerpt.py`` from the
 run's console output; the earlier ones kept the same lines.
