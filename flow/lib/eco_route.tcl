@@ -37,10 +37,13 @@ foreach name $names {
 puts "eco_route: wires of $destroyed more nets destroyed"
 
 # The first passes route the nets without wires, though over the whole
-# layout; the later ones work around their markers.
+# layout; the later ones work around their markers. Six passes left 12
+# violations in the top's ECO of run S13, the seventh none (trial on S14's
+# ECO input), so a session may run up to 20; the router stops at the first
+# pass without a violation.
 set drc_report $build_dir/reports/eco_drc.rpt
 file delete $drc_report
-detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 -droute_end_iter 6
+detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 -droute_end_iter 20
 set violations [count_markers $drc_report]
 puts "eco_route: $violations violations left"
 if {$violations} {
