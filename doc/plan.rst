@@ -772,7 +772,7 @@ figure.
 The 600 ps insertion delay and the 100 ps skew are shared as below. The
 budgets were set before the trees were built; the measured column gives the
 routed trees at SS, from each level's own pin (run S3), and the flat timing
-with the parasitics joined across the lanes' edges (run S13; the figures
+with the parasitics joined across the lanes' edges (run S15; the figures
 of S8 and earlier left the wire into each lane out).
 
 ================================================  ==========  ================  ==========================
@@ -784,10 +784,10 @@ Top registers against the mean lane arrival       (balanced)  30                
                                                                                 block pin, at the ECO
                                                                                 (S13)
 Margin                                            50
-Total                                             600         100               flat: 502.5 at most,
-                                                                                skew 86.2 over the
-                                                                                flops, 114.2 with SRAM
-                                                                                clocks (S13)
+Total                                             600         100               flat: 520.6 at most,
+                                                                                skew 90.0 over the
+                                                                                flops, 108.5 with SRAM
+                                                                                clocks (S15)
 ================================================  ==========  ================  ==========================
 
 Both trees use SLVT buffers (``BUFx12_ASAP7_75t_SL``, and ``BUFx24`` for the
@@ -899,17 +899,18 @@ Cells at the top  16,000 (estimate), limit      synthesis, ``signoff`` size   29
                   ``cells = 32000``                                           routed without fill (S13)
 Lane utilization  52% on 138.24 x 125.55 um     utilization script, placed    53.3% routed (S3)
                                                 and routed lane
-Setup             section 2 corners and         ``signoff`` slack at both     lane +2.6 ps (S6); top +4.4
-                  uncertainty                   levels, flat timing script    ps, sign-off and flat (S13)
-Hold              section 2 corners and         ``signoff`` slack at both     lane met (S6); top +5.0 ps at
-                  uncertainty                   levels, flat timing script    FF (S13)
+Setup             section 2 corners and         ``signoff`` slack at both     lane +2.6 ps (S6); top +3.9
+                  uncertainty                   levels, flat timing script    ps in sign-off, -1.4 ps flat
+                                                                              at an input (S15)
+Hold              section 2 corners and         ``signoff`` slack at both     lane met (S6); top -1.1 ps at
+                  uncertainty                   levels, flat timing script    FF (S15, missed; S13 +5.0)
 Routing           no overflow                   global and detailed route of  both levels: no overflow, no
                                                 each level                    router violation (S6, S8)
-Insertion delay   600 ps (300 + 250 + 50        flat timing script            502.5 ps at most, flat at SS
-                  margin)                                                     (S13)
-Skew              100 ps (30 + 40 + 30)         flat timing script            over the flops 86.2 ps at SS,
-                                                                              63.8 ps at FF; 114.2 ps at
-                                                                              SS with SRAM clocks (S13)
+Insertion delay   600 ps (300 + 250 + 50        flat timing script            520.6 ps at most, flat at SS
+                  margin)                                                     (S15)
+Skew              100 ps (30 + 40 + 30)         flat timing script            over the flops 90.0 ps at SS,
+                                                                              70.0 ps at FF; 108.5 ps at
+                                                                              SS with SRAM clocks (S15)
 SLVT share        25% of cells per level        project script                lane 7.0% (S6), top 8.3% (S13)
                                                                               on the final netlists
 Static IR drop    1.25% per level               ``signoff`` ir at each level  lane 0.30% VDD, 0.32% VSS

@@ -63,6 +63,9 @@ P2    d050313   sxi_top   detailed place   +29.7      0         +12.9    n/a    
 S13   d050313   sxi_top   global route     +15.8      0         +5.0     0           n/a     928,347 um; registers 447 to 525 ps
 S13   d050313   sxi_top   final, GDS       +4.4       0         +5.0     0           0       40,996 cells; signoff FAIL (electrical, clocks)
 S13   d050313   flat      flat timing      +4.4       0         +5.0     n/a         n/a     insertion 502.5 ps, skew 86.2 ps; 13 slew pins
+S14   35d3cb5   sxi_top   ECO              n/a        n/a       n/a      0           7       routed repair discarded after five sessions; stopped
+S15   9e2c3a3   sxi_top   final, GDS       +3.9       0         -1.1     0           0       ECO route by hand, 7 passes; signoff FAIL (slack, hold)
+S15   9e2c3a3   flat      flat timing      -1.4       -1.4      -1.1     n/a         n/a     insertion 520.6 ps, skew 90.0 ps; no slew pin
 ====  ========  ========  ===============  =========  ========  =======  ==========  ======  =========================
 
 Sign-off runs of the function group are listed in the same way.
@@ -127,8 +130,9 @@ M3    3c54292   sxi_top   lock, design, bench, mutants  mutants 100% and 90.0% (
 - s13_placement_tree.rst: the cause of S12's wire in global placement, the
   placement probes P1 and P2, the clock tree balanced to the middle of the
   lanes' window, and run S13 from the top's placement to sign-off;
-  s13_signoff_top.txt is the run's excerpt, and images/top_final*.png the
-  top's layout pictures of S13.
+  s13_signoff_top.txt is the run's excerpt; runs S14 and S15 with the
+  ECO's routed repair, s15_signoff_top.txt the excerpt of S15, and
+  images/top_final*.png the top's layout pictures of S15.
 
 The excerpts from S12 on are written by ``scripts/excerpt.py`` from the
 run's console output; the earlier ones kept the same lines.

@@ -138,10 +138,61 @@ the SRAM clock pins, earliest 388.3 ps at ``u_lane4/u_fine_b.u_low``), and
 13 pins over the slew limit at SS, 6 at FF: the script fails on those
 alone. The scan shift simulation passes at both levels.
 
-5. Open after S13
+5. Runs S14 and S15: the ECO's routed repair
+============================================
+
+S14 was ``make -j2 signoff`` on 35d3cb5 (a build folder copied from S13):
+its ECO ran the same three routing sessions as S13, then two more with the
+nets at the markers destroyed, which ended with 26 and 7 violations, and
+discarded the routed repair again. The run was stopped after the ECO. The
+lane's ECO database of S14 differed from S12's in 118 bytes of an index
+table, with the same log; its views and netlist came out identical, so the
+top's inputs did not change.
+
+The third session alone, run by hand on S14's ECO input with 20 passes
+allowed, reached no violation in its seventh pass (12 after the sixth) and
+saved the ECO stage: 83 swaps made again, estimate setup +16.2 ps and hold
++1.9 ps. The session script with that limit is 9e2c3a3. S15 is that ECO
+database with ``make -j2 signoff`` on 9e2c3a3 for the rest (the pending
+list of 5dafa23 read by the top's sign-off): make rewrote
+the ECO stage's input hash from 9e2c3a3's files and found the database
+newer, so it ran final, GDS, views, ``signoff run`` and the scripts. The
+ECO stage of S15 was therefore not run by make from its first step; the
+session that made it is the third of the ECO's sessions under 9e2c3a3, on
+the same input database and nets, at the same thread count.
+
+The final stage's extracted report read setup +3.9 ps and hold -1.1 ps at
+FF. Sign-off (excerpt ``s15_signoff_top.txt``):
+
+- electrical and clocks pass: no pin over its slew or capacitance limit,
+  no clock pin over 60 ps at TT.
+- slack fails on hold alone: -1.1 ps at FF in both modes, 2 endpoints,
+  from ``u_switch.g_column[0].g_port[0].u_buffer.push_data[30]_reg`` to
+  ``u_switch.g_column[0].g_port[2].u_buffer.entry[354]_reg`` through one
+  inverter, where the capture clock arrives 82 ps after the launch clock
+  at FF. The ECO's hold rounds ran before its routed repair, and nothing
+  times the routed repair's own result on extracted wires before the final
+  stage.
+- record: open; wire length 825,120 um against 808,310 um recorded in S8
+  (2.1%), excepted endpoints 12,357 against 12,362.
+- Every other check passes: IR drop 1.03%, DRC in the 372 windows drawn,
+  LVS trace, 41,015 cells, SLVT 8.4%. The scan shift simulation passes at
+  both levels.
+
+Flat timing on S15: setup -1.4 ps at SS, from the ``core_rst_n`` input
+to ``u_switch.g_result[3].u_port.in_ready_reg`` (sign-off, which budgets
+the ports by the tree, meets setup at +3.9 ps), hold -1.1 ps at FF on
+sign-off's path, insertion 520.6 ps at most, skew over the flops 90.0 ps
+at SS and 70.0 ps at FF (108.5 ps at SS with the SRAM clock pins), and no
+pin over its slew or capacitance limit.
+
+6. Open after S15
 =================
 
-- The ECO's routed repair, with the fix above, in the next run: it should
-  take the 13 slew pins and the two clock pins out, and its new routes can
-  cost setup (S12's routed repair lost 35 ps against its estimate).
+- Hold, 1.1 ps at two endpoints: a round of hold repair on the routed
+  ECO's extracted wires, as a stage of its own after the routed repair.
+- Flat setup at the ``core_rst_n`` input (-1.4 ps): the flat script's
+  port budget against sign-off's.
+- The ECO stage as make runs it from its first step, to confirm S15's
+  database.
 - The record, once every other check passes.

@@ -13,7 +13,7 @@ all) and no use of the withdrawn 256x128 macro.
 
 <img src="runs/images/lane_final_signals.png" width="320" alt="Routed lane: fine stores west and east, summary stores at the north centre, signal routing over the logic"> <img src="runs/images/top_final_signals.png" width="480" alt="Routed top: eight lanes in two rows, the switch and distributor routed in the spine between them">
 
-The routed lane (run S3) and top (run S13). In the lane, fine stores A
+The routed lane (run S3) and top (run S15). In the lane, fine stores A
 (west) and B (east) face the compare logic, the summary stores sit at the
 north centre and the pins on the south edge. At the top, the eight lanes
 stand in two rows, and the spine between them holds the distributor, the
@@ -26,17 +26,17 @@ another machine, 2 hours 44 minutes, with the same figures): both levels
 to GDS and views, `signoff run` on each and the scripts below. Both levels are routed
 with no router violation (excerpts and record `runs/s9_s10_one_go.rst`).
 
-The lane gives SIGNOFF PASS (runs S9, S11, S12 and S13, the figures of S6).
-The top's last run, S13 (d050313), meets setup and hold at every corner
-in both modes for the first time with the lanes' pins limited: +4.4 ps at
-SS and +5.0 ps at FF (sign-off and flat timing), against -63.3 and -3.1 ps
-in S12. It fails electrical (13 pins up to 0.36 ns against 0.32 ns) and
-the clock slew at TT (2 pins at 66.4 ps against 60 ps): the ECO had
-planned both repairs, but its routed repair ended with 12 router
-violations and was discarded, so only its threshold voltage swaps stand.
-Slack fails only on its stale pending row, and the record stays open;
-every other check passes. The misses stand in `signoff/pending`, and the
-ECO now routes again around its markers.
+The lane gives SIGNOFF PASS (runs S9, S11, S12, S13 and S15, the figures
+of S6). The top's last run, S15 (9e2c3a3), passes every check but slack
+and the record: electrical and the clock slew pass with the ECO's routed
+repair in place, and slack misses hold by 1.1 ps at FF at two endpoints
+(setup is met). The run before, S13 (d050313), met setup (+4.4 ps) and hold
+(+5.0 ps) but missed electrical and the clock slew, whose repair the ECO
+had discarded after 12 router violations; S15's ECO routes it clean in
+seven passes. S15's ECO database comes from the ECO's third routing
+session run by hand under the committed script, the rest from make
+(`runs/s13_placement_tree.rst`, section 5). The misses stand in
+`signoff/pending`.
 
 What changed between S12 and S13 (`runs/s13_placement_tree.rst`): S12's
 global placement had blown its wire length up by 35% in its last
@@ -48,10 +48,12 @@ The global route then carries 928,347 um (S12: 1,127,165 um) and meets
 setup by 15.8 ps before routing.
 
 The flat timing script joins the top's parasitics to the lanes' since run
-S11. On S13 it reads setup +4.4 ps at SS, hold +5.0 ps at FF, insertion up
-to 502.5 ps (limit 600 ps; S12: 613.6 ps), skew over the flops of 86.2 ps
-at SS (limit 100 ps; 114.2 ps with the SRAM clock pins) and 63.8 ps at FF,
-and fails on the same slew pins as sign-off (13 at SS, 6 at FF).
+S11. On S15 it reads setup -1.4 ps at SS (from the `core_rst_n` input to
+a switch register; sign-off, which budgets the ports by the tree, meets
+setup), hold -1.1 ps at FF (the path that sign-off names), insertion up to
+520.6 ps (limit 600 ps; S12: 613.6 ps), skew over the flops of 90.0 ps at
+SS (limit 100 ps; 108.5 ps with the SRAM clock pins) and 70.0 ps at FF,
+and no pin over its slew or capacitance limit.
 
 ## Targets and results
 
@@ -61,8 +63,8 @@ figure and the run that measured it (runs/README.rst).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | `core_clk` setup, lane, SS with OCV | 1.111 ns, slack >= 0 | +2.6 ps routed and extracted (sign-off) | S6 |
-| `core_clk` setup, top, SS with OCV | 1.111 ns, slack >= 0 | +4.4 ps (sign-off and flat timing) | S13 |
-| Hold at SS and FF | slack >= 0 | lane met in both modes; top +5.0 ps at FF in both modes (sign-off and flat timing) | S13 |
+| `core_clk` setup, top, SS with OCV | 1.111 ns, slack >= 0 | met in sign-off (S13: +4.4 ps); flat timing -1.4 ps at the `core_rst_n` input | S13, S15 |
+| Hold at SS and FF | slack >= 0 | lane met in both modes; top missed by 1.1 ps at FF in both modes, 2 endpoints (sign-off and flat timing; S13 +5.0 ps) | S15 |
 | First match, descriptor to record | at most 10 cycles | 10 | bench, workload |
 | Throughput per lane | 8 coordinates per operand per cycle | 8.064 | bench, workload |
 | Cells per lane (estimate 26,000) | synthesis at most 78,000 | 31,675 | R3 |
@@ -70,7 +72,7 @@ figure and the run that measured it (runs/README.rst).
 | SLVT share | at most 25% of cells | lane 7.0%, top 8.3% (routed) | S13 |
 | Lane outline, utilization | about 1.1:1, 52% | 139.3 x 126.6 um, 53.3% routed | S3 |
 | Top outline | about 2:1, channels at most 12 um | 590.3 x 303.5 um, channels 11.0 um | R3 |
-| Insertion delay, skew | 600 ps, 100 ps | flat timing: 502.5 ps at most at SS; skew over the flops 86.2 ps at SS, 63.8 ps at FF (114.2 ps at SS with the SRAM clock pins); lane 205 to 264 ps from its pin | S3, S13 |
+| Insertion delay, skew | 600 ps, 100 ps | flat timing: 520.6 ps at most at SS; skew over the flops 90.0 ps at SS, 70.0 ps at FF (108.5 ps at SS with the SRAM clock pins); lane 205 to 264 ps from its pin | S3, S15 |
 | Static IR drop | 1.25% per level | lane 0.32% (sign-off figure); top 1.03% | S9, S13 |
 | Withdrawn macro | in no netlist | absent at both levels | CI, check_withdrawn |
 | Routing, DRC, LVS | clean | lane: no router violation, DRC and LVS trace pass; top: no router violation, LVS trace passes, DRC passes in the windows drawn | S9, S13 |
