@@ -226,7 +226,8 @@ inputs_gds       = flow/lib/setup.tcl flow/$1/setup.tcl flow/lib/gds.tcl \
                    $(BUILD)/$1/final.odb $(layout_$1)
 inputs_abstract  = $(call session,$1,final) $(BUILD)/$1/final.odb flow/lib/abstract.tcl flow/lib/slew.tcl \
                    flow/lib/view_derate.tcl
-inputs_abstract_early = $(call session,$1,final) $(BUILD)/$1/grt.odb flow/lib/abstract.tcl flow/lib/slew.tcl
+inputs_abstract_early = $(call session,$1,final) $(BUILD)/$1/grt.odb flow/lib/abstract.tcl flow/lib/slew.tcl \
+                        flow/lib/view_derate.tcl
 
 layout_sxi_top = $(BUILD)/sxi_lane/final.gds
 

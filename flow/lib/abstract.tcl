@@ -115,10 +115,9 @@ if {$corners eq "ss"} {
   obstruct_outline $abstract_dir/$design.lef
 }
 
-# The routed view's checks carry the level's derate (flow/lib/view_derate.tcl).
-# The early view keeps write_timing_model's values: it serves the top's
-# placement, tree and routing, and the top's ECO and sign-off read this one.
-if {$source_stage eq "final"} {
-  source [file dirname [info script]]/view_derate.tcl
-  derate_view_checks $abstract_dir/${design}_$corners.lib
-}
+# Both views' checks carry the level's derate (flow/lib/view_derate.tcl).
+# The early view serves the top's placement, tree and global route, which
+# would otherwise see the lane inputs up to 9.4 ps better at FF (hold) and
+# 37 ps better at SS (setup) than the top's ECO and sign-off do.
+source [file dirname [info script]]/view_derate.tcl
+derate_view_checks $abstract_dir/${design}_$corners.lib
