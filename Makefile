@@ -27,8 +27,8 @@ export LIB_CACHE := $(BUILD)/lib
 # -----------------------------------------------------------------------------
 
 .PHONY: all synth-lane synth-top lane-floorplan lane-pdn lane-gplace lane-place \
-        lane-cts lane-grt lane-route lane-eco lane-final lane-gds lane-abstract ci-lane \
-        top-floorplan top-pdn top-gplace top-place top-cts top-grt top-route top-eco \
+        lane-cts lane-grt lane-route lane-eco lane-hold lane-final lane-gds lane-abstract ci-lane \
+        top-floorplan top-pdn top-gplace top-place top-cts top-grt top-route top-eco top-hold \
         top-final top-gds top-abstract views signoff clean
 
 all: top-gds
@@ -42,6 +42,7 @@ lane-cts:       $(BUILD)/sxi_lane/cts.odb
 lane-grt:       $(BUILD)/sxi_lane/grt.odb
 lane-route:     $(BUILD)/sxi_lane/route.odb
 lane-eco:       $(BUILD)/sxi_lane/eco.odb
+lane-hold:      $(BUILD)/sxi_lane/hold.odb
 lane-final:     $(BUILD)/sxi_lane/final.odb $(BUILD)/sxi_lane/images/final.png
 lane-gds:       $(BUILD)/sxi_lane/final.gds
 lane-abstract:  $(BUILD)/sxi_lane/abstract/sxi_lane.lef
@@ -55,6 +56,7 @@ top-cts:        $(BUILD)/sxi_top/cts.odb
 top-grt:        $(BUILD)/sxi_top/grt.odb
 top-route:      $(BUILD)/sxi_top/route.odb
 top-eco:        $(BUILD)/sxi_top/eco.odb
+top-hold:       $(BUILD)/sxi_top/hold.odb
 top-final:      $(BUILD)/sxi_top/final.odb $(BUILD)/sxi_top/images/final.png
 top-gds:        $(BUILD)/sxi_top/final.gds
 top-abstract:   $(BUILD)/sxi_top/abstract/sxi_top.lef
@@ -218,10 +220,13 @@ inputs_grt       = $(call session,$1,early) $(BUILD)/$1/cts.odb flow/lib/grt.tcl
                    $(wildcard flow/$1/grt.tcl)
 inputs_route     = $(call session,$1,early) $(BUILD)/$1/grt.odb flow/lib/route.tcl flow/lib/markers.tcl
 inputs_eco       = $(call session,$1,final) $(BUILD)/$1/route.odb flow/lib/eco.tcl flow/lib/eco_route.tcl \
-                   flow/lib/eco_hold.tcl flow/lib/vt_swap.tcl \
+                   flow/lib/eco_hold.tcl flow/lib/vt_swap.tcl flow/lib/route_sessions.tcl \
                    flow/lib/markers.tcl flow/lib/slew.tcl \
                    $(wildcard flow/$1/eco.tcl)
-inputs_final     = $(call session,$1,final) $(BUILD)/$1/eco.odb flow/lib/final.tcl flow/lib/port_names.tcl
+inputs_hold      = $(call session,$1,final) $(BUILD)/$1/eco.odb flow/lib/hold.tcl flow/lib/eco_hold.tcl \
+                   flow/lib/eco_route.tcl flow/lib/route_sessions.tcl flow/lib/markers.tcl \
+                   flow/lib/vt_swap.tcl $(wildcard flow/$1/eco.tcl)
+inputs_final     = $(call session,$1,final) $(BUILD)/$1/hold.odb flow/lib/final.tcl flow/lib/port_names.tcl
 inputs_gds       = flow/lib/setup.tcl flow/$1/setup.tcl flow/lib/gds.tcl \
                    $(BUILD)/$1/final.odb $(layout_$1)
 inputs_abstract  = $(call session,$1,final) $(BUILD)/$1/final.odb flow/lib/abstract.tcl flow/lib/slew.tcl \
@@ -234,7 +239,7 @@ layout_sxi_top = $(BUILD)/sxi_lane/final.gds
 inputs_images_place = $(BUILD)/$1/place.odb flow/lib/images.tcl
 inputs_images_final = $(BUILD)/$1/final.odb flow/lib/images.tcl
 
-stages = synth floorplan pdn gplace place cts grt route eco final gds abstract abstract_early \
+stages = synth floorplan pdn gplace place cts grt route eco hold final gds abstract abstract_early \
          images_place images_final
 
 # Each rule names its files for both levels, so that make keeps every one
@@ -257,11 +262,12 @@ FORCE:
 # record.
 threads_route = $(ROUTE_THREADS)
 threads_eco   = $(ROUTE_THREADS)
+threads_hold  = $(ROUTE_THREADS)
 stage_threads = $(or $(threads_$1),$(THREADS))
 
 # Views of the hardened levels that each stage reads (setup.tcl)
 $(foreach stage,$(early_stages),$(eval views_$(stage) = abstract_early))
-$(foreach stage,eco final gds abstract images_final,$(eval views_$(stage) = abstract))
+$(foreach stage,eco hold final gds abstract images_final,$(eval views_$(stage) = abstract))
 views_images_place = abstract_early
 views_images_final = abstract
 
@@ -281,7 +287,7 @@ $(call each,synth.v): $(BUILD)/%/synth.v: $(BUILD)/%/hash/synth
 	LEVEL=$* BUILD_DIR=$(@D) $(YOSYS) -c flow/synth/synth.tcl > $(@D)/logs/synth.log 2>&1
 	@cat $(@D)/reports/synth_cells.rpt
 
-$(foreach stage,floorplan pdn gplace place cts grt route eco final,$(eval \
+$(foreach stage,floorplan pdn gplace place cts grt route eco hold final,$(eval \
   $(call each,$(stage).odb): $(BUILD)/%/$(stage).odb: $(BUILD)/%/hash/$(stage) ; \
     $$(call openroad,$$*,$(stage))))
 

@@ -16,45 +16,7 @@ source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/slew.tcl
 source [file dirname [info script]]/markers.tcl
 source [file dirname [info script]]/vt_swap.tcl
-
-# Signal nets that a router report names beside its markers. The supplies
-# and the hardened blocks' obstructions stand as they are; only a signal net
-# can be routed again.
-proc marker_nets {path} {
-  set names {}
-  if {![file exists $path]} {
-    return $names
-  }
-  set file [open $path]
-  foreach line [split [read $file] "\n"] {
-    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-      continue
-    }
-    foreach source [split [string trim $sources]] {
-      if {[regexp {^net:(.+)$} $source -> name] && $name ni $names} {
-        lappend names $name
-      }
-    }
-  }
-  close $file
-  set nets {}
-  set block [ord::get_db_block]
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      # The report escapes brackets that the database may keep plain.
-      set net [$block findNet [string map {"\\\[" "\[" "\\\]" "\]"} $name]]
-    }
-    if {$net eq "NULL"} {
-      error "markers: net $name of $path not found"
-    }
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
+source [file dirname [info script]]/route_sessions.tcl
 
 # -----------------------------------------------------------------------------
 # Clock slew
@@ -344,9 +306,14 @@ foreach inst [$block getInsts] {
 }
 
 # Swaps first. A cell is slowed for hold only where its own setup slack
-# exceeds eco_hold_setup_floor (vt_swap.tcl).
+# exceeds eco_hold_setup_floor (vt_swap.tcl). A level may hold the routed
+# layout to a hold margin of its own (eco_hold_margin, ps), apart from the
+# one that the stages before routing work to.
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin $hold_margin
+}
 set vt_swaps [swap_for_setup $setup_margin 4]
-incr vt_swaps [swap_for_hold $hold_margin $eco_hold_setup_floor 6]
+incr vt_swaps [swap_for_hold $eco_hold_margin $eco_hold_setup_floor 6]
 puts "eco: $vt_swaps threshold voltage swaps"
 set setup_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin}]
 set hold_miss  [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0}]
@@ -497,7 +464,7 @@ if {$skip eq ""} {
   # top's run S12 in its first setup move (GRT-0703: no segment connects to
   # the pin position), so repair keeps the buffers that stand.
   if {$setup_miss || $hold_miss} {
-    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $eco_hold_margin \
       -max_buffer_percent 10 -skip_buffer_removal -verbose
   }
   set_case_analysis 0 [get_ports scan_en]
@@ -602,62 +569,7 @@ if {$skip eq ""} {
     puts $file [list [$inst getName] $master]
   }
   close $file
-  set blocked_file $build_dir/reports/eco_blocked_nets.txt
-  close [open $blocked_file w]
-  set blocked {}
-  set eco_route_attempts 5
-  set routed 0
-  for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
-    set log $build_dir/logs/eco_route_$attempt.log
-    file mkdir [file dirname $log]
-    set failed [catch {exec bash -c "set -o pipefail; [info nameofexecutable] -no_init -no_splash -exit \
-      -threads $threads $root/flow/lib/eco_route.tcl 2>&1 | tee $log" >@ stdout} message]
-    set file [open $log]
-    set text [read $file]
-    close $file
-    if {!$failed && [regexp {eco_route: clean} $text]} {
-      set routed 1
-      puts "eco: route attempt $attempt routed clean"
-      break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    # A session whose passes end with violations left (12 after six passes
-    # in the top's run S13, third session) is run again with the wires of
-    # the nets at its markers destroyed as well.
-    if {![llength $pins] && [regexp {eco_route: (\d+) violations left} $text -> left]} {
-      set marked {}
-      foreach net [marker_nets $build_dir/reports/eco_drc.rpt] {
-        if {[$net getName] ni $blocked} {
-          lappend marked [$net getName]
-        }
-      }
-      if {[llength $marked]} {
-        lappend blocked {*}$marked
-        puts "eco: route attempt $attempt left $left violations, [llength $marked] nets at them to route again"
-        set file [open $blocked_file w]
-        puts $file [join $blocked \n]
-        close $file
-        continue
-      }
-    }
-    if {![llength $pins]} {
-      puts "eco: route attempt $attempt failed: [lindex [split [string trim $message] \n] end]"
-      break
-    }
-    foreach {match name} $pins {
-      set slash [string last / $name]
-      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        error "eco: instance of pin $name not found"
-      }
-      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
-      lappend blocked [$net getName]
-      puts "eco: route attempt $attempt stopped at $name, its net [$net getName] to route again"
-    }
-    set file [open $blocked_file w]
-    puts $file [join $blocked \n]
-    close $file
-  }
+  set routed [route_in_sessions eco eco]
   if {!$routed} {
     puts "eco: routed repair discarded, the swaps saved above stand"
   } elseif {$eco_routed_hold_margin ne ""} {

@@ -8,8 +8,9 @@
 # repair's split clock leaves then moved a capture clock, and sign-off found
 # hold at -1.1 ps at FF on a path that the ECO had left at +5.0 ps.
 #
-# ECO_HOLD_PHASE=extract extracts the saved stage's wires into
-# eco_routed.spef. Extraction drops the router's patches from the open
+# ECO_HOLD_STAGE names the database (eco by default, hold_work in the hold
+# stage, hold.tcl). ECO_HOLD_PHASE=extract extracts its wires into
+# STAGE_routed.spef. Extraction drops the router's patches from the open
 # database, so that session writes no database.
 #
 # ECO_HOLD_PHASE=swap opens the saved stage again with those parasitics and
@@ -19,19 +20,104 @@
 # the data cell with the most setup slack by one threshold flavour, as long
 # as that slack exceeds eco_hold_setup_floor. A swap keeps every pin and
 # wire in place, so the extracted parasitics stay those of the layout. The
-# stage is saved again only if a cell changed. Prints "eco_hold: done" at
-# the end of each phase.
+# stage is saved again only if a cell changed.
+#
+# ECO_HOLD_PHASE=delay, in the hold stage, puts a delay cell
+# (ECO_HOLD_DELAY_CELL) ahead of each endpoint still under the margin and
+# leaves the result for routing in hold_route_input.odb. Every phase prints
+# "eco_hold: done" at its end.
 
 source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/vt_swap.tcl
 
+# Hold delay cells
+# A path under its margin whose data has no cell to slow (a scan hop from
+# one flop's output straight to the next flop's scan input, as at the top
+# of run S18) gets a delay cell ahead of its endpoint, placed beside the
+# endpoint's cell, as long as the endpoint's setup slack exceeds
+# setup_floor. Only the new cell moves in legalization. The nets on both
+# sides of it lose their wires and get global routes for the router.
+proc insert_hold_delays {margin block_margin master setup_floor} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set limit [expr {$block_margin eq "" ? $margin : max($margin, $block_margin)}]
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max [expr {$limit - 1e-3}] -sort_by_slack] {
+    set bound [expr {$block_margin ne "" && [ends_at_block $path_end] ? $block_margin : $margin}]
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {$slack < $bound} {
+      dict set ends [get_full_name [$path_end pin]] $slack
+    }
+  }
+
+  set loads {}
+  foreach name [lsort [dict keys $ends]] {
+    set pin [get_pins $name]
+    set setup [get_property $pin slack_max]
+    if {$setup <= $setup_floor} {
+      puts [format "eco_hold: %s hold %.1f ps, setup %.1f ps, no room for a delay cell" \
+        $name [dict get $ends $name] $setup]
+      continue
+    }
+    lappend loads $name
+  }
+  if {![llength $loads]} {
+    return 0
+  }
+
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_route -start_incremental
+  set nets {}
+  set count 0
+  foreach name $loads {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set original [[$iterm getNet] getName]
+    incr count
+    insert_buffer -buffer_cell $master -load_pins [get_pins $name] -location [list $x $y] \
+      -buffer_name hold_delay_$count -net_name hold_delay_net_$count
+    lappend nets $original [[$iterm getNet] getName]
+    puts [format "eco_hold: %s hold %.1f ps, %s ahead of it" $name [dict get $ends $name] $master]
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  global_connect
+  foreach name [lsort -unique $nets] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -verbose
+  estimate_parasitics -global_routing
+  foreach name $loads {
+    puts [format "eco_hold: %s now hold %.1f ps, setup %.1f ps" $name \
+      [get_property [get_pins $name] slack_min] [get_property [get_pins $name] slack_max]]
+  }
+  return $count
+}
+
 set phase  $::env(ECO_HOLD_PHASE)
+set stage  [expr {[info exists ::env(ECO_HOLD_STAGE)] ? $::env(ECO_HOLD_STAGE) : "eco"}]
 set margin $::env(ECO_HOLD_MARGIN)
 set block_margin [expr {[info exists ::env(ECO_HOLD_BLOCK_MARGIN)] ? $::env(ECO_HOLD_BLOCK_MARGIN) : ""}]
-set spef $build_dir/eco_routed.spef
+set hold_delay_cell [expr {[info exists ::env(ECO_HOLD_DELAY_CELL)] ? $::env(ECO_HOLD_DELAY_CELL) : ""}]
+set spef $build_dir/${stage}_routed.spef
 set corners $repair_corners
 set clock_tree_built 1
-open_stage eco
+open_stage $stage
 
 switch -- $phase {
   extract {
@@ -52,7 +138,21 @@ switch -- $phase {
     set_case_analysis 0 [get_ports scan_en]
     report_timing_summary eco_hold
     if {$swaps} {
-      save_stage eco
+      save_stage $stage
+    }
+  }
+  delay {
+    foreach corner $corners {
+      read_spef -corner $corner $spef
+    }
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay {*}$core -min -10 [get_ports scan_en]
+    report_timing_summary ${stage}_routed
+    set cells [insert_hold_delays $margin $block_margin $hold_delay_cell $eco_hold_setup_floor]
+    puts "eco_hold: $cells delay cells"
+    if {$cells} {
+      write_db $build_dir/hold_route_input.odb
+      close [open $build_dir/reports/hold_swaps.txt w]
     }
   }
   default {

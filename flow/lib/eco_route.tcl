@@ -2,32 +2,48 @@
 # eco_route.tcl : detailed route of the ECO's changes, in a session of its own
 # =============================================================================
 
-# Started by eco.tcl, which leaves the database to route in
-# eco_route_input.odb, the swaps to make again after routing in
-# reports/eco_swaps.txt and the nets whose wires go as well in
-# reports/eco_blocked_nets.txt. Saves the eco stage only if the route ends
-# without violations, and prints "eco_route: clean" then.
+# Started by route_in_sessions (route_sessions.tcl) for the ECO stage
+# ECO_ROUTE_STAGE (eco or hold), which leaves the database to route in
+# STAGE_route_input.odb, the swaps to make again after routing in
+# reports/STAGE_swaps.txt and the nets whose wires go as well in
+# reports/STAGE_blocked_nets.txt. Saves ECO_ROUTE_OUTPUT only if the route
+# ends without violations, and prints "eco_route: clean" then.
 
 source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/markers.tcl
 
+set stage  $::env(ECO_ROUTE_STAGE)
+set output $::env(ECO_ROUTE_OUTPUT)
 set corners $repair_corners
 set clock_tree_built 1
-open_stage eco_route_input
+open_stage ${stage}_route_input
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-set file [open $build_dir/reports/eco_blocked_nets.txt]
-set names [split [string trim [read $file]] "\n"]
+set file [open $build_dir/reports/${stage}_blocked_nets.txt]
+set entries [split [string trim [read $file]] "\n"]
 close $file
 set destroyed 0
-foreach name $names {
-  if {$name eq ""} {
+foreach entry $entries {
+  if {$entry eq ""} {
     continue
   }
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "eco_route: net $name not found"
+  lassign $entry kind name
+  if {$kind eq "pin"} {
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco_route: instance of pin $name not found"
+    }
+    set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+  } else {
+    set net [find_report_net $name]
+    if {$net eq "NULL"} {
+      error "eco_route: net $name not found"
+    }
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -41,7 +57,7 @@ puts "eco_route: wires of $destroyed more nets destroyed"
 # violations in the top's ECO of run S13, the seventh none (trial on S14's
 # ECO input), so a session may run up to 20; the router stops at the first
 # pass without a violation.
-set drc_report $build_dir/reports/eco_drc.rpt
+set drc_report $build_dir/reports/${stage}_drc.rpt
 file delete $drc_report
 detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 -droute_end_iter 20
 set violations [count_markers $drc_report]
@@ -50,7 +66,7 @@ if {$violations} {
   exit 3
 }
 
-set file [open $build_dir/reports/eco_swaps.txt]
+set file [open $build_dir/reports/${stage}_swaps.txt]
 set swaps [split [string trim [read $file]] "\n"]
 close $file
 foreach line $swaps {
@@ -62,6 +78,6 @@ foreach line $swaps {
 }
 puts "eco_route: [llength $swaps] swaps made again after routing"
 estimate_parasitics -global_routing
-report_timing_summary eco_estimate
-save_stage eco
+report_timing_summary ${stage}_estimate
+save_stage $output
 puts "eco_route: clean"

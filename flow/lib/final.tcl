@@ -6,7 +6,7 @@ source [file dirname [info script]]/session.tcl
 
 set corners $repair_corners
 set clock_tree_built 1
-open_stage eco
+open_stage hold
 
 # Fill, in every threshold flavour: the filler placer matches each gap to
 # the implant of the cells beside it (DPL-0050 with LVT fillers alone).

@@ -68,6 +68,13 @@ set place_density   0.55
 # Clock tree and repair
 # -----------------------------------------------------------------------------
 
+# Hold is repaired to 8 ps in the stages before detailed routing, and to
+# 5 ps in the ECO on the route's extracted wires. From global route to the
+# extracted route the top's worst hold at FF fell by 4.1 ps in run S13 and
+# 5.2 ps in run S16, and the routed hold rounds work to 2 ps, so the margin
+# covers that change. The ECO keeps 5 ps, since each buffer that its repair
+# adds is routed again among routed nets (run S18).
+#
 # SLVT clock and trunk buffers: the lanes' registers sit about 540 ps from
 # the block pin against a limit of 600 ps, and the LVT trunk took 282 to
 # 303 ps to the lane pins (run C1).
@@ -77,7 +84,8 @@ set delay_buffer    BUFx2_ASAP7_75t_L
 set delay_step      18
 set clock_layer     M5
 set setup_margin    0
-set hold_margin     5
+set hold_margin     8
+set eco_hold_margin 5
 
 # -----------------------------------------------------------------------------
 # Routing
