@@ -7,12 +7,17 @@ characters, the closing figures (whole, wrapped at 78 columns) and the final
 verdict. The excerpt starts with the header text given, followed by a line
 that names this script as its generator.
 
+Absolute paths are made relative to the repository: the run's build folder
+becomes build/, and the repository's own path is dropped. Lines are cut
+before the paths are rewritten.
+
     excerpt.py CONSOLE_LOG HEADER_TEXT OUT
 
 Fails, and writes nothing, when the log holds no check verdict or no final
 verdict line: a cut or crashed run gives no excerpt.
 """
 
+import os
 import re
 import sys
 import textwrap
@@ -21,12 +26,35 @@ VERDICT = re.compile(r"^((PASS|OPEN|FAIL) +\S+ +\d+ of \d+ items passed|N/A +\S+
 DETAIL = re.compile(r"^ {8}\S")
 FINAL = re.compile(r"^SIGNOFF (PASS|OPEN|FAIL) ")
 FIRST = re.compile(r"^signoff \S+: ")
+BUILD_FOLDER = re.compile(r"(/[^\s:'\"]+?)/signoff/")
 CUT = 200
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
 def cut(line):
     line = re.sub(r" \[open: [^\]]*\]", "", line)
     return line if len(line) <= CUT else line[:CUT]
+
+
+def relative_paths(lines):
+    """Build folder to build/, repository path to none, in every line."""
+    # signoff writes its logs to BUILD/signoff/NAME, so the folder ahead of
+    # signoff/ in any absolute path is the build folder of the run.
+    builds = set()
+    for line in lines:
+        builds.update(BUILD_FOLDER.findall(line))
+    prefixes = [(build + "/", "build/") for build in builds]
+    prefixes.append((os.path.join(ROOT, "build") + "/", "build/"))
+    prefixes.append((ROOT + "/", ""))
+    # Longest prefix first, so that a build folder inside the repository
+    # is not cut to its last part.
+    prefixes.sort(key=lambda pair: len(pair[0]), reverse=True)
+    rewritten = []
+    for line in lines:
+        for prefix, replacement in prefixes:
+            line = line.replace(prefix, replacement)
+        rewritten.append(line)
+    return rewritten
 
 
 def excerpt(lines):
@@ -60,7 +88,9 @@ def excerpt(lines):
         kept.extend(textwrap.wrap(figures, 78, subsequent_indent="    ",
                                   break_long_words=False, break_on_hyphens=False))
     kept.append(final)
-    return kept
+    # Paths are rewritten after the cut, so that a line keeps the same text
+    # as when the excerpts held the absolute paths.
+    return relative_paths(kept)
 
 
 def main():
