@@ -2,14 +2,13 @@
 SXI design review of the plan
 ==============================
 
-The plan was reviewed before design work by engineers who had no part in it,
-who worked concrete cases through it step by step and recomputed its budgets.
-The table keeps the result, one row per fault they could show, with the fix
-made in the specification and the test or run that covers it. A fix names its
-section of the SXI sparse-index intersector specification (spec.) or of the
-SXI interface specification (interface). The last row is
-a fault that the testbench found in the RTL, not the review. The runs are
-listed in runs/README.rst.
+Before design work, concrete cases were worked through the plan step by
+step and its budgets were recomputed. Each row of the table gives a case
+that failed, its severity, the fix made in the specification and the test
+or run that covers it. A fix names its section of the SXI sparse-index
+intersector specification (spec.) or of the SXI interface specification
+(interface). The last row is a fault that the testbench found in the RTL,
+not the review. The runs are listed in the run table of runs/.
 
 +-------+------------------------------------------+----------+--------------------------------------+--------------------------+
 | ID    | Failing case                             | Severity | Fix                                  | Covered by               |
