@@ -96,6 +96,15 @@ M3    3c54292   sxi_lane  lock, design, bench, mutants  mutants 90.0% on the lan
 M3    3c54292   sxi_top   lock, design, bench, mutants  mutants 100% and 90.0% (control), pass
 ====  ========  ========  ============================  ==========================================
 
+``make -j2 signoff`` has built both levels from an empty build folder and
+signed them off in one go four times: runs S9 (3 hours 25 minutes), S11
+(2 hours 44 minutes), S16 (2 hours 23 minutes) and S17 (3 hours 17
+minutes), each on a machine of its own after S9. Runs S16 (once its
+record was written again) and S17 gave SIGNOFF PASS at both levels, on
+lane views whose checks carried no derate;
+run S18, on the derated views of f273bcc, is the latest and leaves the top
+with its hold miss (s17_s18_views.rst).
+
 2. Records
 ==========
 
@@ -160,4 +169,5 @@ M3    3c54292   sxi_top   lock, design, bench, mutants  mutants 100% and 90.0% (
   images/top_place*.png the top's layout pictures of S18.
 
 The excerpts from S12 on are written by ``scripts/excerpt.py`` from the
-run's console output; the earlier ones kept the same lines.
+run's console output; the earlier ones kept the same lines. In all of them
+the run's build folder is written as ``build/``.

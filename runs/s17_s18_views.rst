@@ -150,7 +150,10 @@ extracted wires hold read -16.2 ps; the hold round's 3 swaps left
 Sign-off (``make -j2 signoff``'s own run, pending list empty): SIGNOFF
 FAIL, slack alone failing: setup +4.4 ps at SS, hold -4.6 ps at FF on
 that path. Flat timing reads the same hold, -4.6 ps at FF on the same
-path, and fails; its setup at SS passes.
+path, and fails; its setup at SS passes (+4.4 ps). It reads insertion up
+to 520.6 ps at SS, skew over the flops of 89.9 ps at SS and 70.3 ps at FF
+(108.5 ps at SS with the SRAM clock pins), and no pin over its slew or
+capacitance limit.
 
 The miss stands in ``signoff/pending`` with these figures (e25f0c1). A
 whole run of ``signoff run signoff/sxi_top.toml -j 8`` on S18's build with
