@@ -144,5 +144,5 @@ floorplan script uses to read the flow's Tcl settings:
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `designs/` | design descriptions for `signoff` |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records, layout pictures |
