@@ -11,8 +11,7 @@ SRAM macros, and a spine between the two rows of lanes that holds the fill
 distributor, the dispatcher, the result crossbar and the registers. The chip
 places one block per compute cluster. The ports, data formats, registers and
 resets are specified in the SXI interface specification, and the design and
-floorplan in the SXI sparse-index intersector specification. This datasheet
-gives what the chip needs to place, clock, power and time the block.
+floorplan in the SXI sparse-index intersector specification.
 
 Measured figures are taken from the runs recorded in ``runs/`` and name the
 run that measured them. The block is not signed off (section 10), and the
