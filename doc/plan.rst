@@ -925,6 +925,32 @@ Throughput        8 coordinates per operand     ``bench_coords_per_cycle``    8.
                   per cycle per lane
 ================  ============================  ============================  ==================================
 
+13.1 Hold margins
+-----------------
+
+Hold is repaired against margins that shrink as the wires become known.
+The table below gives them for the top. The lane repairs to 5 ps before
+routing and in its ECO, and has no routed hold rounds.
+
+==================================  ======  ==============================================
+Step                                Margin  Reason
+==================================  ======  ==============================================
+Clock tree and global route repair  8 ps    the worst hold at FF fell by 4.1 ps (S13) and
+                                            5.2 ps (S16) from global route to the
+                                            extracted route, on top of the routed 2 ps
+ECO on the route's extraction       5 ps    each buffer that the ECO adds is routed among
+                                            routed nets and can move a capture clock
+ECO hold round, threshold swaps     2 ps    timed on the ECO's own extracted wires
+Hold stage, delay cells             2 ps    paths with no data cell to swap, such as a
+                                            scan hop from one flop straight to the next
+==================================  ======  ==============================================
+
+The hold stage starts from the ECO's database. It extracts the layout,
+puts a ``BUFx2_ASAP7_75t_R`` ahead of every endpoint still under 2 ps at
+either corner whose setup slack exceeds 25 ps, places it beside the
+endpoint's cell with every other cell locked, routes the two nets in the
+ECO's routing sessions and times the result again, for up to three rounds.
+
 14. Verification
 ================
 
@@ -1038,7 +1064,8 @@ tool's values equals the check timed without derate within 0.05 ps
 (``flow/lib/view_derate.tcl``). Before, the top's sign-off credited the
 lane inputs with up to 11.2 ps of hold at FF and 37.3 ps of setup at SS
 (run S17, ``runs/s17_s18_views.rst``). The early view, from the lane's
-global route, keeps the tool's values.
+global route, is timed again in the same way, so that the top's placement,
+tree and global route judge the lane inputs as its ECO and sign-off do.
 
 15. RTL freeze
 ==============
