@@ -167,12 +167,11 @@ module sxi_lane_tb;
   logic [1:0]  prev_port    = '0;
   logic [BEAT_W-1:0] prev_data = '0;
 
-  longint first_record = -1;
-  longint first_done   = -1;
-  longint last_done    = -1;
-  longint retired_a    = 0;
-  longint retired_b    = 0;
-  longint records_seen = 0;
+  longint first_record   = -1;
+  longint done_cycle     [$];
+  longint done_retired_a [$];
+  longint done_retired_b [$];
+  longint records_seen   = 0;
 
   // ===========================================================================
   // Reporting
@@ -185,15 +184,30 @@ module sxi_lane_tb;
   endtask
 
   task automatic finish_run();
-    real rate_a;
-    real rate_b;
+    real    rate_a;
+    real    rate_b;
+    int     last;
+    longint cycles;
+    longint retired_a;
+    longint retired_b;
     if (first_record >= 0) $display("first record at out_valid %0d cycles after job_valid", first_record);
+
+    // The window starts at the first sustained completion and ends an even
+    // number of completions later, at the same phase of the two slots. The
+    // last job of each slot is left out, since the lane drains behind it.
     if (meta[META_CHECK_RATE][0]) begin
-      if (last_done > first_done && first_done >= 0) begin
-        rate_a = real'(retired_a) / real'(last_done - first_done);
-        rate_b = real'(retired_b) / real'(last_done - first_done);
-        $display("lane throughput %0.3f and %0.3f coordinates per cycle over %0d cycles", rate_a, rate_b,
-                 last_done - first_done);
+      last = 2 * ((done_cycle.size() - 3) / 2);
+      if (last >= 2) begin
+        retired_a = 0;
+        retired_b = 0;
+        for (int number = 1; number <= last; number++) begin
+          retired_a += done_retired_a[number];
+          retired_b += done_retired_b[number];
+        end
+        cycles = done_cycle[last] - done_cycle[0];
+        rate_a = real'(retired_a) / real'(cycles);
+        rate_b = real'(retired_b) / real'(cycles);
+        $display("lane throughput %0.3f and %0.3f coordinates per cycle over %0d cycles", rate_a, rate_b, cycles);
         if (rate_a < real'(CMP_WIDTH) || rate_b < real'(CMP_WIDTH)) begin
           errors++;
           $display("BENCH FAIL lane retires fewer than %0d coordinates per operand and cycle", CMP_WIDTH);
@@ -302,13 +316,9 @@ module sxi_lane_tb;
                        job_mem[job][J_BOUND +: 16]));
       end
       if (job_mem[job][J_SUSTAINED]) begin
-        if (first_done < 0) begin
-          first_done = cycle;
-        end else begin
-          last_done  = cycle;
-          retired_a += longint'(job_mem[job][J_RETIRED_A +: 16]);
-          retired_b += longint'(job_mem[job][J_RETIRED_B +: 16]);
-        end
+        done_cycle.push_back(cycle);
+        done_retired_a.push_back(longint'(job_mem[job][J_RETIRED_A +: 16]));
+        done_retired_b.push_back(longint'(job_mem[job][J_RETIRED_B +: 16]));
       end
     end
   endtask

@@ -294,10 +294,9 @@ module sxi_tb;
 
   // Figures
   longint match_cycles      = -1;
-  longint lane_first_done  [LANES];
-  longint lane_last_done   [LANES];
-  longint lane_retired_a   [LANES];
-  longint lane_retired_b   [LANES];
+  longint lane_done_cycle  [LANES][$];
+  longint lane_retired_a   [LANES][$];
+  longint lane_retired_b   [LANES][$];
   longint fill_rate_start  = -1;
   longint fill_rate_end    = -1;
   longint fill_rate_a      = 0;
@@ -373,9 +372,13 @@ module sxi_tb;
   endtask
 
   task automatic finish_run();
-    real figure;
-    real lowest;
-    bit  measured;
+    real    figure;
+    real    lowest;
+    bit     measured;
+    int     last;
+    longint cycles;
+    longint retired_a;
+    longint retired_b;
 
     if ((meta[META_FIGURES] & FIGURE_FIRST_MATCH) != 0) begin
       if (match_cycles < 0) begin
@@ -386,18 +389,30 @@ module sxi_tb;
       end
     end
 
+    // Sustained rate per lane
+    // The window runs from the first completion of the lane to a completion an
+    // even number later, so that it starts and ends at the same phase of the
+    // two slots. The last job of each slot is left out because its final beat
+    // leaves off the steady spacing once the job queue is empty.
     if ((meta[META_FIGURES] & FIGURE_THROUGHPUT) != 0) begin
       lowest   = 1.0e9;
       measured = 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (lane_last_done[lane] > lane_first_done[lane] && lane_first_done[lane] >= 0) begin
-          figure = real'(lane_retired_a[lane]) / real'(lane_last_done[lane] - lane_first_done[lane]);
+        last = 2 * ((lane_done_cycle[lane].size() - 3) / 2);
+        if (last >= 2) begin
+          retired_a = 0;
+          retired_b = 0;
+          for (int number = 1; number <= last; number++) begin
+            retired_a += lane_retired_a[lane][number];
+            retired_b += lane_retired_b[lane][number];
+          end
+          cycles = lane_done_cycle[lane][last] - lane_done_cycle[lane][0];
+          figure = real'(retired_a) / real'(cycles);
           if (figure < lowest) lowest = figure;
-          figure = real'(lane_retired_b[lane]) / real'(lane_last_done[lane] - lane_first_done[lane]);
+          figure = real'(retired_b) / real'(cycles);
           if (figure < lowest) lowest = figure;
           measured = 1'b1;
-          $display("lane %0d: %0d and %0d coordinates retired in %0d cycles", lane, lane_retired_a[lane],
-                   lane_retired_b[lane], lane_last_done[lane] - lane_first_done[lane]);
+          $display("lane %0d: %0d and %0d coordinates retired in %0d cycles", lane, retired_a, retired_b, cycles);
         end else begin
           lowest = 0.0;
         end
@@ -463,10 +478,6 @@ module sxi_tb;
     for (int i = 0; i < MAX_FILLS; i++) fill_accept[i] = -1;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_open[lane]       = 0;
-      lane_first_done[lane] = -1;
-      lane_last_done[lane]  = -1;
-      lane_retired_a[lane]  = 0;
-      lane_retired_b[lane]  = 0;
       for (int tag = 0; tag < 256; tag++) owner[lane][tag] = 0;
     end
 
@@ -848,13 +859,9 @@ module sxi_tb;
     end
 
     if (entry[J_SUSTAINED]) begin
-      if (lane_first_done[lane] < 0) begin
-        lane_first_done[lane] = cycle;
-      end else begin
-        lane_last_done[lane] = cycle;
-        lane_retired_a[lane] += longint'(entry[J_RETIRED_A +: 16]);
-        lane_retired_b[lane] += longint'(entry[J_RETIRED_B +: 16]);
-      end
+      lane_done_cycle[lane].push_back(cycle);
+      lane_retired_a[lane].push_back(longint'(entry[J_RETIRED_A +: 16]));
+      lane_retired_b[lane].push_back(longint'(entry[J_RETIRED_B +: 16]));
     end
     if (entry[J_FILL_RATE]) begin
       fill_rate_end = cycle;
