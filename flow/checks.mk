@@ -1,5 +1,5 @@
 # =============================================================================
-# checks.mk : scan shift, reset X and flat timing checks
+# checks.mk : scan shift, reset X, flat timing and rate checks
 # =============================================================================
 
 # Stage whose database the scan and timing estimates read. Set it to the
@@ -75,3 +75,34 @@ checks-routed-top: $(BUILD)/sxi_top/final.odb $(BUILD)/sxi_top/final.v
 	  --chains $(BUILD)/sxi_top/scan_chains_cts.txt $(BUILD)/sxi_top/final.odb
 	python3 scripts/check_slvt.py $(BUILD)/sxi_top/final.v
 	$(MAKE) --no-print-directory scan-sim-top CHECK_STAGE=final
+
+# -----------------------------------------------------------------------------
+# Sustained rate on a gapped workload
+# -----------------------------------------------------------------------------
+
+# The top testbench runs the throughput_gaps case, in which every lane idles
+# one cycle in 129. The target fails unless the printed figure is below 8.0
+# and within 0.004 of the figure that the generator derived from the gaps.
+# One cycle more or less over the 1032-cycle window moves it by 0.008.
+GAPS_CASE  ?= throughput_gaps
+GAPS_BENCH ?= tb/sxi_tb.sv
+GAPS_WORK   = $(BUILD)/throughput_gaps
+
+.PHONY: throughput-gaps
+
+throughput-gaps:
+	rm -rf $(GAPS_WORK)
+	mkdir -p $(GAPS_WORK)
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --x-initial unique --x-assign unique --cc --main --exe --prefix Vbench --top-module sxi_tb \
+	  -j 3 --Mdir $(GAPS_WORK)/obj -o bench -Itb -Irtl \
+	  scripts/scan_cells.sv $(sort $(wildcard tb/models/*.sv)) $(RTL) $(GAPS_BENCH) > $(GAPS_WORK)/build.log 2>&1
+	$(MAKE) --no-print-directory -j 3 -C $(GAPS_WORK)/obj -f Vbench.mk >> $(GAPS_WORK)/build.log 2>&1
+	$(GAPS_WORK)/obj/bench +verilator+seed+1 +test=$(GAPS_CASE) +period_ns=1.111 | tee $(GAPS_WORK)/run.log
+	grep -q '^BENCH PASS' $(GAPS_WORK)/run.log
+	awk '$$1 == "coords_per_cycle" { expected = $$2 } \
+	     $$1 == "FIGURE" && $$2 == "coords_per_cycle" { measured = $$3 } \
+	     END { if (expected == "" || measured == "") { print "throughput-gaps: no figure"; exit 1 } \
+	           printf "throughput-gaps: measured %s, expected %s\n", measured, expected; \
+	           if (measured + 0 >= 8.0 || measured - expected > 0.004 || expected - measured > 0.004) exit 1 }' \
+	  tests/cases/$(GAPS_CASE)/expected.txt $(GAPS_WORK)/run.log

@@ -1396,6 +1396,54 @@ def build_lane_random(root, name, seed, dense):
     case.write(root)
 
 
+def build_throughput_gaps(root, jobs_per_round=8, idle=1):
+    """Sustained jobs held back so that every lane idles for idle cycles a round.
+
+    A round gives each lane jobs_per_round jobs of 16 one-row blocks, which
+    the lane runs in 16 cycles each. The round period is that work plus idle
+    cycles, so the rate to measure is the work of a round over its period.
+    """
+    case = Case("throughput_gaps", 12)
+    rng = case.rng
+    for lane in range(LANES):
+        blocks_a = []
+        blocks_b = []
+        for number in range(64):
+            block = 2 * number + lane
+            offsets = rng.sample(range(64), 16)
+            offsets_b = offsets[8:]
+            if number % 4 == 2:
+                offsets_b[0] = offsets[0]
+            blocks_a.append((block, sorted(block * 64 + offset for offset in offsets[:8])))
+            blocks_b.append((block, sorted(block * 64 + offset for offset in offsets_b)))
+        Fiber(blocks_a, 0, 0).place(rng).fill(case, lane, 0)
+        Fiber(blocks_b, 0, 0).place(rng).fill(case, lane, 1)
+
+    # One descriptor is taken per cycle, so the first descriptor of a round
+    # waits out the rest of the period. With 68 jobs per lane the measured
+    # window (completions 0 to 64) holds exactly eight rounds.
+    jobs_per_lane = 68
+    blocks_per_job = 16
+    period = blocks_per_job * jobs_per_round + idle
+    round_gap = period - LANES * jobs_per_round
+    for number in range(jobs_per_lane):
+        for lane in range(LANES):
+            first = blocks_per_job * (number % 4)
+            gap = 0
+            if lane == 0 and number == 0:
+                gap = 64
+            elif lane == 0 and number % jobs_per_round == 0:
+                gap = round_gap
+            case.job(Descriptor(lane, (lane + number) % PORTS, number, first, blocks_per_job, first, blocks_per_job),
+                     sustained=True, gap=gap)
+    case.figures = FIGURE_THROUGHPUT
+    case.cycle_limit = 12000
+    case.write(root)
+
+    # Expected figure for the make target
+    coords = ROW_COORDS * blocks_per_job * jobs_per_round
+    write_files(root / case.name, {"expected.txt": [f"coords_per_cycle {coords / period:.3f}"]})
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -1413,6 +1461,7 @@ def main():
     build_regs(root)
     build_errors(root)
     build_fillrate(root)
+    build_throughput_gaps(root)
     build_lane_workload(root)
     build_lane_random(root, "lane_random", 121, dense=False)
     build_lane_random(root, "lane_dense", 131, dense=True)
