@@ -499,6 +499,31 @@ or job boundaries, on operands already in the stores. With multi-row blocks a
 step retires fewer than eight of an operand unless both windows end on the same
 coordinate, which is why the figure is measured on one-row blocks.
 
+The rate is measured at the result ports, from the cycles in which the last
+beats of the sustained jobs are seen. The two slots take alternate jobs, so
+completions come in pairs. In the workload run a lane completes two
+jobs of 128 coordinates per operand every 32 cycles, and the two completions of
+a pair are 7 cycles apart. A job completes only after most of its coordinates
+have been retired, so a window that opens at a completion and counts every
+later job also counts the work that the job in the other slot did before the
+window opened. Such a window reads 8.064 on the workload, above the rate of the
+loop.
+
+The window therefore opens at the first completion of the lane and closes at a
+completion an even number later, and only the jobs that complete inside it are
+counted. It starts and ends at the same phase of the two slots, so in steady
+state the work that the counted jobs did before the window equals the work that
+the uncounted jobs do inside it. The last job of each slot is left out,
+because the lane drains behind it. Its last beat leaves the lane output one
+cycle off the 32-cycle spacing (33 cycles in lanes 0 to 3, 31 in lanes 4 to 7).
+In the workload run the window holds completions 0 to 60 of 64 and gives 7680
+coordinates in 960 cycles (8.000) in every lane. The result crossbar passes a
+last beat from the lane output to its port in 2 or 3 cycles, so either end of
+the window can be one cycle off the work inside it. That is the measurement
+error, 0.008 over 960 cycles. In the workload run both ends of every window see
+the same delay. A lane that loses cycles reads below 8.0, because the same jobs
+then span more cycles.
+
 8.2 Fill-limited rate
 ---------------------
 
@@ -999,12 +1024,35 @@ the descriptor handshake happens to the clock edge at which the first beat
 holding a record of that job is seen valid at its result port. It is taken on
 an uncontended job at the start of the run and must be at most 10.
 
-``FIGURE coords_per_cycle X`` is computed per lane and operand. The capped
-retired coordinates of section 5.4, taken from the model, are summed over the
-jobs that complete after the first completion of the lane, up to its last. The
-sum is divided by the cycles between those two completions. The figure is the
-minimum over lanes and operands and must be at least 8.0. Blocks skipped by the
-coarse stage are not counted.
+``FIGURE coords_per_cycle X`` is computed per lane and operand over the window
+of section 8.1. The sustained completions of a lane are numbered from 0 in the
+order seen at the result ports, and ``N`` is their count. The window runs from
+completion 0 to completion ``E = 2*floor((N-3)/2)``. The capped retired
+coordinates of section 5.4, taken from the model, are summed over completions 1
+to ``E`` and divided by the cycles between completions 0 and ``E``. A lane with
+fewer than five sustained completions gives no figure, and the run then fails.
+The figure is the minimum over lanes and operands and must be at least 8.0.
+Blocks skipped by the coarse stage are not counted. The lane testbench measures
+its own rate in the same way on ``lane_workload`` (40 sustained jobs) and fails
+when either operand reads below ``CMP_WIDTH``.
+
+The ``throughput_gaps`` case shows that the figure falls when a lane loses
+cycles. Each lane runs 68 sustained jobs of the workload kind in rounds of
+eight. The first descriptor of a round is held back so that the round period is
+129 cycles, one more than the 128 cycles of work, so the expected figure is
+1024/129 = 7.938. With 68 jobs the window holds exactly eight rounds (1032
+cycles). The case is not one of the sign-off runs. ``make throughput-gaps``
+runs it and fails unless the figure is below 8.0 and within 0.004 of 7.938,
+which is half the change that one cycle makes over the window.
+
+The table below gives the figure of both runs.
+
+===================  ======================  ========  ========
+Case                 Lane period             Expected  Measured
+===================  ======================  ========  ========
+``workload``         32 cycles per 2 jobs    8.000     8.000
+``throughput_gaps``  129 cycles per 8 jobs   7.938     7.938
+===================  ======================  ========  ========
 
 14.3 Flow checks
 ----------------

@@ -389,11 +389,10 @@ module sxi_tb;
       end
     end
 
-    // Sustained rate per lane
-    // The window runs from the first completion of the lane to a completion an
-    // even number later, so that it starts and ends at the same phase of the
-    // two slots. The last job of each slot is left out because its final beat
-    // leaves off the steady spacing once the job queue is empty.
+    // Sustained rate per lane. The window runs from the first completion of
+    // the lane to one an even number later, so that it starts and ends at the
+    // same phase of the two slots. The last job of each slot is left out,
+    // since the lane drains behind it and its last beat is off the spacing.
     if ((meta[META_FIGURES] & FIGURE_THROUGHPUT) != 0) begin
       lowest   = 1.0e9;
       measured = 1'b0;
