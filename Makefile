@@ -129,11 +129,25 @@ clean:
 # Hand-off and sign-off
 # -----------------------------------------------------------------------------
 
+RUN           ?= unnamed
+HANDOFF_STAGE ?= final
+SIGNOFF_HOME  ?= /opt/signoff
+STA           ?= sta
+modes          = func shift
+
+# Generated SDC of each mode
+handoff_sdc = $(foreach mode,$(modes),$(BUILD)/$1/sdc/$1.$(mode).sdc)
+
+# Files of build/handoff/LEVEL, which the manifest lists
+handoff_names = $1.gds $1.lef $(foreach corner,ss tt ff,$1_$(corner).lib) $1.v \
+                $(foreach corner,ss ff,$1_$(corner).spef) $(foreach mode,$(modes),$1.$(mode).sdc) \
+                $1.odb
+
 handoff_files = $(BUILD)/$1/final.gds $(BUILD)/$1/final.v \
                 $(foreach corner,ss ff,$(BUILD)/$1/final_$(corner).spef) \
                 $(BUILD)/$1/abstract/$1.lef \
                 $(foreach corner,ss ff tt,$(BUILD)/$1/abstract/$1_$(corner).lib) \
-                $(wildcard constraints/$1.*.sdc)
+                $(call handoff_sdc,$1) $(BUILD)/$1/final.odb
 
 # Views and layout of both levels, gathered for the chip.
 views: views-sxi_lane views-sxi_top
@@ -144,11 +158,42 @@ views-sxi_lane views-sxi_top: views-%: $$(call handoff_files,$$*)
 	mkdir -p $(BUILD)/handoff/$*
 	cp $(BUILD)/$*/final.gds $(BUILD)/handoff/$*/$*.gds
 	cp $(BUILD)/$*/final.v   $(BUILD)/handoff/$*/$*.v
+	cp $(BUILD)/$*/final.odb $(BUILD)/handoff/$*/$*.odb
 	for corner in ss ff; do \
 	  cp $(BUILD)/$*/final_$$corner.spef $(BUILD)/handoff/$*/$*_$$corner.spef; \
 	done
-	cp $(BUILD)/$*/abstract/$*.lef $(BUILD)/$*/abstract/$*_*.lib \
-	   constraints/$*.*.sdc $(BUILD)/handoff/$*/
+	cp $(BUILD)/$*/abstract/$*.lef $(foreach corner,ss ff tt,$(BUILD)/$*/abstract/$*_$(corner).lib) \
+	   $(call handoff_sdc,$*) $(BUILD)/handoff/$*/
+	python3 scripts/manifest.py --level $* --run $(RUN) --out $(BUILD)/handoff/$*/MANIFEST \
+	  $(addprefix $(BUILD)/handoff/$*/,$(call handoff_names,$*))
+
+# The constraints source the sign-off tool's budget procedures, which a chip
+# team may not have. Each mode is therefore written out by write_sdc on the
+# routed database, then read back in plain OpenSTA with the netlist, and
+# refused if it still names the tool's install path. HANDOFF_STAGE=gplace
+# writes one from a placed level, without parasitics, to try the scripts;
+# its netlist gplace.v must then be written by hand.
+handoff_spef    = $(if $(filter final,$(HANDOFF_STAGE)),$(foreach corner,ss ff,$(BUILD)/$1/final_$(corner).spef))
+handoff_netlist = $(BUILD)/$1/$(HANDOFF_STAGE).v
+
+define handoff_sdc_rule
+$(BUILD)/$1/sdc/$1.$2.sdc: $$$$(call session,$1,final) constraints/$1.$2.sdc \
+    $(BUILD)/$1/$(HANDOFF_STAGE).odb $(call handoff_spef,$1) $(call handoff_netlist,$1) \
+    flow/lib/handoff_sdc.tcl flow/lib/handoff_readback.tcl
+	@mkdir -p $$(@D) $(BUILD)/$1/logs
+	MODE=$2 HANDOFF_STAGE=$(HANDOFF_STAGE) OUT_FILE=$$@ LEVEL=$1 BUILD_DIR=$(BUILD)/$1 \
+	  BLOCK_VIEWS=abstract THREADS=$(THREADS) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/lib/handoff_sdc.tcl 2>&1 | \
+	  tee $(BUILD)/$1/logs/handoff_sdc_$2.log
+	SDC_FILE=$$@ NETLIST=$(call handoff_netlist,$1) HANDOFF_STAGE=$(HANDOFF_STAGE) LEVEL=$1 BUILD_DIR=$(BUILD)/$1 \
+	  BLOCK_VIEWS=abstract THREADS=$(THREADS) \
+	  $(STA) -no_init -no_splash -exit -threads $(THREADS) flow/lib/handoff_readback.tcl 2>&1 | \
+	  tee $(BUILD)/$1/logs/handoff_readback_$2.log
+	@if grep -n -F '$(SIGNOFF_HOME)' $$@; then \
+	  echo "handoff_sdc: $$@ names $(SIGNOFF_HOME)"; exit 1; fi
+endef
+
+$(foreach level,sxi_lane sxi_top,$(foreach mode,$(modes),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
 
 # The sign-off configurations read build/, so this target runs only there.
 # Every part runs, and the target fails if any of them failed. With -j2 the
