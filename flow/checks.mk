@@ -11,7 +11,8 @@ XCHECK      = python3 scripts/xcheck.py
 FLAT_TIMING = python3 scripts/flat_timing.py --build $(BUILD) --threads $(THREADS)
 
 .PHONY: checks scan-sim-lane scan-sim-top xcheck-lane xcheck-top xcheck-lane-netlist \
-        flat-timing flat-timing-estimate checks-routed-lane checks-routed-top checks-routed
+        flat-timing flat-timing-estimate checks-withdrawn checks-routed-lane checks-routed-top \
+        checks-routed
 
 checks: scan-sim-lane scan-sim-top xcheck-lane xcheck-top
 
@@ -56,21 +57,28 @@ flat-timing-estimate: $(BUILD)/sxi_top/$(CHECK_STAGE).odb $(BUILD)/sxi_lane/$(CH
 # Scripts on the routed databases
 # -----------------------------------------------------------------------------
 
-# Withdrawn shape, floorplan and utilization, SLVT share and the scan shift
-# on each level's final database and netlist.
-checks-routed: checks-routed-lane checks-routed-top
+# Floorplan and utilization, SLVT share and the scan shift on each level's
+# final database and netlist.
+checks-routed: checks-withdrawn checks-routed-lane checks-routed-top
+
+# Withdrawn shape in the run-time macro lists, the synthesized, final and
+# hand-off netlists and the final database of each level. The hand-off
+# netlists come from make views, which signoff-scripts runs first. The
+# script fails on a file that is missing, so none of these is a prerequisite.
+checks-withdrawn:
+	python3 scripts/check_withdrawn.py --self-test
+	python3 scripts/check_withdrawn.py --flow sxi_lane --flow sxi_top \
+	  $(foreach level,sxi_lane sxi_top,$(BUILD)/$(level)/synth.v $(BUILD)/$(level)/final.v \
+	    $(BUILD)/$(level)/final.odb $(BUILD)/handoff/$(level)/$(level).v) \
+	  $(BUILD)/sxi_lane/abstract/sxi_lane.lef
 
 checks-routed-lane: $(BUILD)/sxi_lane/final.odb $(BUILD)/sxi_lane/final.v
-	python3 scripts/check_withdrawn.py --flow sxi_lane $(BUILD)/sxi_lane/final.v \
-	  $(BUILD)/sxi_lane/final.odb $(BUILD)/sxi_lane/abstract/sxi_lane.lef
 	python3 scripts/check_floorplan.py --level sxi_lane \
 	  --chains $(BUILD)/sxi_lane/scan_chains_cts.txt $(BUILD)/sxi_lane/final.odb
 	python3 scripts/check_slvt.py $(BUILD)/sxi_lane/final.v
 	$(MAKE) --no-print-directory scan-sim-lane CHECK_STAGE=final
 
 checks-routed-top: $(BUILD)/sxi_top/final.odb $(BUILD)/sxi_top/final.v
-	python3 scripts/check_withdrawn.py --flow sxi_top $(BUILD)/sxi_top/final.v \
-	  $(BUILD)/sxi_top/final.odb
 	python3 scripts/check_floorplan.py --level sxi_top \
 	  --chains $(BUILD)/sxi_top/scan_chains_cts.txt $(BUILD)/sxi_top/final.odb
 	python3 scripts/check_slvt.py $(BUILD)/sxi_top/final.v
