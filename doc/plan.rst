@@ -1024,7 +1024,12 @@ Four-state Icarus run                  no control output unknown after reset
 Utilization and floorplan script (CI)  utilization, keep-outs, pin sides, macro
                                        orientation, chains, routing layers
 SLVT script                            SLVT share at each level
-Netlist script                         no ``fakeram_256x128`` at either level
+Withdrawn-shape script                 no ``fakeram_256x128`` in the macro lists, the
+                                       synthesized, final and hand-off netlists or the
+                                       final database of either level
+Hand-off SDC read-back                 each mode's written SDC reads in plain OpenSTA
+                                       and gives the source SDC's slack
+Hand-off manifest                      every hand-off view present and not empty
 =====================================  ==================================================
 
 The top's sign-off reads each lane through the lane's timing view, and
@@ -1039,6 +1044,19 @@ tool's values equals the check timed without derate within 0.05 ps
 lane inputs with up to 11.2 ps of hold at FF and 37.3 ps of setup at SS
 (run S17, ``runs/s17_s18_views.rst``). The early view, from the lane's
 global route, keeps the tool's values.
+
+The constraints take their port budgets from procedures that the sign-off
+tool installs, which a chip team may not have. ``make views`` therefore
+writes each mode's SDC again with ``write_sdc`` in a session on the final
+database and both corners' parasitics, after the budgets are evaluated, so
+that every budget names the chosen register's clock pin
+(``-reference_pin``). The written SDC must read in plain ``sta`` with the
+final netlist and the same parasitics, without a warning or an
+unconstrained endpoint, and give the worst and total slack of the source
+SDC at both checks within 0.01 ps plus 1e-5 of the figure. It must not
+name the tool's install path. The manifest in each hand-off folder gives
+every view's size and SHA-256, the commit (noting a working tree that
+differs from it) and the run name (``RUN``).
 
 15. RTL freeze
 ==============
