@@ -170,9 +170,10 @@ views-sxi_lane views-sxi_top: views-%: $$(call handoff_files,$$*)
 # The constraints source the sign-off tool's budget procedures, which a chip
 # team may not have. Each mode is therefore written out by write_sdc on the
 # routed database, then read back in plain OpenSTA with the netlist, and
-# refused if it still names the tool's install path. HANDOFF_STAGE=gplace
-# writes one from a placed level, without parasitics, to try the scripts;
-# its netlist gplace.v must then be written by hand.
+# refused if it still names the tool's install path. With
+# HANDOFF_STAGE=gplace the SDC is written from the placed level without
+# parasitics, which tries the scripts before a routed database exists. Its
+# netlist gplace.v is then written by hand.
 handoff_spef    = $(if $(filter final,$(HANDOFF_STAGE)),$(foreach corner,ss ff,$(BUILD)/$1/final_$(corner).spef))
 handoff_netlist = $(BUILD)/$1/$(HANDOFF_STAGE).v
 
