@@ -39,7 +39,6 @@ source [file dirname [info script]]/vt_swap.tcl
 # sides of it lose their wires and get global routes for the router.
 proc insert_hold_delays {margin block_margin master setup_floor} {
   set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
   set limit [expr {$block_margin eq "" ? $margin : max($margin, $block_margin)}]
   set ends {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
@@ -47,20 +46,25 @@ proc insert_hold_delays {margin block_margin master setup_floor} {
     set bound [expr {$block_margin ne "" && [ends_at_block $path_end] ? $block_margin : $margin}]
     set slack [sta::time_sta_ui [$path_end slack]]
     if {$slack < $bound} {
-      dict set ends [get_full_name [$path_end pin]] $slack
+      dict set ends [get_full_name [$path_end pin]] [list [$path_end pin] $slack]
     }
   }
 
+  # Ports are left to the chip's budgets.
   set loads {}
   foreach name [lsort [dict keys $ends]] {
-    set pin [get_pins $name]
-    set setup [get_property $pin slack_max]
-    if {$setup <= $setup_floor} {
-      puts [format "eco_hold: %s hold %.1f ps, setup %.1f ps, no room for a delay cell" \
-        $name [dict get $ends $name] $setup]
+    lassign [dict get $ends $name] pin slack
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      puts [format "eco_hold: %s hold %.1f ps, a port, no delay cell" $name $slack]
       continue
     }
-    lappend loads $name
+    set setup [get_property $pin slack_max]
+    if {$setup <= $setup_floor} {
+      puts [format "eco_hold: %s hold %.1f ps, setup %.1f ps, no room for a delay cell" $name $slack $setup]
+      continue
+    }
+    lappend loads [list $name $pin $iterm $slack]
   }
   if {![llength $loads]} {
     return 0
@@ -74,17 +78,29 @@ proc insert_hold_delays {margin block_margin master setup_floor} {
   global_route -start_incremental
   set nets {}
   set count 0
-  foreach name $loads {
-    set iterm [sta::sta_to_db_pin [get_pins $name]]
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set original [[$iterm getNet] getName]
-    incr count
-    insert_buffer -buffer_cell $master -load_pins [get_pins $name] -location [list $x $y] \
-      -buffer_name hold_delay_$count -net_name hold_delay_net_$count
-    lappend nets $original [[$iterm getNet] getName]
-    puts [format "eco_hold: %s hold %.1f ps, %s ahead of it" $name [dict get $ends $name] $master]
+  set inserted 0
+  # The cells are made in the database: insert_buffer legalizes each new
+  # cell at once and stopped there with a floating point exception
+  # (dpl::Opendp::pointOffMacro) in a session that had not placed before.
+  set cell [[ord::get_db] findMaster $master]
+  foreach load $loads {
+    lassign $load name pin iterm slack
+    set input [$iterm getNet]
+    while {[$block findInst hold_delay_$count] ne "NULL"} {
+      incr count
+    }
+    set buffer [odb::dbInst_create $block $cell hold_delay_$count]
+    set output [odb::dbNet_create $block hold_delay_${count}_net]
+    lassign [[$iterm getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $iterm disconnect
+    $iterm connect $output
+    lappend nets [$input getName] [$output getName]
+    incr inserted
+    puts [format "eco_hold: %s hold %.1f ps, %s ahead of it" $name $slack $master]
   }
   detailed_placement
   foreach inst [$block getInsts] {
@@ -102,11 +118,12 @@ proc insert_hold_delays {margin block_margin master setup_floor} {
   }
   global_route -end_incremental -verbose
   estimate_parasitics -global_routing
-  foreach name $loads {
+  foreach load $loads {
+    lassign $load name pin
     puts [format "eco_hold: %s now hold %.1f ps, setup %.1f ps" $name \
-      [get_property [get_pins $name] slack_min] [get_property [get_pins $name] slack_max]]
+      [get_property $pin slack_min] [get_property $pin slack_max]]
   }
-  return $count
+  return $inserted
 }
 
 set phase  $::env(ECO_HOLD_PHASE)
