@@ -4,7 +4,6 @@
 # =============================================================================
 
 import argparse
-import glob
 import os
 import random
 import re
@@ -12,17 +11,15 @@ import subprocess
 import sys
 import time
 
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+from cell_models import (ROOT, CannotRun, instances_of, kit_models, macro_models, run_logged,
+                         simulation_copy, verilator_models)
+
 LANE_CHAINS = 2
 TOP_CHAINS = 20
 LANES = 8
 TAIL_CYCLES = 64
 SNAPSHOTS = 16
 HALF_PERIOD_NS = 5
-
-
-class CannotRun(Exception):
-    pass
 
 
 class Chain:
@@ -105,32 +102,6 @@ def write_netlist(database, netlist, log):
         result = subprocess.run(command, env=environment, stdout=handle, stderr=subprocess.STDOUT)
     if result.returncode != 0 or not os.path.isfile(netlist):
         raise CannotRun(f"openroad could not write {netlist}, see {log}")
-
-
-# The kit ships behavioural models for the RVT cells only. The other
-# thresholds have the same function, so their names are mapped onto RVT.
-def simulation_copy(netlist, copy):
-    if not os.path.isfile(netlist):
-        raise CannotRun(f"no netlist {netlist}")
-    with open(netlist) as handle:
-        text = handle.read()
-    text = re.sub(r"_ASAP7_75t_(L|SL)\b", "_ASAP7_75t_R", text)
-    with open(copy, "w") as handle:
-        handle.write(text)
-    return text
-
-
-INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
-
-
-def instances_of(text, module):
-    body = re.search(rf"^module {module}\b(.*?)^endmodule", text, re.M | re.S)
-    if not body:
-        raise CannotRun(f"the netlist has no module {module}")
-    cells = {}
-    for cell, name in INSTANCE.findall(body[1]):
-        cells[name.lstrip("\\")] = cell
-    return cells, body[1]
 
 
 def ports_of(body):
@@ -257,29 +228,10 @@ def write_testbench(path, design, ports, chains, width, cycles):
 # Simulators
 # -----------------------------------------------------------------------------
 
-def kit_models(flow_home, groups):
-    folder = os.path.join(flow_home, "platforms", "asap7", "verilog", "stdcell")
-    models = []
-    for group in groups:
-        found = glob.glob(os.path.join(folder, f"asap7sc7p5t_{group}_RVT_TT_*.v"))
-        if len(found) != 1:
-            raise CannotRun(f"expected one {group} model file in {folder}, found {len(found)}")
-        models += found
-    return models + [os.path.join(folder, "empty.v")]
-
-
-def run_logged(command, log, cwd):
-    with open(log, "w") as handle:
-        result = subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT)
-    if result.returncode != 0:
-        raise CannotRun(f"{command[0]} failed, see {log}")
-
-
 def simulate(args, work, sources):
-    macros = sorted(glob.glob(os.path.join(ROOT, "tb", "models", "*.sv")))
+    macros = macro_models()
     if args.simulator == "verilator":
-        models = kit_models(args.flow_home, ["AO", "OA", "SIMPLE", "INVBUF"])
-        models.append(os.path.join(ROOT, "scripts", "scan_cells.sv"))
+        models = verilator_models(args.flow_home)
         # The kit's timing blocks and port widths warn by the thousand. The
         # shift itself runs in about a second, so the model is compiled
         # without optimisation, which takes a fraction of the build time.
