@@ -180,7 +180,7 @@ signoff-sxi_top: | signoff-sxi_lane
 
 signoff-scripts: views
 	mkdir -p $(BUILD)/signoff-failed
-	$(MAKE) --no-print-directory -k checks-routed flat-timing || touch $(BUILD)/signoff-failed/scripts
+	$(MAKE) --no-print-directory -k checks-routed flat-timing gate-workload || touch $(BUILD)/signoff-failed/scripts
 
 # -----------------------------------------------------------------------------
 # Stage inputs

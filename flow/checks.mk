@@ -1,5 +1,5 @@
 # =============================================================================
-# checks.mk : scan shift, reset X and flat timing checks
+# checks.mk : scan, reset X, timing and gate workload checks
 # =============================================================================
 
 # Stage whose database the scan and timing estimates read. Set it to the
@@ -11,7 +11,8 @@ XCHECK      = python3 scripts/xcheck.py
 FLAT_TIMING = python3 scripts/flat_timing.py --build $(BUILD) --threads $(THREADS)
 
 .PHONY: checks scan-sim-lane scan-sim-top xcheck-lane xcheck-top xcheck-lane-netlist \
-        flat-timing flat-timing-estimate checks-routed-lane checks-routed-top checks-routed
+        flat-timing flat-timing-estimate gate-workload checks-routed-lane checks-routed-top \
+        checks-routed
 
 checks: scan-sim-lane scan-sim-top xcheck-lane xcheck-top
 
@@ -51,6 +52,20 @@ flat-timing:
 
 flat-timing-estimate: $(BUILD)/sxi_top/$(CHECK_STAGE).odb $(BUILD)/sxi_lane/$(CHECK_STAGE).odb
 	$(FLAT_TIMING) --estimate $(CHECK_STAGE)
+
+# -----------------------------------------------------------------------------
+# Gate-level workload
+# -----------------------------------------------------------------------------
+
+# The routed top with the routed lane in all eight instances. Set both to
+# the synthesized netlists to run before routing.
+GATE_TOP_NETLIST  ?= $(BUILD)/sxi_top/final.v
+GATE_LANE_NETLIST ?= $(BUILD)/sxi_lane/final.v
+
+gate-workload:
+	python3 scripts/gate_workload.py --self-test
+	python3 scripts/gate_workload.py --top-netlist $(GATE_TOP_NETLIST) \
+	  --lane-netlist $(GATE_LANE_NETLIST) --work $(BUILD)/sxi_top/gate_workload --threads $(THREADS)
 
 # -----------------------------------------------------------------------------
 # Scripts on the routed databases
