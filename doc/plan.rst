@@ -1025,6 +1025,7 @@ Utilization and floorplan script (CI)  utilization, keep-outs, pin sides, macro
                                        orientation, chains, routing layers
 SLVT script                            SLVT share at each level
 Netlist script                         no ``fakeram_256x128`` at either level
+Gate-level workload                    both bench figures on the routed top netlist
 =====================================  ==================================================
 
 The top's sign-off reads each lane through the lane's timing view, and
@@ -1039,6 +1040,38 @@ tool's values equals the check timed without derate within 0.05 ps
 lane inputs with up to 11.2 ps of hold at FF and 37.3 ps of setup at SS
 (run S17, ``runs/s17_s18_views.rst``). The early view, from the lane's
 global route, keeps the tool's values.
+
+The gate-level workload (``make gate-workload``) runs the top testbench with
+``+test=workload`` on the routed top netlist, with the routed lane netlist in
+all eight lane instances. The SRAMs use the testbench's behavioural models
+and the combinational cells use the kit's Verilog models. The flops and clock
+gates use the project's own models (``scripts/cell_models.sv``), because
+Verilator cannot read the kit's sequential primitives. Flops, memories and
+the bench's uninitialised variables start at random values. Sign-off's gate
+simulation of the top keeps the lanes as RTL and prints no figure, so this
+run is the one that measures the figures at gate level.
+
+The run fails unless the bench ends with ``BENCH PASS`` and prints each
+figure of section 14.2 exactly once within its goal. A failed build, a crash
+and a time-out (one hour for the build, 30 minutes for the run) also fail
+it. Before the run, the log parser is checked against made-up logs that each
+break one of these rules. With the ``out_valid`` of lane 3 tied low in a copy
+of the synthesized top netlist, the bench stops at its watchdog and the check
+fails.
+
+``GATE_TOP_NETLIST`` and ``GATE_LANE_NETLIST`` select the netlists. They
+default to the final netlists and can be set to the synthesized ones before
+routing. On the synthesized netlists the run gives 10 cycles to the first
+match and 8.064 coordinates per cycle, as on RTL. It has not yet been run on
+routed netlists. The following table gives the cost of one run on the
+synthesized netlists with three build jobs.
+
+===========================  =======  ===========  ===========
+Step                         Cells    Wall time    Peak memory
+===========================  =======  ===========  ===========
+Verilator build              283,035  7 to 8 min   2.7 GB
+Workload run (9,435 cycles)           4 s          15 MB
+===========================  =======  ===========  ===========
 
 15. RTL freeze
 ==============

@@ -137,7 +137,9 @@ levels under `build/handoff/`), `make -j2 signoff` (every level from a clean che
 `signoff run` on both levels and the scripts below; runs S9, S11, S16 and S17),
 `make checks` (scan shift, four-state reset check), `make checks-routed`
 (withdrawn shape, floorplan and utilization, SLVT share and scan shift on
-the final databases) and `make flat-timing`, and `make clean`. The top's
+the final databases), `make flat-timing`, `make gate-workload` (the bench's
+workload run on the final netlists of the top and the lane, which
+`make signoff` also runs), and `make clean`. The top's
 stages up to detailed routing read lane views written from the lane's global
 route (`build/sxi_lane/abstract_early`), its ECO and later stages the routed
 lane's views. Detailed routing runs at `ROUTE_THREADS` (8). The
