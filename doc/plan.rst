@@ -1062,8 +1062,9 @@ fails.
 ``GATE_TOP_NETLIST`` and ``GATE_LANE_NETLIST`` select the netlists. They
 default to the final netlists and can be set to the synthesized ones before
 routing. On the synthesized netlists the run gives 10 cycles to the first
-match and 8.064 coordinates per cycle, as on RTL. It has not yet been run on
-routed netlists. The following table gives the cost of one run on the
+match and 8.064 coordinates per cycle, as on RTL, and so does the placed
+lane netlist, whose flops are all scan flops, under the synthesized top.
+It has not yet been run on routed netlists. The following table gives the cost of one run on the
 synthesized netlists with three build jobs.
 
 ===========================  =======  ===========  ===========
