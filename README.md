@@ -113,7 +113,9 @@ Other targets: `make lane-place`, `make lane-route`, `make lane-eco`,
 `signoff run` on both levels and the project's scripts), `make checks`
 (scan shift, four-state reset check), `make checks-routed` (withdrawn
 shape, floorplan and utilization, SLVT share and scan shift on the final
-databases), `make flat-timing` and `make clean`. Detailed routing runs at
+databases), `make flat-timing`, `make gate-workload` (the bench's workload run on
+the final netlists of the top and the lane, which `make signoff` also
+runs) and `make clean`. Detailed routing runs at
 `ROUTE_THREADS` (8). The build folder is `build/`. The chip integration
 notes are in doc/integration.rst.
 
