@@ -118,10 +118,12 @@ ci-checks: ci-flow-lane $(BUILD)/sxi_top/synth.v
 	python3 scripts/check_slvt.py $(BUILD)/sxi_lane/synth.v $(BUILD)/sxi_top/synth.v \
 	  $(BUILD)/sxi_lane/gplace.odb $(call ci_verdict,checks)
 
-# The four-state reset check on the RTL of both levels, and the scan shift
-# through both chains of the lane placed by ci-flow-lane.
+# The four-state reset check on the RTL of both levels, the sustained rate
+# on a gapped workload, and the scan shift through both chains of the lane
+# placed by ci-flow-lane.
 ci-scripts: ci-flow-lane
 	$(MAKE) --no-print-directory xcheck-lane xcheck-top
+	$(MAKE) --no-print-directory throughput-gaps
 	$(MAKE) --no-print-directory scan-sim-lane CHECK_STAGE=gplace $(call ci_verdict,scripts)
 
 clean:
