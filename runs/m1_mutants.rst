@@ -26,3 +26,78 @@ The lane's draw left four survivors that its bar allows (an aligner
 crossing coordinate, a record FIFO reset gate, a window's last coordinate and
 one pointer bit). Each survivor gets a better test. The design is not changed
 to remove one.
+
+Survivors of the current draws
+==============================
+
+The current benches leave four survivors, two in each level's draw. None of
+them can change a port for well-formed inputs, so no test can catch them.
+The argument from the RTL was first given with run S5 (S5 and S6 record,
+section 4). This section checks that the runs reach the state in which
+each mutant would act. It also runs each mutant on stress cases aimed at
+that state.
+
+The four survivors are listed below with the condition under which each
+could act and the reason it never arises.
+
+=================================  ======================================  ================================================
+Mutant                             Acts only when                          Why that never happens
+=================================  ======================================  ================================================
+lane: record FIFO entry gate       an entry that was written before a      ``write_ptr``, ``read_ptr``, ``count`` and the
+(``sxi_record_fifo.sv`` 108,       reset is read after it                  flags reset together, and an entry is read only
+``rst_n`` stuck at 1)                                                      below ``count``, so only after a write since reset
+lane: B pointer step, bit 6        ``pointer_b`` at 64 is read             64 means a full block of B retired, which always
+(``sxi_fine.sv`` 545, stuck at 0)                                          ends the pair. Only a token step reads the
+                                                                           pointer before ``load_pair`` clears it, and its
+                                                                           base reaches no port, because the compactor
+                                                                           zeroes a record slot that is not valid
+top: lane 7 record FIFO,           a write that skips bank 4 finds the     the entry is 0 to 7 places past the write
+``bank_write[4]`` stuck at 1       bank 4 entry still unread               pointer, so it is unread only with 25 or more of
+(``sxi_record_fifo.sv`` 104)                                               32 entries held. The room flag stops a slot's
+                                                                           compares above 16, and at most two steps of 8
+                                                                           follow, so a write finds at most 24
+top: lane 3 coarse context gate    a context left from before a reset      reset clears ``busy``, ``step`` and ``empty`` of
+(``sxi_coarse.sv`` 111,            is read                                 both slots, and a take writes every context
+``rst_n_q`` stuck at 1)                                                    field before a push or a read uses it
+=================================  ======================================  ================================================
+
+The pointer mutant acts only on the retire select of one step count, and
+with a population count above 64 (unspecified records) it would still
+end the job, since ``remain_b`` counts down unchanged. The coarse mutant
+changes only the summary stores' address while ``ce`` is low.
+
+To see that the runs reach these states, a monitor was bound to the
+unmodified RTL for one build of each bench and then removed, because the
+benches must not look inside the design. It counted the entries held at
+each record FIFO write, each time ``pointer_b`` reached 64 and whether a
+slot then compared or aligned with it, each core reset with the coarse
+stage busy, and each read of a FIFO entry or slot context not written since
+the last reset. The figures below are for the lanes named by the mutants.
+
+================  ============  =======================  ===================  ====================
+Run               Lanes         Most entries before a    ``pointer_b`` at 64  Resets, coarse busy
+                                write (of 32)            (read with bit 6)    (stale reads)
+================  ============  =======================  ===================  ====================
+portstall         0, 3, 7       24                       1 per lane (0)       none
+backpressure      0, 3, 7       24                       4 per lane (0)       none
+core_reset        0, 3          20, 19                   none                 5 and 3 (0)
+lane_dense        lane bench    24                       none                 no reset in the bench
+================  ============  =======================  ===================  ====================
+
+Over all twelve top runs and the three lane runs, no FIFO entry or slot
+context was read stale, and no write found an unread bank 4 entry. A
+slot's ``pointer_b`` reached 64 on 74 occasions in the top runs and was
+never read at that value. The limit of 24 entries that the room rule gives is reached in
+backpressure, portstall, random seed 2, regs and lane_dense, and never
+exceeded.
+
+Each mutant was also run on stress cases written with the generator's
+classes for this check and not kept. These were three lane cases with
+64-coordinate B blocks against sparse and full A blocks at port readiness
+100%, 35% and 8%, a top case with all four ports stalled behind lanes 0,
+3 and 7 running full identical blocks, and a top case with eight core
+resets in the traffic of those lanes. The mutants were run on sign-off's
+own mutated benches with ``+signoff_mutant=N``. Every run passed with
+each survivor on, as it does on the unmodified RTL. Mutants that the
+check catches (numbers 1 to 5 of the lane's draw) fail the second lane
+stress case.

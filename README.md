@@ -107,14 +107,17 @@ derate.
   same kind (runs S13, S15 and S17 against S16); the cause is not traced.
 - DRC is judged in the windows that `signoff` draws, not over the whole
   die; other draws (`--seed`) were not run.
-- The mutant check passes at both levels, but four mutants of its draws
-  survive, and no better test for them has been written: in the lane,
-  the record FIFO's reset gate term (`rtl/sxi_record_fifo.sv`, line 108,
-  `rst_n` stuck at 1) and bit 6 of the fine stage's B pointer step
-  (`rtl/sxi_fine.sv`, line 545, stuck at 0); at the top, a record FIFO
-  bank write enable in lane 7 (`rtl/sxi_record_fifo.sv`, line 104, stuck
-  at 1) and the coarse stage's context gate reset term in lane 3
-  (`rtl/sxi_coarse.sv`, line 111, stuck at 1).
+- The mutant check passes at both levels, and four mutants of its draws
+  survive. Each is functionally equivalent at the ports for well-formed
+  inputs, so no test can catch it. The reasons, and the runs that reach
+  the state in which each would act, are in the mutant record (M1,
+  survivors of the current draws). In the lane they are the record FIFO's
+  reset gate term (`rtl/sxi_record_fifo.sv`, line 108, `rst_n` stuck at 1)
+  and bit 6 of the fine stage's B pointer step (`rtl/sxi_fine.sv`, line
+  545, stuck at 0). At the top they are a record FIFO bank write enable in
+  lane 7 (`rtl/sxi_record_fifo.sv`, line 104, stuck at 1) and the coarse
+  stage's context gate reset term in lane 3 (`rtl/sxi_coarse.sv`, line
+  111, stuck at 1). Sign-off's own proofs of them run out of time.
 
 ## Use
 
