@@ -38,7 +38,9 @@ each mutant would act. It also runs each mutant on stress cases aimed at
 that state.
 
 The four survivors are listed below with the condition under which each
-could act and the reason it never arises.
+could act and the reason it never arises. Each acts on one instance, given
+with sign-off's number: lane mutants 7 (entry 13 of slot 1's FIFO) and 21,
+and top mutants 108 (entry 4 of slot 1's FIFO in lane 7) and 110.
 
 =================================  ======================================  ================================================
 Mutant                             Acts only when                          Why that never happens
@@ -101,3 +103,30 @@ own mutated benches with ``+signoff_mutant=N``. Every run passed with
 each survivor on, as it does on the unmodified RTL. Mutants that the
 check catches (numbers 1 to 5 of the lane's draw) fail the second lane
 stress case.
+
+The function checks were run again on both levels at commit 4d73a69, whose
+benches and RTL are those of 5b26c45, with
+``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants``.
+The draws are unchanged, and so are the survivors::
+
+    sxi_lane  PASS  mutants      2 of 2 items passed, 572 s
+        note: survivor 7 (all): rtl/sxi_record_fifo.sv:108: u_fine.g_fifo[0].u_fifo.rst_n stuck at 1 ...
+        note: survivor 21 (all): rtl/sxi_fine.sv:545: bit 6 of 'retire_onehot_b[r] ? step_pointer_b[r] : '0' ...
+    sxi_top   PASS  mutants      2 of 2 items passed, 1504 s
+        note: survivor 108 (control): rtl/sxi_record_fifo.sv:104: u_lane7.u_fine.g_fifo[0].u_fifo.bank_write[4] ...
+        note: survivor 110 (control): rtl/sxi_coarse.sv:111: u_lane3.rst_n_q stuck at 1 in '~rst_n' ...
+
+The results of both levels are given below.
+
+========  ==============================  ===============================  ==========================
+Level     Mutants, all modules            Mutants, control logic           Coverage, lines/branches
+========  ==============================  ===============================  ==========================
+sxi_lane  28 of 30 (93.3%), 2 survive     20 of 20 (100%)                  100% / 100%
+sxi_top   30 of 30 (100%)                 18 of 20 (90.0%), 2 survive      100% / 99.4%
+========  ==============================  ===============================  ==========================
+
+The equivalence of the four survivors rests on the argument above and on
+the runs, not on a proof. A formal check of the four invariants (entries
+read only after a write since reset, at most 24 entries before a write, no
+read of ``pointer_b`` at 64 that reaches a port, no context read before a
+take) was not run.
