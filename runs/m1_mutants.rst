@@ -104,10 +104,11 @@ each survivor on, as it does on the unmodified RTL. Mutants that the
 check catches (numbers 1 to 5 of the lane's draw) fail the second lane
 stress case.
 
-The function checks were run again on both levels at commit 4d73a69, whose
-benches and RTL are those of 5b26c45, with
-``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants``.
-The draws are unchanged, and so are the survivors::
+The function checks were run again on both levels with the benches and
+RTL of 5b26c45, which this record leaves unchanged, as
+``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants``
+(the lane at three cores, the top at two). The draws are unchanged, and so
+are the survivors::
 
     sxi_lane  PASS  mutants      2 of 2 items passed, 572 s
         note: survivor 7 (all): rtl/sxi_record_fifo.sv:108: u_fine.g_fifo[0].u_fifo.rst_n stuck at 1 ...
