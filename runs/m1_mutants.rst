@@ -74,7 +74,9 @@ benches must not look inside the design. It counted the entries held at
 each record FIFO write, each time ``pointer_b`` reached 64 and whether a
 slot then compared or aligned with it, each core reset with the coarse
 stage busy, and each read of a FIFO entry or slot context not written since
-the last reset. The figures below are for the lanes named by the mutants.
+the last reset. The figures below are for lanes 3 and 7 of the top's
+mutants and for lane 0, which carries the lane draw's mutants in the top
+bench.
 
 ================  ============  =======================  ===================  ====================
 Run               Lanes         Most entries before a    ``pointer_b`` at 64  Resets, coarse busy
@@ -87,11 +89,11 @@ lane_dense        lane bench    24                       none                 no
 ================  ============  =======================  ===================  ====================
 
 Over all twelve top runs and the three lane runs, no FIFO entry or slot
-context was read stale, and no write found an unread bank 4 entry. A
-slot's ``pointer_b`` reached 64 on 74 occasions in the top runs and was
-never read at that value. The limit of 24 entries that the room rule gives is reached in
-backpressure, portstall, random seed 2, regs and lane_dense, and never
-exceeded.
+context was read stale, and no write found an unread bank 4 entry. A slot's
+``pointer_b`` reached 64 on 74 occasions in the top runs, and no slot
+compared or aligned with it at that value. The limit of 24 entries that the
+room rule gives is reached in backpressure, portstall, random seed 2, regs
+and lane_dense, and never exceeded.
 
 Each mutant was also run on stress cases written with the generator's
 classes for this check and not kept. These were three lane cases with
