@@ -80,7 +80,7 @@ bench.
 
 ================  ============  =======================  ===================  ====================
 Run               Lanes         Most entries before a    ``pointer_b`` at 64  Resets, coarse busy
-                                write (of 32)            (read with bit 6)    (stale reads)
+                                write (of 32)            (then used)          (stale reads)
 ================  ============  =======================  ===================  ====================
 portstall         0, 3, 7       24                       1 per lane (0)       none
 backpressure      0, 3, 7       24                       4 per lane (0)       none
