@@ -118,7 +118,7 @@ throughput-gaps:
 	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  --x-initial unique --x-assign unique --cc --main --exe --prefix Vbench --top-module sxi_tb \
 	  -j 3 --Mdir $(GAPS_WORK)/obj -o bench -Itb -Irtl \
-	  scripts/scan_cells.sv $(sort $(wildcard tb/models/*.sv)) $(RTL) $(GAPS_BENCH) > $(GAPS_WORK)/build.log 2>&1
+	  scripts/cell_models.sv $(sort $(wildcard tb/models/*.sv)) $(RTL) $(GAPS_BENCH) > $(GAPS_WORK)/build.log 2>&1
 	$(MAKE) --no-print-directory -j 3 -C $(GAPS_WORK)/obj -f Vbench.mk >> $(GAPS_WORK)/build.log 2>&1
 	$(GAPS_WORK)/obj/bench +verilator+seed+1 +test=$(GAPS_CASE) +period_ns=1.111 | tee $(GAPS_WORK)/run.log
 	grep -q '^BENCH PASS' $(GAPS_WORK)/run.log
