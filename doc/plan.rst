@@ -946,7 +946,7 @@ DRC and LVS       clean at both levels          ``signoff``                   la
                                                                               passes, DRC passes in the
                                                                               windows drawn (S18)
 First match       10 cycles                     ``bench_first_match_cycles``  10 (B1)
-Throughput        8 coordinates per operand     ``bench_coords_per_cycle``    8.064 (B1)
+Throughput        8 coordinates per operand     ``bench_coords_per_cycle``    8.000 (B2)
                   per cycle per lane
 ================  ============================  ============================  ==================================
 
@@ -1155,10 +1155,11 @@ fails.
 ``GATE_TOP_NETLIST`` and ``GATE_LANE_NETLIST`` select the netlists. They
 default to the final netlists and can be set to the synthesized ones before
 routing. On the synthesized netlists the run gives 10 cycles to the first
-match and 8.064 coordinates per cycle, as on RTL, and so does the placed
-lane netlist, whose flops are all scan flops, under the synthesized top.
-It has not yet been run on routed netlists. The following table gives the cost of one run on the
-synthesized netlists with three build jobs.
+match and 8.000 coordinates per cycle, as on RTL (run B2, 519 s). With the
+earlier window it gave 8.064 there and on the placed lane netlist, whose
+flops are all scan flops, under the synthesized top. It has not yet been
+run on routed netlists. The following table gives the cost of one run on
+the synthesized netlists with three build jobs.
 
 ===========================  =======  ===========  ===========
 Step                         Cells    Wall time    Peak memory

@@ -75,6 +75,8 @@ S17   98fa8db   flat      flat timing      +3.9       0         +2.4     n/a    
 S18   f273bcc   sxi_lane  views, signoff   +2.6       0         +1.5     0           0       views' checks derated; signoff PASS
 S18   f273bcc   sxi_top   final, GDS       +4.4       0         -4.6     0           0       41,024 cells; signoff FAIL (slack), OPEN listed
 S18   f273bcc   flat      flat timing      +4.4       0         -4.6     n/a         n/a     insertion 520.6 ps, skew 89.9 ps; FAIL (hold)
+S19   06af461   sxi_top   global route     +17.8      0         +5.1     0           n/a     derated early views, 560 hold buffers
+S19   06af461   sxi_lane  detailed route   n/a        n/a       n/a      0           3       passes 5 and 6 left 3, not finished
 ====  ========  ========  ===============  =========  ========  =======  ==========  ======  =========================
 
 \* Run S16 was made on a commit that did not land; its scripts are those
@@ -94,6 +96,9 @@ V1    18348bf   sxi_top   coverage                      lines 100%, branches 99.
 M3    3c54292   sxi_lane  lock, design, bench, mutants  mutants 90.0% on the lane bench, 93.3% with
                                                         the top bench, pass
 M3    3c54292   sxi_top   lock, design, bench, mutants  mutants 100% and 90.0% (control), pass
+B2    a256ed7   both      lock, design, bench           new rate window: 8.000 in every lane, pass
+M4    5cbd562   both      lock, design, bench,          lane 28 of 30, top 30 of 30 and control 18
+                          coverage, mutants             of 20; four survivors argued equivalent
 ====  ========  ========  ============================  ==========================================
 
 ``make -j2 signoff`` has built both levels from an empty build folder and
@@ -167,6 +172,10 @@ with its hold miss (s17_s18_views.rst).
   s18_signoff_lane.txt, s18_signoff_top.txt and s18_signoff_top_open.txt
   are the runs' excerpts, and images/top_final*.png and
   images/top_place*.png the top's layout pictures of S18.
+- s19_window_hold.rst: the bench's sustained-rate window, the early lane
+  view with derate, the hold margins and the hold stage, the search for
+  the cause of the machines' different figures, and run S19 as far as it
+  went.
 
 The excerpts from S12 on are written by ``scripts/excerpt.py`` from the
 run's console output; the earlier ones kept the same lines. In all of them

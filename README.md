@@ -28,7 +28,7 @@ figure and the run that measured it (runs/README.rst).
 | `core_clk` setup, top, SS with OCV | 1.111 ns, slack >= 0 | +4.4 ps in sign-off and flat timing | S18 |
 | Hold at SS and FF | slack >= 0 | lane +1.5 ps at FF in both modes; top -4.6 ps at FF in both modes at one endpoint (sign-off and flat timing) | S18 |
 | First match, descriptor to record | at most 10 cycles | 10 | bench, workload |
-| Throughput per lane | 8 coordinates per operand per cycle | 8.064 | bench, workload |
+| Throughput per lane | 8 coordinates per operand per cycle | 8.000, counted inside its window | bench, workload (B2) |
 | Cells per lane (estimate 26,000) | synthesis at most 78,000 | 31,675 (34,608 routed) | R3, S6 |
 | Cells at the top (estimate 16,000) | synthesis at most 48,000 | 29,587 (41,024 routed) | S18 |
 | Instances over both levels (estimate about 225,000) | none | 317,936 routed with the 48 macros, without tap and fill cells; with them, not measured | S6, S18 |
@@ -56,29 +56,40 @@ the top.
 ## Status
 
 **Not signed off.** The figures above come from run S18 on commit f273bcc,
-except where the table names an earlier run. The RTL is frozen at 5d599f5
-(specification, section 15).
+except where the table names an earlier run or the bench. The RTL is frozen
+at 5d599f5 (specification, section 15).
 
 Closed: the lane gives SIGNOFF PASS. At the top every check passes except
 slack, and setup, insertion delay, skew, slew, IR drop, SLVT share, routing,
 LVS and DRC in the windows drawn meet their targets. The bench meets the
-latency and throughput targets at both levels.
+latency and throughput targets at both levels, with the throughput counted
+only inside its window (8.000 coordinates per operand per cycle in every
+lane, run B2; `runs/s19_window_hold.rst`).
 
-Open: the top misses hold by 4.6 ps at FF at one endpoint, which stands in
-`signoff/pending`, so its sign-off gives SIGNOFF OPEN. The history of the
-closing runs is in runs/README.rst and the run records.
+Open: the top misses hold by 4.6 ps at FF at one endpoint in S18, which
+stands in `signoff/pending`, so its sign-off gives SIGNOFF OPEN. Since S18
+the lane's early view carries the derate, the top repairs hold to 8 ps
+before routing, and a hold stage after the ECO puts routed delay cells on
+paths with no cell to swap. Run S19, `make -j2 signoff` from an empty build
+folder on 06af461 with these changes, reached the top's global route and
+the lane's detailed route, which kept three violations, before the session
+ended; nothing after them is measured. The history of the closing runs is in
+runs/README.rst and the run records.
 
 ## Open items
 
 - The top misses hold by 4.6 ps at FF at one endpoint (run S18; listed in
-  `signoff/pending`). The ECO's routed hold round swaps threshold flavours
-  only; a path with no cell between its flops needs a routed delay cell.
-- Run S18 began from a copy of run S17's stages up to the top's route,
-  whose inputs f273bcc leaves unchanged, not from an empty build folder.
-- The lane view from the global route, which the top's placement, tree
-  and routing read, keeps `write_timing_model`'s checks without derate.
+  `signoff/pending`). The hold stage that puts a routed delay cell on such
+  a path (since bf363f6) has not yet run on a routed top.
+- No run has yet gone from an empty build folder to sign-off on the current
+  scripts (S19 stopped in the lane's detailed route).
 - The top's figures from the clock tree on differ between machines of the
-  same kind (runs S13, S15 and S17 against S16); the cause is not traced.
+  same kind (runs S13, S15 and S17 against S16), and S19's lane route kept
+  three violations where S17 routed the same lane clean; the cause is not
+  traced (`runs/s19_window_hold.rst`, section 4).
+- The gate-level workload (`make gate-workload`), the hand-off SDC and
+  manifest (`make views`) and the withdrawn-shape script on the final and
+  hand-off netlists are written but have not run on routed databases.
 - DRC is judged in the windows that `signoff` draws (372 of the top's
   1,860, 37 of the lane's 182), not over the whole die; other draws
   (`--seed`) were not run.
