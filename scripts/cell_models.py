@@ -57,7 +57,7 @@ def defined_modules(paths):
     for path in paths:
         with open(path) as handle:
             names.update(re.findall(r"^\s*module\s+([A-Za-z_][\w$]*)", handle.read(), re.M))
-    names.update(re.findall(r"^`SXI_CLOCK_GATE\((\w+)\)", open(SEQUENTIAL_MODELS).read(), re.M))
+    names.update(re.findall(r"^`SXI_(?:CLOCK_GATE|SCAN_FLOP|FLOP)\((\w+)\)", open(SEQUENTIAL_MODELS).read(), re.M))
     return names
 
 

@@ -10,37 +10,32 @@
 // Scan flops
 // -----------------------------------------------------------------------------
 
-module SDFHx1_ASAP7_75t_R (output logic QN, input logic D, SE, SI, CLK);
-  always_ff @(posedge CLK) QN <= ~(SE ? SI : D);
+`define SXI_SCAN_FLOP(name)                                              \
+module name (output logic QN, input logic D, SE, SI, CLK);               \
+  always_ff @(posedge CLK) QN <= ~(SE ? SI : D);                         \
 endmodule
 
-module SDFHx2_ASAP7_75t_R (output logic QN, input logic D, SE, SI, CLK);
-  always_ff @(posedge CLK) QN <= ~(SE ? SI : D);
-endmodule
+`SXI_SCAN_FLOP(SDFHx1_ASAP7_75t_R)
+`SXI_SCAN_FLOP(SDFHx2_ASAP7_75t_R)
+`SXI_SCAN_FLOP(SDFHx3_ASAP7_75t_R)
+`SXI_SCAN_FLOP(SDFHx4_ASAP7_75t_R)
 
-module SDFHx3_ASAP7_75t_R (output logic QN, input logic D, SE, SI, CLK);
-  always_ff @(posedge CLK) QN <= ~(SE ? SI : D);
-endmodule
-
-module SDFHx4_ASAP7_75t_R (output logic QN, input logic D, SE, SI, CLK);
-  always_ff @(posedge CLK) QN <= ~(SE ? SI : D);
-endmodule
+`undef SXI_SCAN_FLOP
 
 // -----------------------------------------------------------------------------
 // Plain flops
 // -----------------------------------------------------------------------------
 
-module DFFHQNx1_ASAP7_75t_R (output logic QN, input logic D, CLK);
-  always_ff @(posedge CLK) QN <= ~D;
+`define SXI_FLOP(name)                                                   \
+module name (output logic QN, input logic D, CLK);                       \
+  always_ff @(posedge CLK) QN <= ~D;                                     \
 endmodule
 
-module DFFHQNx2_ASAP7_75t_R (output logic QN, input logic D, CLK);
-  always_ff @(posedge CLK) QN <= ~D;
-endmodule
+`SXI_FLOP(DFFHQNx1_ASAP7_75t_R)
+`SXI_FLOP(DFFHQNx2_ASAP7_75t_R)
+`SXI_FLOP(DFFHQNx3_ASAP7_75t_R)
 
-module DFFHQNx3_ASAP7_75t_R (output logic QN, input logic D, CLK);
-  always_ff @(posedge CLK) QN <= ~D;
-endmodule
+`undef SXI_FLOP
 
 module DFFHQx4_ASAP7_75t_R (output logic Q, input logic D, CLK);
   always_ff @(posedge CLK) Q <= D;
