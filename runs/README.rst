@@ -76,7 +76,8 @@ S18   f273bcc   sxi_lane  views, signoff   +2.6       0         +1.5     0      
 S18   f273bcc   sxi_top   final, GDS       +4.4       0         -4.6     0           0       41,024 cells; signoff FAIL (slack), OPEN listed
 S18   f273bcc   flat      flat timing      +4.4       0         -4.6     n/a         n/a     insertion 520.6 ps, skew 89.9 ps; FAIL (hold)
 S19   06af461   sxi_top   global route     +17.8      0         +5.1     0           n/a     derated early views, 560 hold buffers
-S19   06af461   sxi_lane  detailed route   n/a        n/a       n/a      0           3       passes 5 and 6 left 3, not finished
+S19   06af461   sxi_lane  final, GDS       +2.6       0         +5.1     0           0       route clean after 7 passes; DRC --seed 2 passes
+S19   06af461   sxi_top   detailed route   n/a        n/a       n/a      0           18      passes 7 and 8 left 18, not finished
 ====  ========  ========  ===============  =========  ========  =======  ==========  ======  =========================
 
 \* Run S16 was made on a commit that did not land; its scripts are those

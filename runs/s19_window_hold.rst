@@ -136,16 +136,46 @@ Top tree                   lanes at 470.6 ps; registers 473.1 to 533.4 ps
                            after 88 hold buffers
 Top global route           setup +17.8 ps, hold +5.1 ps after 560 hold
                            buffers, wire 928,080 um, no overflow
-Lane detailed route        13,014, 1,876, 1,511, 62, 3 and 3 violations
-                           after passes 1 to 6
+Top detailed route         35,992, 9,699, 994, 431, 187, 96, 18 and 18
+                           violations after passes 1 to 8; not finished
+Lane detailed route        13,014, 1,876, 1,511, 62, 3, 3 and 0 violations
+                           after passes 1 to 7, in 3 hours beside the top
+Lane ECO                   35 threshold swaps, 2 cells new or resized, 4
+                           nets routed clean in the first session; setup
+                           +2.6 ps, hold +5.1 ps on the route's wires
+Lane hold stage            no routed hold margin at the lane, the ECO's
+                           database passed on
+Lane views                 derated as S18's: hold at FF +8.65 to 11.21 ps,
+                           setup at SS +12.50 to 37.31 ps
 =========================  =================================================
 
-The lane's three violations are spacing faults on M3 and M4 between VDD
-and the clock nets of two record FIFO entries
+The lane's route kept three spacing faults on M3 and M4 between VDD and
+the clock nets of two record FIFO entries
 (``clknet_0_u_fine.g_fifo[0].u_fifo.g_entry[7].entry_clock`` and
-``g_fifo[1]...g_entry[16]``). Each later pass covers the whole layout and
-took about 28 minutes beside the top's stages. S17 routed the lane clean
-in 4,897 s on the same scripts (since 98fa8db only ``markers.tcl``, which
-the route stage sources, gained procedures that it does not call), so the
-lane's route too seems to differ between machines; the passes of S17's
-route were not recorded, so this is not shown.
+``g_fifo[1]...g_entry[16]``) through passes 5 and 6, and cleared them in
+the seventh. Each later pass covers the whole layout and took about 28
+minutes beside the top's stages. S17 routed the lane in 4,897 s on the same
+scripts (since 98fa8db only ``markers.tcl``, which the route stage sources,
+gained procedures that it does not call); its passes were not recorded, so
+whether the lane's route differs between machines is not shown.
+
+The ECO's routing sessions now run through ``route_in_sessions``; the
+lane's ECO was their first use, and it routed clean in one session.
+
+DRC with another draw of windows ran once on the lane's final layout, as
+``signoff run signoff/sxi_lane.toml --only drc --seed 2 -j 3`` with an
+``--out`` folder of its own outside the build folder (verdict lines below,
+the first line's folder left out):
+
+::
+
+    signoff 1.6d: sxi_lane (block, asap7)
+    PASS  drc          3 of 3 items passed, 904 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeram_256x64
+            note: the deck ran on 37 of the die's 182 windows; --seed draws others
+            note: 15738 markers lie in 13 rules that stock blocks break too, and are not judged
+
+The top's detailed route had not finished when the session ended, so the
+top's ECO, its hold stage, its sign-off, the flat timing, the gate-level
+workload and the hand-off views did not run in S19, and the top's DRC was
+not drawn again.

@@ -71,9 +71,10 @@ stands in `signoff/pending`, so its sign-off gives SIGNOFF OPEN. Since S18
 the lane's early view carries the derate, the top repairs hold to 8 ps
 before routing, and a hold stage after the ECO puts routed delay cells on
 paths with no cell to swap. Run S19, `make -j2 signoff` from an empty build
-folder on 06af461 with these changes, reached the top's global route and
-the lane's detailed route, which kept three violations, before the session
-ended; nothing after them is measured. The history of the closing runs is in
+folder on 06af461 with these changes, routed and finished the lane and was
+in the top's detailed route (18 violations left after eight passes) when
+the session ended; the top's ECO, hold stage and sign-off did not run.
+The history of the closing runs is in
 runs/README.rst and the run records.
 
 ## Open items
@@ -82,17 +83,16 @@ runs/README.rst and the run records.
   `signoff/pending`). The hold stage that puts a routed delay cell on such
   a path (since bf363f6) has not yet run on a routed top.
 - No run has yet gone from an empty build folder to sign-off on the current
-  scripts (S19 stopped in the lane's detailed route).
+  scripts (S19 stopped in the top's detailed route).
 - The top's figures from the clock tree on differ between machines of the
-  same kind (runs S13, S15 and S17 against S16), and S19's lane route kept
-  three violations where S17 routed the same lane clean; the cause is not
+  same kind (runs S13, S15 and S17 against S16); the cause is not
   traced (`runs/s19_window_hold.rst`, section 4).
 - The gate-level workload (`make gate-workload`), the hand-off SDC and
   manifest (`make views`) and the withdrawn-shape script on the final and
   hand-off netlists are written but have not run on routed databases.
 - DRC is judged in the windows that `signoff` draws (372 of the top's
-  1,860, 37 of the lane's 182), not over the whole die; other draws
-  (`--seed`) were not run.
+  1,860, 37 of the lane's 182), not over the whole die. Another draw
+  (`--seed 2`) passed on S19's lane; the top's has not been drawn again.
 - The tap and fill cells of the current databases are not counted.
 - The mutant check passes at both levels, and four mutants of its draws
   survive. Each is functionally equivalent at the ports for well-formed
