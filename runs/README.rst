@@ -76,8 +76,8 @@ S18   f273bcc   sxi_lane  views, signoff   +2.6       0         +1.5     0      
 S18   f273bcc   sxi_top   final, GDS       +4.4       0         -4.6     0           0       41,024 cells; signoff FAIL (slack), OPEN listed
 S18   f273bcc   flat      flat timing      +4.4       0         -4.6     n/a         n/a     insertion 520.6 ps, skew 89.9 ps; FAIL (hold)
 S19   06af461   sxi_top   global route     +17.8      0         +5.1     0           n/a     derated early views, 560 hold buffers
-S19   06af461   sxi_lane  final, GDS       +2.6       0         +5.1     0           0       route clean after 7 passes; DRC --seed 2 passes
-S19   06af461   sxi_top   detailed route   n/a        n/a       n/a      0           18      passes 7 and 8 left 18, not finished
+S19   06af461   sxi_lane  final, GDS       +2.6       0         +1.5     0           0       signoff PASS with goals; DRC --seed 2 passes
+S19   06af461   sxi_top   detailed route   n/a        n/a       n/a      0           0       clean in pass 20 of 20; ECO not reached
 ====  ========  ========  ===============  =========  ========  =======  ==========  ======  =========================
 
 \* Run S16 was made on a commit that did not land; its scripts are those
@@ -176,7 +176,7 @@ with its hold miss (s17_s18_views.rst).
 - s19_window_hold.rst: the bench's sustained-rate window, the early lane
   view with derate, the hold margins and the hold stage, the search for
   the cause of the machines' different figures, and run S19 as far as it
-  went.
+  went; s19_signoff_lane.txt is the lane's excerpt.
 
 The excerpts from S12 on are written by ``scripts/excerpt.py`` from the
 run's console output; the earlier ones kept the same lines. In all of them

@@ -136,8 +136,10 @@ Top tree                   lanes at 470.6 ps; registers 473.1 to 533.4 ps
                            after 88 hold buffers
 Top global route           setup +17.8 ps, hold +5.1 ps after 560 hold
                            buffers, wire 928,080 um, no overflow
-Top detailed route         35,992, 9,699, 994, 431, 187, 96, 18 and 18
-                           violations after passes 1 to 8; not finished
+Top detailed route         35,992, 9,699, 8,464, 994, 431, 187, 96 and 93
+                           violations after passes 1 to 8, 18 after passes
+                           11 and 12, clean only in the twentieth and last
+                           pass allowed
 Lane detailed route        13,014, 1,876, 1,511, 62, 3, 3 and 0 violations
                            after passes 1 to 7, in 3 hours beside the top
 Lane ECO                   35 threshold swaps, 2 cells new or resized, 4
@@ -147,6 +149,9 @@ Lane hold stage            no routed hold margin at the lane, the ECO's
                            database passed on
 Lane views                 derated as S18's: hold at FF +8.65 to 11.21 ps,
                            setup at SS +12.50 to 37.31 ps
+Lane sign-off              SIGNOFF PASS, 29 checks, goals included (die
+                           17,642 um2, first match 10, 8.000 coordinates);
+                           setup +2.617 ps, hold +1.492 ps, wire 319,370 um
 =========================  =================================================
 
 The lane's route kept three spacing faults on M3 and M4 between VDD and
@@ -156,8 +161,10 @@ the clock nets of two record FIFO entries
 the seventh. Each later pass covers the whole layout and took about 28
 minutes beside the top's stages. S17 routed the lane in 4,897 s on the same
 scripts (since 98fa8db only ``markers.tcl``, which the route stage sources,
-gained procedures that it does not call); its passes were not recorded, so
-whether the lane's route differs between machines is not shown.
+gained procedures that it does not call); its passes were not recorded.
+The lane's sign-off figures equal S11 to S18's (setup +2.617 ps, hold
++1.492 ps), so the lane repeats on this machine (excerpt
+``s19_signoff_lane.txt``).
 
 The ECO's routing sessions now run through ``route_in_sessions``; the
 lane's ECO was their first use, and it routed clean in one session.
@@ -175,7 +182,9 @@ the first line's folder left out):
             note: the deck ran on 37 of the die's 182 windows; --seed draws others
             note: 15738 markers lie in 13 rules that stock blocks break too, and are not judged
 
-The top's detailed route had not finished when the session ended, so the
+The top's detailed route ended clean 2 hours 3 minutes after it started,
+in the last of its 20 passes (S17: 2,348 s), so a route that needs one pass
+more fails the stage. The session ended as the top's ECO began, so the
 top's ECO, its hold stage, its sign-off, the flat timing, the gate-level
 workload and the hand-off views did not run in S19, and the top's DRC was
 not drawn again.

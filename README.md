@@ -59,7 +59,7 @@ the top.
 except where the table names an earlier run or the bench. The RTL is frozen
 at 5d599f5 (specification, section 15).
 
-Closed: the lane gives SIGNOFF PASS. At the top every check passes except
+Closed: the lane gives SIGNOFF PASS (S19, with the die area goal). At the top every check passes except
 slack, and setup, insertion delay, skew, slew, IR drop, SLVT share, routing,
 LVS and DRC in the windows drawn meet their targets. The bench meets the
 latency and throughput targets at both levels, with the throughput counted
@@ -71,9 +71,10 @@ stands in `signoff/pending`, so its sign-off gives SIGNOFF OPEN. Since S18
 the lane's early view carries the derate, the top repairs hold to 8 ps
 before routing, and a hold stage after the ECO puts routed delay cells on
 paths with no cell to swap. Run S19, `make -j2 signoff` from an empty build
-folder on 06af461 with these changes, routed and finished the lane and was
-in the top's detailed route (18 violations left after eight passes) when
-the session ended; the top's ECO, hold stage and sign-off did not run.
+folder on 06af461 with these changes, gave SIGNOFF PASS for the lane with
+the goals included, and routed the top clean, but only in the last of the
+router's 20 passes; the session ended as the top's ECO began, so the top's
+ECO, hold stage and sign-off did not run.
 The history of the closing runs is in
 runs/README.rst and the run records.
 
@@ -83,7 +84,8 @@ runs/README.rst and the run records.
   `signoff/pending`). The hold stage that puts a routed delay cell on such
   a path (since bf363f6) has not yet run on a routed top.
 - No run has yet gone from an empty build folder to sign-off on the current
-  scripts (S19 stopped in the top's detailed route).
+  scripts (S19 stopped at the top's ECO). The top's detailed route needed
+  all 20 passes that the route stage allows in S19.
 - The top's figures from the clock tree on differ between machines of the
   same kind (runs S13, S15 and S17 against S16); the cause is not
   traced (`runs/s19_window_hold.rst`, section 4).
