@@ -24,7 +24,7 @@ figure and the run that measured it (runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `core_clk` setup, lane, SS with OCV | 1.111 ns, slack >= 0 | +2.6 ps routed and extracted (sign-off) | S6, S18 |
+| `core_clk` setup, lane, SS with OCV | 1.111 ns, slack >= 0 | +2.6 ps routed and extracted (sign-off) | S6 to S19 |
 | `core_clk` setup, top, SS with OCV | 1.111 ns, slack >= 0 | +4.4 ps in sign-off and flat timing | S18 |
 | Hold at SS and FF | slack >= 0 | lane +1.5 ps at FF in both modes; top -4.6 ps at FF in both modes at one endpoint (sign-off and flat timing) | S18 |
 | First match, descriptor to record | at most 10 cycles | 10 | bench, workload |
