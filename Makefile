@@ -298,8 +298,13 @@ each   = $(foreach level,$(levels),$(BUILD)/$(level)/$1)
 $(foreach stage,$(stages),$(eval \
   $(call each,hash/$(stage)): $(BUILD)/%/hash/$(stage): $$$$(call inputs_$(stage),$$$$*) FORCE ; $$(hash)))
 
+# A stage's recipe leaves hash/STAGE.pending until it has finished, since
+# a stage may write its database before its last step (the ECO saves its
+# swaps before routing them) and a session that is stopped runs no cleanup.
+# A hash with such a mark is rewritten, so that the stage runs again.
 define hash
 @mkdir -p $(@D)
+@if [ -e $@.pending ]; then rm -f $@; fi
 @{ sha256sum $(sort $(filter-out FORCE,$^)); echo "threads $(call stage_threads,$(@F))"; } | sed 's|$(BUILD)/||' > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
@@ -323,16 +328,23 @@ views_images_final = abstract
 # Stages
 # -----------------------------------------------------------------------------
 
+begin_stage = @mkdir -p $(BUILD)/$1/hash && touch $(BUILD)/$1/hash/$2.pending
+end_stage   = @rm -f $(BUILD)/$1/hash/$2.pending
+
 define openroad
 @mkdir -p $(BUILD)/$1/logs
+$(call begin_stage,$1,$2)
 LEVEL=$1 BUILD_DIR=$(BUILD)/$1 BLOCK_VIEWS=$(views_$2) THREADS=$(call stage_threads,$2) \
   $(OPENROAD) -no_init -no_splash -exit -threads $(call stage_threads,$2) \
   flow/lib/$2.tcl 2>&1 | tee $(BUILD)/$1/logs/$2.log
+$(call end_stage,$1,$2)
 endef
 
 $(call each,synth.v): $(BUILD)/%/synth.v: $(BUILD)/%/hash/synth
 	@mkdir -p $(@D)/logs
+	$(call begin_stage,$*,synth)
 	LEVEL=$* BUILD_DIR=$(@D) $(YOSYS) -c flow/synth/synth.tcl > $(@D)/logs/synth.log 2>&1
+	$(call end_stage,$*,synth)
 	@cat $(@D)/reports/synth_cells.rpt
 
 $(foreach stage,floorplan pdn gplace place cts grt route eco hold final,$(eval \
@@ -358,9 +370,11 @@ $(call each,images/final.png): $(BUILD)/%/images/final.png: $(BUILD)/%/hash/imag
 
 define images
 @mkdir -p $(BUILD)/$1/images $(BUILD)/$1/logs
+$(call begin_stage,$1,images_$2)
 STAGE=$2 LEVEL=$1 BUILD_DIR=$(BUILD)/$1 BLOCK_VIEWS=$(views_images_$2) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -exit \
   flow/lib/images.tcl 2>&1 | tee $(BUILD)/$1/logs/images_$2.log
 @test -s $(BUILD)/$1/images/$2.png
+$(call end_stage,$1,images_$2)
 endef
 
 # Timing models are written one corner per session. With several corners
@@ -368,10 +382,12 @@ endef
 define abstract
 $(BUILD)/$1/abstract/$1.lef: $(BUILD)/$1/hash/abstract
 	@mkdir -p $$(@D) $(BUILD)/$1/logs
+	$$(call begin_stage,$1,abstract)
 	for corner in ss ff tt; do \
 	  CORNERS=$$$$corner LEVEL=$1 BUILD_DIR=$(BUILD)/$1 $(OPENROAD) -no_init -no_splash -exit \
 	    -threads $(THREADS) flow/lib/abstract.tcl 2>&1 | tee $(BUILD)/$1/logs/abstract_$$$$corner.log; \
 	done
+	$$(call end_stage,$1,abstract)
 
 $(BUILD)/$1/abstract/$1_%.lib: $(BUILD)/$1/abstract/$1.lef ;
 endef
@@ -382,10 +398,12 @@ $(foreach level,$(levels),$(eval $(call abstract,$(level))))
 # routing.
 $(BUILD)/sxi_lane/abstract_early/sxi_lane.lef: $(BUILD)/sxi_lane/hash/abstract_early
 	@mkdir -p $(@D) $(BUILD)/sxi_lane/logs
+	$(call begin_stage,sxi_lane,abstract_early)
 	for corner in ss ff tt; do \
 	  ABSTRACT_STAGE=grt CORNERS=$$corner LEVEL=sxi_lane BUILD_DIR=$(BUILD)/sxi_lane \
 	    $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/lib/abstract.tcl 2>&1 | \
 	    tee $(BUILD)/sxi_lane/logs/abstract_early_$$corner.log; \
 	done
+	$(call end_stage,sxi_lane,abstract_early)
 
 $(BUILD)/sxi_lane/abstract_early/sxi_lane_%.lib: $(BUILD)/sxi_lane/abstract_early/sxi_lane.lef ;
