@@ -56,8 +56,16 @@ global_connect
 if {$cts_parasitics eq "global_routing"} {
   global_route -start_incremental
 }
+# No optimize_mirroring here or after placement. It visits its candidates
+# in the order of a hash table keyed by the nets' addresses in memory, so
+# two runs on the same inputs can mirror different cells: in the top's tree
+# stage run twice from run S19's placement on one machine, 9,531 and 9,532
+# cells were mirrored, and one delay cell of the tree (clock_delay_323)
+# differed in orientation, every other cell and location being equal. From
+# there the clock tree and every later figure differ, as they did between
+# machines in runs S13 to S17. Mirroring gained 0.4% of the top's wire
+# length and 1.1% of the lane's at this point.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 if {$cts_parasitics eq "global_routing"} {
   global_route -end_incremental {*}$congestion_options

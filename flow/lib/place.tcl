@@ -34,8 +34,9 @@ repair_timing -setup -verbose
 global_connect
 
 # Legal placement
+# No optimize_mirroring: its result depends on where the nets lie in
+# memory (cts.tcl).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement

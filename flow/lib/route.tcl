@@ -13,8 +13,10 @@ set drc_report $build_dir/reports/route_drc.rpt
 # the router repairs only around its markers, which is where the lane's
 # 2,174 violations after three passes (run S1) have to be resolved. It stops
 # early once no violation is left, and the bound keeps a layout that does not
-# converge to a known run time with its violations listed.
-set route_passes 20
+# converge to a known run time with its violations listed. The top of run
+# S19 routed clean only in pass 20 (one violation stood from pass 16 to
+# 19), so the bound is 30.
+set route_passes 30
 detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 \
   -droute_end_iter $route_passes
 
