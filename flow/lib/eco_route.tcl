@@ -6,7 +6,7 @@
 # ECO_ROUTE_STAGE (eco or hold), which leaves the database to route in
 # STAGE_route_input.odb, the swaps to make again after routing in
 # reports/STAGE_swaps.txt and the nets whose wires go as well in
-# reports/STAGE_blocked_nets.txt. Saves ECO_ROUTE_OUTPUT only if the route
+# reports/STAGE_blocked_nets.txt (pins, nets or marker areas). Saves ECO_ROUTE_OUTPUT only if the route
 # ends without violations, and prints "eco_route: clean" then.
 
 source [file dirname [info script]]/session.tcl
@@ -29,6 +29,28 @@ foreach entry $entries {
     continue
   }
   lassign $entry kind name
+  if {$kind eq "area"} {
+    # Every signal net whose pins span the marker's box grown by
+    # area_margin (um): in the top's S19 ECO, 118 nets around the marker at
+    # 1 um.
+    set area_margin 1.0
+    lassign [lrange $entry 1 end] x1 y1 x2 y2
+    set x1 [$block micronsToDbu [expr {$x1 - $area_margin}]]
+    set y1 [$block micronsToDbu [expr {$y1 - $area_margin}]]
+    set x2 [$block micronsToDbu [expr {$x2 + $area_margin}]]
+    set y2 [$block micronsToDbu [expr {$y2 + $area_margin}]]
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+      }
+      set box [$net getTermBBox]
+      if {[$box xMin] <= $x2 && [$box xMax] >= $x1 && [$box yMin] <= $y2 && [$box yMax] >= $y1} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    continue
+  }
   if {$kind eq "pin"} {
     set slash [string last / $name]
     set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]

@@ -18,9 +18,26 @@
 # destroyed too, except the supplies, whose grid stands as built. Returns 1
 # once a session routes clean, else 0.
 #
-# The sessions resolve the names in STAGE_blocked_nets.txt ("pin NAME" or
-# "net NAME") on their own database, which may hold cells that the
-# caller's does not.
+# The sessions resolve the names in STAGE_blocked_nets.txt ("pin NAME",
+# "net NAME" or "area X1 Y1 X2 Y2", a marker's box in um) on their own
+# database, which may hold cells that the caller's does not.
+# Marker boxes of a router report, each as {x1 y1 x2 y2} in um
+proc marker_boxes {path} {
+  set boxes {}
+  if {![file exists $path]} {
+    return $boxes
+  }
+  set file [open $path]
+  set number {(-?[0-9.]+)}
+  foreach line [split [read $file] "\n"] {
+    if {[regexp "bbox = \\($number, $number\\) - \\($number, $number\\)" $line -> x1 y1 x2 y2]} {
+      lappend boxes [list $x1 $y1 $x2 $y2]
+    }
+  }
+  close $file
+  return $boxes
+}
+
 proc route_in_sessions {stage output} {
   set build_dir $::build_dir
   set blocked_file $build_dir/reports/${stage}_blocked_nets.txt
@@ -54,6 +71,26 @@ proc route_in_sessions {stage output} {
       if {[llength $marked]} {
         lappend blocked {*}$marked
         puts "$stage: route attempt $attempt left $left violations, [llength $marked] nets at them to route again"
+        set file [open $blocked_file w]
+        puts $file [join $blocked \n]
+        close $file
+        continue
+      }
+      # Every net at the markers was routed again already. In the top's
+      # ECO of run S19 one spacing fault between VSS, where the grid's via
+      # stack meets the corner of lane 2, and net28812 stood through every
+      # pass of the session that had routed that net from nothing, as in
+      # the one before. The nets around such a marker are routed again
+      # with it, so that the router plans that place anew.
+      set areas {}
+      foreach box [marker_boxes $build_dir/reports/${stage}_drc.rpt] {
+        if {[list area {*}$box] ni $blocked && [list area {*}$box] ni $areas} {
+          lappend areas [list area {*}$box]
+        }
+      }
+      if {[llength $areas]} {
+        lappend blocked {*}$areas
+        puts "$stage: route attempt $attempt left $left violations at nets routed again already, the nets around [llength $areas] markers to route again"
         set file [open $blocked_file w]
         puts $file [join $blocked \n]
         close $file
