@@ -257,7 +257,8 @@ early_stages = floorplan pdn gplace place cts grt route images_place
 inputs_synth     = $(RTL) flow/synth/synth.tcl flow/lib/setup.tcl flow/$1/setup.tcl
 inputs_floorplan = $(call session,$1,early) $(BUILD)/$1/synth.v flow/lib/floorplan.tcl \
                    flow/$1/floorplan.tcl flow/$1/pins.tcl $(wildcard flow/scan/swap.tcl)
-inputs_pdn       = $(call session,$1,early) $(BUILD)/$1/floorplan.odb flow/lib/pdn.tcl flow/$1/pdn.tcl
+inputs_pdn       = $(call session,$1,early) $(BUILD)/$1/floorplan.odb flow/lib/pdn.tcl flow/$1/pdn.tcl \
+                   $(wildcard flow/$1/pdn_after.tcl)
 inputs_gplace    = $(call session,$1,early) $(BUILD)/$1/pdn.odb flow/lib/gplace.tcl \
                    flow/$1/pins.tcl $(wildcard flow/$1/placement.tcl flow/scan/stitch.tcl flow/scan/nets.tcl)
 inputs_place     = $(call session,$1,early) $(BUILD)/$1/gplace.odb flow/lib/place.tcl \
