@@ -8,11 +8,14 @@
 # ends at the lane's corner, where its via stack down to the rails takes M2
 # to M4 just where the nets to the lane's pins near that corner and the
 # channel between the columns meet. The top's route needed 20 passes, its
-# last faults all at lane 2's south-east corner, and its ECO kept a fault
-# there through three routing sessions (VSS against a signal on M4, then a
-# short on M2; run S19). Each M5 strap segment, with every via on it,
-# whose edge lies within strap_edge_clearance (um) of a lane's side edge is
-# taken out. The rails under it are fed by the pairs 5.4 um to either side.
+# last faults all at lane 2's south-east corner, and two of its ECO's
+# routing sessions ended with a fault there (VSS against a signal on M4,
+# then a short on M2) before a fifth routed clean (run S19). Each M5 strap
+# segment, with every via and pad on it, whose edge lies within
+# strap_edge_clearance (um) of a lane's side edge is taken out: in S19's
+# grid, two pairs in the spine at each of the two middle channels and two
+# full-height straps in them. The rails under a spine strap are fed by the
+# pairs 5.4 um to either side.
 set strap_edge_clearance 1.0
 
 set block [ord::get_db_block]

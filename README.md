@@ -71,10 +71,15 @@ stands in `signoff/pending`, so its sign-off gives SIGNOFF OPEN. Since S18
 the lane's early view carries the derate, the top repairs hold to 8 ps
 before routing, and a hold stage after the ECO puts routed delay cells on
 paths with no cell to swap. Run S19, `make -j2 signoff` from an empty build
-folder on 06af461 with these changes, gave SIGNOFF PASS for the lane with
-the goals included, and routed the top clean, but only in the last of the
-router's 20 passes; the session ended as the top's ECO began, so the top's
-ECO, hold stage and sign-off did not run.
+folder with these changes (06af461, resumed on b5257c3 with the same stage
+inputs), gave SIGNOFF PASS for the lane with the goals included; the top's
+ECO met setup (+1.8 ps) and hold (+5.1 ps) in its own session, but its
+routed change kept a violation at one corner of lane 2 through three
+routing sessions, and the session ended in the fifth. The top's
+figures differed between runs because `optimize_mirroring` visits cells in
+the order of memory addresses (runs T1 and T2); the flow no longer runs it
+(896f528). Run S20, from an empty build folder on that flow, is the
+closing run; it had reached the top's global route.
 The history of the closing runs is in
 runs/README.rst and the run records.
 
@@ -84,11 +89,16 @@ runs/README.rst and the run records.
   `signoff/pending`). The hold stage that puts a routed delay cell on such
   a path (since bf363f6) has not yet run on a routed top.
 - No run has yet gone from an empty build folder to sign-off on the current
-  scripts (S19 stopped at the top's ECO). The top's detailed route needed
-  all 20 passes that the route stage allows in S19.
-- The top's figures from the clock tree on differ between machines of the
-  same kind (runs S13, S15 and S17 against S16); the cause is not
-  traced (`runs/s19_window_hold.rst`, section 4).
+  scripts. S19 stopped in the top's ECO route, which met one violation
+  at the corner of lane 2 (x 440 um, y 176 um) in three sessions; since
+  5cbe1d5 the routing sessions route the nets around such a marker again,
+  which has not yet been shown to end clean. S20 is under way.
+- Two runs of the top on two machines with equal figures have not been
+  shown. The cause of the differences so far was traced on one machine:
+  `optimize_mirroring` mirrored one tree delay cell differently in a
+  repeat of S19's tree stage (T1), and the C library's FMA and AVX2 paths
+  changed nothing up to there (T2) (`runs/s20_repeat.rst`, section 2).
+  The flow runs no mirroring since 896f528.
 - The gate-level workload (`make gate-workload`), the hand-off SDC and
   manifest (`make views`) and the withdrawn-shape script on the final and
   hand-off netlists are written but have not run on routed databases.
