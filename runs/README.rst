@@ -79,11 +79,11 @@ S19   06af461   sxi_top   global route     +17.8      0         +5.1     0      
 S19   06af461   sxi_lane  final, GDS       +2.6       0         +1.5     0           0       signoff PASS with goals; DRC --seed 2 passes
 S19   06af461   sxi_top   detailed route   n/a        n/a       n/a      0           0       clean in pass 20 of 20; ECO not reached
 S19   b5257c3   sxi_lane  views, signoff   +2.6       0         +1.5     0           0       resumed: signoff PASS again, hand-off SDC read back
-S19   b5257c3   sxi_top   ECO              +1.8       0         +5.1     0           1       207 swaps; route sessions 3 to 5 at lane 2's corner
+S19   b5257c3   sxi_top   ECO, hold        +1.5       0         +2.1     0           0       213 swaps; clean in route session 5; no delay cell
 T1    b5257c3   sxi_top   clock tree       -24.4      -51.9     -5.3     n/a         n/a     S19's tree again: 9,532 mirrored against 9,531
 T2    b5257c3   sxi_top   clock tree       n/a        n/a       n/a      n/a         n/a     FMA and AVX2 masked: equal to T1 through mirroring
-S20   896f528   sxi_lane  global route     +0.5       0         +5.0     0           n/a     no mirroring; 391,363 um
-S20   896f528   sxi_top   clock tree       -111.8     -309.6    -5.1     n/a         n/a     no mirroring; lanes at 464.8 ps
+S20   896f528   sxi_lane  global route     +0.5       0         +5.0     0           n/a     no mirroring; 391,363 um; stopped in route
+S20   896f528   sxi_top   clock tree       -111.8     -309.6    -5.1     n/a         n/a     no mirroring; lanes at 464.8 ps; stopped
 ====  ========  ========  ===============  =========  ========  =======  ==========  ======  =========================
 
 \* Run S16 was made on a commit that did not land; its scripts are those
@@ -186,7 +186,8 @@ with its hold miss (s17_s18_views.rst).
 - s20_repeat.rst: run S19 resumed at the top's ECO, whose routing
   sessions stopped at one corner of lane 2, the repeats T1 and T2 of the
   top's tree stage that traced the runs' different figures to
-  ``optimize_mirroring``, and run S20 without it, as far as it went.
+  ``optimize_mirroring``, the top grid's M5 straps kept clear of the
+  lanes' side edges, and run S20 without mirroring, as far as it went.
 
 The excerpts from S12 on are written by ``scripts/excerpt.py`` from the
 run's console output; the earlier ones kept the same lines. In all of them

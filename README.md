@@ -73,13 +73,14 @@ before routing, and a hold stage after the ECO puts routed delay cells on
 paths with no cell to swap. Run S19, `make -j2 signoff` from an empty build
 folder with these changes (06af461, resumed on b5257c3 with the same stage
 inputs), gave SIGNOFF PASS for the lane with the goals included; the top's
-ECO met setup (+1.8 ps) and hold (+5.1 ps) in its own session, but its
-routed change kept a violation at one corner of lane 2 through three
-routing sessions, and the session ended in the fifth. The top's
+ECO routed clean in its fifth routing session, after two ended with a
+fault at one corner of lane 2, and met setup (+1.5 ps) and hold (+2.1 ps)
+in its own session; the hold stage found nothing to mend. The top's
 figures differed between runs because `optimize_mirroring` visits cells in
 the order of memory addresses (runs T1 and T2); the flow no longer runs it
-(896f528). Run S20, from an empty build folder on that flow, is the
-closing run; it had reached the top's global route.
+(896f528), and the top's grid keeps its M5 straps 1 um clear of the
+lanes' side edges (4d05b06). The closing run, S20, is to start again from
+an empty build folder on this flow.
 The history of the closing runs is in
 runs/README.rst and the run records.
 
@@ -89,10 +90,10 @@ runs/README.rst and the run records.
   `signoff/pending`). The hold stage that puts a routed delay cell on such
   a path (since bf363f6) has not yet run on a routed top.
 - No run has yet gone from an empty build folder to sign-off on the current
-  scripts. S19 stopped in the top's ECO route, which met one violation
-  at the corner of lane 2 (x 440 um, y 176 um) in three sessions; since
-  5cbe1d5 the routing sessions route the nets around such a marker again,
-  which has not yet been shown to end clean. S20 is under way.
+  scripts. S19's top ECO needed five routing sessions at one corner of
+  lane 2, where the grid's strap stood 48 nm from the lane; the grid
+  change that clears it (4d05b06) and the sessions' rerouting of the nets
+  around a lasting marker (5cbe1d5) have not yet run through a layout.
 - Two runs of the top on two machines with equal figures have not been
   shown. The cause of the differences so far was traced on one machine:
   `optimize_mirroring` mirrored one tree delay cell differently in a
