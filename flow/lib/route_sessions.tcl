@@ -38,6 +38,13 @@ proc marker_boxes {path} {
   return $boxes
 }
 
+# The blocked entries, one to a line, for the next session
+proc save_blocked {path blocked} {
+  set file [open $path w]
+  puts $file [join $blocked \n]
+  close $file
+}
+
 proc route_in_sessions {stage output} {
   set build_dir $::build_dir
   set blocked_file $build_dir/reports/${stage}_blocked_nets.txt
@@ -71,9 +78,7 @@ proc route_in_sessions {stage output} {
       if {[llength $marked]} {
         lappend blocked {*}$marked
         puts "$stage: route attempt $attempt left $left violations, [llength $marked] nets at them to route again"
-        set file [open $blocked_file w]
-        puts $file [join $blocked \n]
-        close $file
+        save_blocked $blocked_file $blocked
         continue
       }
       # Every net at the markers was routed again already. In the top's
@@ -91,9 +96,7 @@ proc route_in_sessions {stage output} {
       if {[llength $areas]} {
         lappend blocked {*}$areas
         puts "$stage: route attempt $attempt left $left violations at nets routed again already, the nets around [llength $areas] markers to route again"
-        set file [open $blocked_file w]
-        puts $file [join $blocked \n]
-        close $file
+        save_blocked $blocked_file $blocked
         continue
       }
     }
@@ -105,9 +108,7 @@ proc route_in_sessions {stage output} {
       lappend blocked [list pin $name]
       puts "$stage: route attempt $attempt stopped at $name, its net to route again"
     }
-    set file [open $blocked_file w]
-    puts $file [join $blocked \n]
-    close $file
+    save_blocked $blocked_file $blocked
   }
   return 0
 }
