@@ -189,5 +189,9 @@ top in global route, once the grid change above was made: it changes the
 grid stage's inputs at both levels (``flow/lib/pdn.tcl`` sources the
 level's ``pdn_after.tcl``), so both levels' later stages run again. The
 stop left ``hash/route.pending`` (lane) and ``hash/grt.pending`` (top) in
-the build folder, which the next make reads as unfinished. S20 is to be
-started again on the current commit.
+the build folder, which the next make reads as unfinished.
+
+S20 was then started again from an empty build folder on 6531cb3 (moved to
+46d970d before any ECO stage, which that commit alone changes), with the
+same command under ``nice`` so that S19's sign-off kept the cores it
+needed.

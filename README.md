@@ -79,8 +79,8 @@ in its own session; the hold stage found nothing to mend. The top's
 figures differed between runs because `optimize_mirroring` visits cells in
 the order of memory addresses (runs T1 and T2); the flow no longer runs it
 (896f528), and the top's grid keeps its M5 straps 1 um clear of the
-lanes' side edges (4d05b06). The closing run, S20, is to start again from
-an empty build folder on this flow.
+lanes' side edges (4d05b06). The closing run, S20, started again from
+an empty build folder on this flow (6531cb3) and is under way.
 The history of the closing runs is in
 runs/README.rst and the run records.
 
