@@ -31,7 +31,7 @@ figure and the run that measured it (runs/README.rst).
 | Throughput per lane | 8 coordinates per operand per cycle | 8.000, counted inside its window | bench, workload (B2) |
 | Cells per lane (estimate 26,000) | synthesis at most 78,000 | 31,675 (34,608 routed) | R3, S6 |
 | Cells at the top (estimate 16,000) | synthesis at most 48,000 | 29,587 (41,024 routed) | S18 |
-| Instances over both levels (estimate about 225,000) | none | 317,936 routed with the 48 macros, without tap and fill cells; with them, not measured | S6, S18 |
+| Instances over both levels (estimate about 225,000) | none | 317,054 routed with the 48 macros, without tap and fill cells; 338,862 with the tap cells; 3,294,987 with fill and decap cells too | S19 |
 | SLVT share | at most 25% of cells | lane 7.0%, top 8.4% (routed) | S18 |
 | Lane outline, utilization | about 1.1:1, 52% | 139.3 x 126.6 um, 53.3% routed | S3 |
 | Top outline | about 2:1, channels at most 12 um | 590.3 x 303.5 um, channels 11.0 um | R3 |
@@ -51,7 +51,10 @@ compare array stays at eight coordinates per operand, which the throughput
 target needs, and the top nearly doubles its estimate because the result
 switch buffers hold 6,912 of its 11,592 flops (specification, sections 1.2
 and 9.2). Scan, the clock trees and repair add 9% in the lane and 39% at
-the top.
+the top. In S19's final databases the lane holds 34,608 standard cells,
+2,416 tap cells and 276,067 fill and decap cells, and the top 40,142,
+2,480 and 747,589, beside its eight lanes; over both levels that is
+317,006 standard cells and 48 SRAM macros.
 
 ## Status
 
@@ -106,7 +109,6 @@ runs/README.rst and the run records.
 - DRC is judged in the windows that `signoff` draws (372 of the top's
   1,860, 37 of the lane's 182), not over the whole die. Another draw
   (`--seed 2`) passed on S19's lane; the top's has not been drawn again.
-- The tap and fill cells of the current databases are not counted.
 - The mutant check passes at both levels, and four mutants of its draws
   survive. Each is functionally equivalent at the ports for well-formed
   inputs, so no test can catch it. The reasons, and the runs that reach
