@@ -288,6 +288,14 @@ open_stage route
 foreach corner $corners {
   read_spef -corner $corner $build_dir/route.spef
 }
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints find when they are read (port budgets follow the tree). Read
+# before the parasitics, they took the arrival without wires: in run S19 the
+# final session read the top's hold at +2.1 ps, and with the constraints
+# read again after the parasitics, -1.17 ps at FF from desc_data[1] to its
+# register, as sign-off reads it. So they are read again here.
+read_constraints
+set_propagated_clock [all_clocks]
 report_timing_summary eco_before
 
 # Scan shift paths are repaired too, as in global routing, with scan_en

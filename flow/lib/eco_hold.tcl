@@ -146,6 +146,9 @@ switch -- $phase {
     foreach corner $corners {
       read_spef -corner $corner $spef
     }
+    # Port budgets from the extracted tree (eco.tcl)
+    read_constraints
+    set_propagated_clock [all_clocks]
     report_timing_summary eco_routed
     # Scan shift paths as in the ECO's first round (eco.tcl)
     unset_case_analysis [get_ports scan_en]
@@ -162,6 +165,9 @@ switch -- $phase {
     foreach corner $corners {
       read_spef -corner $corner $spef
     }
+    # Port budgets from the extracted tree (eco.tcl)
+    read_constraints
+    set_propagated_clock [all_clocks]
     unset_case_analysis [get_ports scan_en]
     set_input_delay {*}$core -min -10 [get_ports scan_en]
     report_timing_summary ${stage}_routed

@@ -42,6 +42,9 @@ file copy -force $build_dir/final_ss.spef $build_dir/final_ff.spef
 foreach corner $corners {
   read_spef -corner $corner $build_dir/final_$corner.spef
 }
+# Port budgets from the extracted tree (eco.tcl)
+read_constraints
+set_propagated_clock [all_clocks]
 
 report_clock_tree final
 report_timing_summary final
