@@ -75,6 +75,18 @@ cells, for setup +1.5 ps and hold +2.1 ps in its two-corner session, and
 the ECO stage ended after 3,821 s. The hold stage, the first on a routed
 top, found no endpoint under its 2 ps and put in no delay cell.
 
+The final stage read the top at setup +1.5 ps and hold +2.1 ps. Its
+hand-off SDC, read back on the final netlist and SPEF, read hold at -1.17
+ps at FF: from ``desc_data[1]`` through its input buffer to
+``u_dispatch.entry_desc[1]_reg/D``, whose clock arrives at 338.4 ps
+against the 301.3 ps that the input's budget counts from. The hand-off
+session reads the parasitics before the constraints, and the final, ECO
+and hold sessions read the constraints first, when the registers' mean
+clock arrival that sets the port budgets had no wires. So the ECO and the
+hold stage judged this input path against a budget 3 ps easier than
+sign-off's. Since fd2fade those sessions read the constraints again after
+the parasitics.
+
 The five sessions took about an hour beside S20. The faults of sessions 3
 and 4 and the last faults of the top's own route (passes 14 to 19: VDD
 against a signal on M3, lane 2's obstruction against a signal on M4) all
