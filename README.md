@@ -89,9 +89,14 @@ runs/README.rst and the run records.
 
 ## Open items
 
-- The top misses hold by 4.6 ps at FF at one endpoint (run S18; listed in
-  `signoff/pending`). The hold stage that puts a routed delay cell on such
-  a path (since bf363f6) has not yet run on a routed top.
+- Hold at the top: S18 missed by 4.6 ps at one scan hop (listed in
+  `signoff/pending`). In S19 the hold stage ran on a routed top for the
+  first time and found no endpoint under its 2 ps, but the final netlist
+  reads -1.17 ps at FF on the input path from `desc_data[1]`, since the
+  ECO, hold and final sessions read the constraints before the parasitics
+  and so judged the ports' budgets from a clock without wires; they read
+  them again after the parasitics since fd2fade, which has not yet run
+  through a layout.
 - No run has yet gone from an empty build folder to sign-off on the current
   scripts. S19's top ECO needed five routing sessions at one corner of
   lane 2, where the grid's strap stood 48 nm from the lane; the grid
