@@ -111,6 +111,32 @@ were destroyed and the route went down to 53 violations in its sixth pass,
 where the trial was stopped to free the cores; whether it ends clean is not
 known.
 
+S19's top sign-off and the project's scripts
+---------------------------------------------
+
+``signoff run signoff/sxi_top.toml -j 8`` then ran on S19's top (the verdict
+lines below, as printed before the session's time ran out; drc, levels,
+goals and record had not printed)::
+
+    PASS  lock, size, structure, bench, equiv, design, crossings, coverage,
+          gatesim, parasitics, electrical, placement, corners, power, rtl,
+          grid, lvs, macros, ir, exceptions, clocks, constrained, sdc,
+          routing, mutants
+    OPEN  slack        24 of 30 items passed, 818 s
+        fail hold/func/FF: -0.002821 ns (at least 0), desc_data[1] to
+        u_dispatch.entry_desc[1]_reg/D; 1 of 26158 endpoints miss
+        (the same endpoint at SS, -1.2 ps, and TT, -0.1 ps, in both modes)
+
+Every other item of the slack check passed, setup included. The flat timing
+passed at SS (setup +1.5 ps, insertion 529.8 ps, skew over the flops 95.4
+ps, 120.3 ps with the SRAM clock pins, no slew or capacitance miss) and
+failed at FF on the same input path (hold -2.8 ps; skew 70.7 ps). The
+withdrawn-shape script (failing once on its bad input, then passing on the
+netlists), the floorplan and scan checks of both levels passed, and the
+SLVT share of the top's final netlist is 8.2%. The gate-level workload had
+not ended when the session's time ran out. ``signoff/pending`` now lists
+the top's miss as S19 reads it, and the flat timing's.
+
 2. Repeatability: the cause
 ===========================
 
