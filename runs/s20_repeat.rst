@@ -133,8 +133,13 @@ ps, 120.3 ps with the SRAM clock pins, no slew or capacitance miss) and
 failed at FF on the same input path (hold -2.8 ps; skew 70.7 ps). The
 withdrawn-shape script (failing once on its bad input, then passing on the
 netlists), the floorplan and scan checks of both levels passed, and the
-SLVT share of the top's final netlist is 8.2%. The gate-level workload had
-not ended when the session's time ran out. ``signoff/pending`` now lists
+SLVT share of the top's final netlist is 8.2%. The gate-level workload (``make
+gate-workload``) passed on S19's final netlists, the top's with the eight
+lanes' linked in (317,054 cells, built in 10 min 40 s, 3.1 GB)::
+
+    FIGURE first_match_cycles 10
+    FIGURE coords_per_cycle 8.000
+    PASS gate_workload: BENCH PASS on the gate-level top, first_match_cycles 10, coords_per_cycle 8 (643 s) ``signoff/pending`` now lists
 the top's miss as S19 reads it, and the flat timing's.
 
 2. Repeatability: the cause

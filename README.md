@@ -27,8 +27,8 @@ figure and the run that measured it (runs/README.rst).
 | `core_clk` setup, lane, SS with OCV | 1.111 ns, slack >= 0 | +2.6 ps routed and extracted (sign-off) | S6 to S19 |
 | `core_clk` setup, top, SS with OCV | 1.111 ns, slack >= 0 | +4.4 ps in sign-off and flat timing | S18 |
 | Hold at SS and FF | slack >= 0 | lane +1.5 ps at FF in both modes; top -4.6 ps at FF in both modes at one endpoint (sign-off and flat timing) | S18 |
-| First match, descriptor to record | at most 10 cycles | 10 | bench, workload |
-| Throughput per lane | 8 coordinates per operand per cycle | 8.000, counted inside its window | bench, workload (B2) |
+| First match, descriptor to record | at most 10 cycles | 10 | bench, workload; gate-level workload on S19's final netlists |
+| Throughput per lane | 8 coordinates per operand per cycle | 8.000, counted inside its window | bench, workload (B2); gate-level workload on S19's final netlists |
 | Cells per lane (estimate 26,000) | synthesis at most 78,000 | 31,675 (34,608 routed) | R3, S6 |
 | Cells at the top (estimate 16,000) | synthesis at most 48,000 | 29,587 (41,024 routed) | S18 |
 | Instances over both levels (estimate about 225,000) | none | 317,054 routed with the 48 macros, without tap and fill cells; 338,862 with the tap cells; 3,294,987 with fill and decap cells too | S19 |
@@ -108,9 +108,10 @@ runs/README.rst and the run records.
   repeat of S19's tree stage (T1), and the C library's FMA and AVX2 paths
   changed nothing up to there (T2) (`runs/s20_repeat.rst`, section 2).
   The flow runs no mirroring since 896f528.
-- The gate-level workload (`make gate-workload`), the hand-off SDC and
-  manifest (`make views`) and the withdrawn-shape script on the final and
-  hand-off netlists are written but have not run on routed databases.
+- The gate-level workload passed on S19's final netlists (10 cycles,
+  8.000), and the hand-off SDC, manifest and withdrawn-shape script ran on
+  its final databases (`runs/s20_repeat.rst`); S19's manifests name the
+  run "unnamed", since it was started without `RUN`.
 - DRC is judged in the windows that `signoff` draws (372 of the top's
   1,860, 37 of the lane's 182), not over the whole die. Another draw
   (`--seed 2`) passed on S19's lane; the top's has not been drawn again.
