@@ -17,6 +17,7 @@ module sxi_coarse
   // Summary store reads
   input  logic                  sum_write_busy,
   output logic                  sum_read,
+  output logic                  sum_read_wait,
   output logic [ROW_ADDR_W-1:0] sum_addr_a,
   output logic [ROW_ADDR_W-1:0] sum_addr_b,
   input  logic [ENTRY_W-1:0]    sum_data_a,
@@ -247,6 +248,11 @@ module sxi_coarse
   assign zero_job     = (job.a_count == '0) | (job.b_count == '0);
   assign proceed      = current_control.busy & ~job_end & ~stall;
   assign take         = (~current_control.busy | job_end) & job_valid & ~stall & allowed[phase];
+
+  // A step or take that only a summary write holds
+  assign sum_read_wait = sum_write_busy & room
+                       & ((current_control.busy & ~job_end)
+                          | ((~current_control.busy | job_end) & job_valid & allowed[phase]));
 
   assign job_take = take;
   assign sum_read = proceed | (take & ~zero_job);

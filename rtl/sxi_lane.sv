@@ -83,6 +83,8 @@ module sxi_lane
   logic [ROW_ADDR_W-1:0] write_row;
   logic [ENTRY_W-1:0]    sum_write_data;
   logic [ROW_W-1:0]      fine_write_data;
+  logic                  sum_read_wait;
+  logic                  fine_read_wait;
 
   sxi_write_buffer u_write_buffer (
     .clk        (core_clk),
@@ -94,6 +96,8 @@ module sxi_lane
     .beat_keep  (wr_keep),
     .beat_data  (wr_data),
     .credit     (wr_credit),
+    .sum_read_wait  (sum_read_wait),
+    .fine_read_wait (fine_read_wait),
     .sum_write  (sum_write),
     .fine_write (fine_write),
     .write_row  (write_row),
@@ -130,6 +134,7 @@ module sxi_lane
     .job_take       (job_take),
     .sum_write_busy (sum_write_busy),
     .sum_read       (sum_read),
+    .sum_read_wait  (sum_read_wait),
     .sum_addr_a     (sum_read_addr_a),
     .sum_addr_b     (sum_read_addr_b),
     .sum_data_a     (sum_read_data_a),
@@ -215,6 +220,7 @@ module sxi_lane
 
   // A write to either fine store cancels the read of both.
   assign fine_write_busy = |fine_write;
+  assign fine_read_wait  = fine_read & fine_write_busy;
 
   sxi_fine u_fine (
     .clk            (core_clk),

@@ -17,6 +17,10 @@ module sxi_write_buffer
   input  logic [FILL_W-1:0]     beat_data,
   output logic                  credit,
 
+  // Reads held by this cycle's write (summary stores, fine stores)
+  input  logic                  sum_read_wait,
+  input  logic                  fine_read_wait,
+
   // Row written in this cycle (index 0 is operand A, 1 is B)
   output logic [1:0]            sum_write,
   output logic [1:0]            fine_write,
@@ -42,6 +46,7 @@ module sxi_write_buffer
   logic [7:0]            row_bit;
   logic                  writing;
   logic                  done;
+  logic                  yield_q;
 
   // Beat data and store
   for (genvar i = 0; i < WR_DEPTH; i++) begin : g_entry
@@ -84,9 +89,20 @@ module sxi_write_buffer
   // Next row of the head beat
   // Every decision here comes from registers, so the busy signals that the
   // read loops see are early in the cycle.
+  // Writes go before reads, but a read that a write held in one cycle gets
+  // its store in the next: the head beat then writes nothing (yield_q). So a
+  // read waits at most one cycle behind writes, however long the fill stream.
   assign row_bit = head_keep & (~head_keep + 8'd1);
-  assign writing = fill[0] & (|head_keep);
-  assign done    = fill[0] & ~(|(head_keep & ~row_bit));
+  assign writing = fill[0] & (|head_keep) & ~yield_q;
+  assign done    = fill[0] & ~(|(head_keep & ~row_bit)) & ~yield_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      yield_q <= 1'b0;
+    end else begin
+      yield_q <= (|sum_write & sum_read_wait) | (|fine_write & fine_read_wait);
+    end
+  end
 
   // Rows left and next address
   // A beat with no row set is freed in its first cycle at the head.
