@@ -46,6 +46,7 @@ module sxi_write_buffer
   logic [7:0]            row_bit;
   logic                  writing;
   logic                  done;
+  logic                  held_q;
   logic                  yield_q;
 
   // Beat data and store
@@ -89,18 +90,20 @@ module sxi_write_buffer
   // Next row of the head beat
   // Every decision here comes from registers, so the busy signals that the
   // read loops see are early in the cycle.
-  // Writes go before reads, but a read that a write held in one cycle gets
-  // its store in the next: the head beat then writes nothing (yield_q). So a
-  // read waits at most one cycle behind writes, however long the fill stream.
+  // Writes go before reads. A held read comes back at its slot's next turn,
+  // two cycles later, and the head beat then writes nothing (yield_q), so a
+  // read waits at most one turn behind writes, however long the fill stream.
   assign row_bit = head_keep & (~head_keep + 8'd1);
   assign writing = fill[0] & (|head_keep) & ~yield_q;
   assign done    = fill[0] & ~(|(head_keep & ~row_bit)) & ~yield_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      held_q  <= 1'b0;
       yield_q <= 1'b0;
     end else begin
-      yield_q <= (|sum_write & sum_read_wait) | (|fine_write & fine_read_wait);
+      held_q  <= (|sum_write & sum_read_wait) | (|fine_write & fine_read_wait);
+      yield_q <= held_q;
     end
   end
 
