@@ -176,7 +176,9 @@ it (section 3.2).
 ========
 
 Both resets are active low and synchronous to their own clock, so each clock
-must run while its reset is asserted. A pulse must last at least 3 ``reg_clk``
+must run while its reset is asserted. Either clock may be held low and
+restarted outside its own reset. Nothing is lost, and a register access
+completes once both clocks run again. A pulse must last at least 3 ``reg_clk``
 cycles (60 ns at 50 MHz). SRAM contents are kept through either reset, and the
 resets may be asserted and released in any order. The timing of a core reset
 is given below, with edge 1 the first ``core_clk`` edge at which
@@ -197,8 +199,11 @@ No ``reg_ack`` pulse from                      the 4th ``reg_clk`` edge after
 A source must hold its valid low while ``core_rst_n`` is low. A register
 access issued in the first ``reg_clk`` cycle after either reset ends completes
 normally, and after a core reset it waits until the synchronized reset
-releases. What a reset of one domain alone does to the state is given in the
-interface specification, section 8.2.
+releases. For a reg reset that cycle starts at the first ``reg_clk`` edge that
+samples ``reg_rst_n`` high, and for a core reset it is the first ``reg_clk``
+cycle that starts after the ``core_clk`` edge that first samples
+``core_rst_n`` high. What a reset of one domain alone does to the state is
+given in the interface specification, section 8.2.
 
 5. Scan
 =======

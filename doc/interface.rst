@@ -425,12 +425,16 @@ The outcome of each reset alone is given below.
 |                    | and it may or may not have been performed.                   |
 +--------------------+--------------------------------------------------------------+
 | Both resets        | All state returns to its reset value. Either reset may end   |
-|                    | first.                                                       |
+|                    | first. A register request in flight is not performed after   |
+|                    | the resets and is not acknowledged.                          |
 +--------------------+--------------------------------------------------------------+
 
 A register access issued in the first ``reg_clk`` cycle after either reset ends
-completes normally. After a core reset it waits for the synchronized reset to
-release.
+completes normally. After a reg reset that is the cycle that starts at the
+first ``reg_clk`` edge that samples ``reg_rst_n`` high. After a core reset it
+is the first ``reg_clk`` cycle that starts after the ``core_clk`` edge that
+first samples ``core_rst_n`` high, and the access waits for the synchronized
+reset to release.
 
 9. Ordering and conflicts
 =========================

@@ -109,6 +109,8 @@ Clock         func     shift    Drives
 ``reg_clk``   50 MHz   100 MHz  register port and its half of the bridge
 ============  =======  =======  ==========================================
 
+``core_clk`` may run at any frequency from that of ``reg_clk`` up to 900 MHz.
+
 The resets ``core_rst_n`` and ``reg_rst_n`` are active low and synchronous to
 their own clock. Flip-flops use a synchronous reset, except datapath registers
 whose content is qualified by a valid bit that is reset. No register has an
@@ -517,12 +519,17 @@ the uncounted jobs do inside it. The last job of each slot is left out,
 because the lane drains behind it. Its last beat leaves the lane output one
 cycle off the 32-cycle spacing (33 cycles in lanes 0 to 3, 31 in lanes 4 to 7).
 In the workload run the window holds completions 0 to 60 of 64 and gives 7680
-coordinates in 960 cycles (8.000) in every lane. The result crossbar passes a
-last beat from the lane output to its port in 2 or 3 cycles, so either end of
-the window can be one cycle off the work inside it. That is the measurement
-error, 0.008 over 960 cycles. In the workload run both ends of every window see
-the same delay. A lane that loses cycles reads below 8.0, because the same jobs
-then span more cycles.
+coordinates in 960 cycles (8.000) in every lane. Without contention at the
+port, the result crossbar passes a last beat from the lane output to its port
+in 2 or 3 cycles, so either end of the window can be one cycle off the work
+inside it. That is the measurement error, 0.008 over 960 cycles. The rate is
+therefore taken on jobs whose last beats meet no beat of another column at
+their port, as in the workload run, which sends job ``n`` of lane ``L`` to
+port ``(L + n) mod 4``. There both ends of every window see the same delay.
+With contention at the port either end of a window can move by up to 5
+cycles, so the method applies to the arrangement of the workload run. A lane
+that loses cycles reads below 8.0, because the same jobs then span more
+cycles.
 
 8.2 Fill-limited rate
 ---------------------
@@ -563,8 +570,12 @@ the rate of that lane, between 0.22 and 0.33 beats per cycle, because a beat
 without credit blocks the port. The fill source should interleave packets over
 several lanes to use the whole port.
 
-The fillrate run measures ``fill_limited_coords_per_cycle`` at 0.747 with all
-eight lanes loaded in turn, against the bound of 0.8 with summary entries.
+In each of four rounds the fillrate run loads 16 one-row blocks of eight
+coordinates per operand and lane, over two alternating regions, with the fine
+rows and summary entries sent as one-beat packets taken from the lanes in turn,
+and then runs two jobs of eight blocks per lane. It measures
+``fill_limited_coords_per_cycle`` at 0.747, against the bound of 0.8 with
+summary entries.
 
 8.3 Result bandwidth
 --------------------
