@@ -332,14 +332,15 @@ hold is not timed between the two clocks.
 The fill port takes one beat per cycle, but a beat for a lane that has no
 free write buffer entry holds the port, and the beats behind it wait. A lane
 has two entries, and a fine beat frees its entry ``c + 6`` cycles after it is
-sent to a lane in column ``c``. A long packet to one lane therefore runs at
+sent to a lane in column ``c``, or up to two cycles later when its writes give
+way to reads. A long packet to one lane therefore runs at
 0.22 to 0.33 beats per cycle. The destination of a packet is given by its
 first beat only, so the source should send short packets to several lanes in
 turn. With packets of at most two fine beats sent to all eight lanes in
 rotation, every beat finds a free entry, because a lane's planned round trip
 is at most 9 cycles and its next packet comes 16 cycles later. This follows
 from the planned round trip and is not measured on its own. A summary beat
-takes eight cycles to write its rows and holds its entry longer. A descriptor may follow the fill beats of its lane directly, because
+takes at least eight cycles to write its rows and holds its entry longer. A descriptor may follow the fill beats of its lane directly, because
 the dispatcher holds it until they are written.
 
 The rates below are retired coordinates per operand per cycle and lane, from
@@ -353,7 +354,7 @@ Operands already in the stores           8.0          sustained rate
 One lane loaded alone, column 0          2.7          bound
 One lane loaded alone, column 3          1.8          bound
 All eight lanes, with summary entries    0.8          bound
-All eight lanes in turn                  0.747        fillrate run
+All eight lanes in turn                  0.704        fillrate run
 =======================================  ===========  ==============
 
 8.2 Result ports

@@ -568,7 +568,8 @@ Bits   Field
 
 The distributor starts with ``WR_DEPTH`` (2) write credits per lane and pulses
 ``wr_valid`` only with a credit. ``wr_keep`` bits 0 and 1 are used for fine
-stores, and bits 0 to 7 for summary stores. The lane writes one row per cycle.
+stores, and bits 0 to 7 for summary stores. The lane writes at most one row
+per cycle (SXI sparse-index intersector specification, section 5.7).
 Row ``k`` goes to address ``wr_row`` plus the number of set ``wr_keep`` bits
 below ``k``. The lane pulses ``wr_credit`` after the last row of the beat is
 written, and with ``wr_keep`` all zero it frees the entry without a write.
