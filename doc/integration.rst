@@ -340,8 +340,9 @@ turn. With packets of at most two fine beats sent to all eight lanes in
 rotation, every beat finds a free entry, because a lane's planned round trip
 is at most 9 cycles and its next packet comes 16 cycles later. This follows
 from the planned round trip and is not measured on its own. A summary beat
-takes at least eight cycles to write its rows and holds its entry longer. A descriptor may follow the fill beats of its lane directly, because
-the dispatcher holds it until they are written.
+takes at least eight cycles to write its rows and holds its entry longer.
+A descriptor may follow the fill beats of its lane directly, because the
+dispatcher holds it until they are written.
 
 The rates below are retired coordinates per operand per cycle and lane, from
 the specification, section 8.2. All but the last are upper bounds, and the
@@ -354,7 +355,7 @@ Operands already in the stores           8.0          sustained rate
 One lane loaded alone, column 0          2.7          bound
 One lane loaded alone, column 3          1.8          bound
 All eight lanes, with summary entries    0.8          bound
-All eight lanes in turn                  0.704        fillrate run
+All eight lanes in turn                  0.71         fillrate run
 =======================================  ===========  ==============
 
 8.2 Result ports
