@@ -46,6 +46,8 @@ module sxi_write_buffer
   logic [7:0]            row_bit;
   logic                  writing;
   logic                  done;
+  logic                  held;
+  logic [1:0]            held_count;
   logic                  held_q;
   logic                  yield_q;
 
@@ -91,18 +93,27 @@ module sxi_write_buffer
   // Every decision here comes from registers, so the busy signals that the
   // read loops see are early in the cycle.
   // Writes go before reads. A held read comes back at its slot's next turn,
-  // two cycles later, and the head beat then writes nothing (yield_q), so a
-  // read waits at most one turn behind writes, however long the fill stream.
+  // two cycles later. From the fourth read held since the store was last
+  // free, the head beat writes nothing in that turn (yield_q), so a read
+  // waits at most four turns behind writes, however long the fill stream.
+  // Short bursts of writes keep their priority.
   assign row_bit = head_keep & (~head_keep + 8'd1);
   assign writing = fill[0] & (|head_keep) & ~yield_q;
   assign done    = fill[0] & ~(|(head_keep & ~row_bit)) & ~yield_q;
+  assign held    = (|sum_write & sum_read_wait) | (|fine_write & fine_read_wait);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held_q  <= 1'b0;
-      yield_q <= 1'b0;
+      held_count <= '0;
+      held_q     <= 1'b0;
+      yield_q    <= 1'b0;
     end else begin
-      held_q  <= (|sum_write & sum_read_wait) | (|fine_write & fine_read_wait);
+      if (!writing) begin
+        held_count <= '0;
+      end else if (held && held_count != 2'd3) begin
+        held_count <= held_count + 2'd1;
+      end
+      held_q  <= held & (held_count == 2'd3);
       yield_q <= held_q;
     end
   end
