@@ -355,7 +355,7 @@ Operands already in the stores           8.0          sustained rate
 One lane loaded alone, column 0          2.7          bound
 One lane loaded alone, column 3          1.8          bound
 All eight lanes, with summary entries    0.8          bound
-All eight lanes in turn                  0.71         fillrate run
+All eight lanes in turn                  0.731        fillrate run
 =======================================  ===========  ==============
 
 8.2 Result ports

@@ -263,8 +263,7 @@ pushed in the ending step, or on an end-only entry without a pair when the
 ending step pushed none. A coarse step waits while its pair queue might
 overflow, tested on registered state with the pushes in flight counted. A
 summary write takes the macro for one cycle, and the coarse read of that cycle
-waits for the next turn of its slot, two cycles later, in which the write
-buffer writes nothing (section 5.7).
+waits for the next turn of its slot, two cycles later (section 5.7).
 
 5.4 Fine step
 -------------
@@ -321,8 +320,7 @@ repair (R2, R3).
 
 A fill write to either fine store cancels the fine read of that cycle, because
 a step reads both operands together. The step whose read is displaced waits for
-the next turn of its slot, two cycles later, in which the write buffer writes
-nothing (section 5.7). The decision to write is made from
+the next turn of its slot, two cycles later (section 5.7). The decision to write is made from
 registered state, so that the loop knows early in the cycle.
 
 5.6 Records and result beats
@@ -348,12 +346,12 @@ A fill beat arrives as one ``wr_valid`` pulse and waits in the write buffer,
 which holds two beats. The buffer writes at most one row per cycle, in
 ascending row order. A summary write goes ahead of the coarse read of its
 cycle, and a fine write ahead of the fine read. A held read is made again in
-the next turn of its slot, two cycles later, and the buffer writes nothing in
-that cycle. A read therefore waits at most one turn behind writes, however long
-the stream of beats. Under a continuous stream to one store with both slots
-reading it, each slot reads every fourth cycle and the writes take the other
-half. When the last row of a beat is written, its entry frees and the lane
-pulses ``wr_credit``.
+the next turn of its slot, two cycles later. The buffer counts the reads held
+since the store was last free of writes, and from the fourth on it writes
+nothing in the turn in which the held read comes back. A read therefore waits
+at most four turns (eight cycles) behind writes, however long the stream of
+beats, while a short burst of writes keeps its priority. When the last row of
+a beat is written, its entry frees and the lane pulses ``wr_credit``.
 
 6. Top units
 ============
@@ -582,7 +580,7 @@ In each of four rounds the fillrate run loads 16 one-row blocks of eight
 coordinates per operand and lane, over two alternating regions, with the fine
 rows and summary entries sent as one-beat packets taken from the lanes in turn,
 and then runs two jobs of eight blocks per lane. It measures
-``fill_limited_coords_per_cycle`` at 0.71, against the bound of 0.8 with
+``fill_limited_coords_per_cycle`` at 0.731, against the bound of 0.8 with
 summary entries. The run falls short of the bound partly because its summary
 writes give way to held coarse steps (section 5.7).
 

@@ -93,10 +93,11 @@ module sxi_write_buffer
   // Every decision here comes from registers, so the busy signals that the
   // read loops see are early in the cycle.
   // Writes go before reads. A held read comes back at its slot's next turn,
-  // two cycles later. From the fourth read held since the store was last
-  // free, the head beat writes nothing in that turn (yield_q), so a read
-  // waits at most four turns behind writes, however long the fill stream.
-  // Short bursts of writes keep their priority.
+  // two cycles later. From the fourth read held since the last free turn,
+  // the head beat writes nothing in that turn (yield_q), so a read waits at
+  // most four turns behind writes, whatever the pattern of the fill stream.
+  // The count is cleared only by a free turn, because a gap in the writes
+  // can fall in the other slot's turns every time.
   assign row_bit = head_keep & (~head_keep + 8'd1);
   assign writing = fill[0] & (|head_keep) & ~yield_q;
   assign done    = fill[0] & ~(|(head_keep & ~row_bit)) & ~yield_q;
@@ -108,7 +109,7 @@ module sxi_write_buffer
       held_q     <= 1'b0;
       yield_q    <= 1'b0;
     end else begin
-      if (!writing) begin
+      if (yield_q) begin
         held_count <= '0;
       end else if (held && held_count != 2'd3) begin
         held_count <= held_count + 2'd1;
