@@ -33,7 +33,8 @@ FILL_LAYOUT = 368, {
 DESC_LAYOUT = 256, {
     "desc": (0, 64), "wait_fill": (64, 16), "wait_reg": (80, 16), "wait_jobs": (96, 16),
     "wait_ctl": (112, 8), "phase": (120, 8), "rec_start": (128, 24), "rec_count": (152, 16),
-    "retired_a": (168, 16), "retired_b": (184, 16), "bound": (200, 16), "gap": (232, 8), "lane_limit": (240, 4),
+    "retired_a": (168, 16), "retired_b": (184, 16), "bound": (200, 16), "end_before": (216, 16),
+    "gap": (232, 8), "lane_limit": (240, 4),
     "drop": (244, 1), "first_match": (245, 1), "sustained": (246, 1), "fillrate": (247, 1),
     "tight": (248, 1),
 }
@@ -244,6 +245,11 @@ class Case:
             self.model.complete(result)
         self.descs.append(entry)
         return index
+
+    def end_before_fill(self, jobs):
+        """The jobs must end before the last fill beat so far is accepted."""
+        for index in jobs:
+            self.descs[index]["end_before"] = len(self.fills)
 
     # Register port
     def quiet(self):
@@ -770,6 +776,62 @@ def build_rowskew(root):
     case.write(root)
 
 
+def fill_streams(case):
+    """Jobs while a long stream of beats goes to their lane, at rows they do not read."""
+    rng = case.rng
+    lane = 3
+    column = lane % (LANES // 2)
+    others = [other for other in range(LANES) if other != lane]
+    for number in range(LANES):
+        blocks_a, blocks_b = paired_blocks(rng, 4, 2, 12, overlap=0.5)
+        Fiber(blocks_a, 0, 0).place(rng).fill(case, number, 0)
+        Fiber(blocks_b, 0, 40).place(rng).fill(case, number, 1)
+
+    # Bound of a job that meets a stream of beats to its lane. The dispatcher
+    # holds the job until the beats accepted up to it are written, at most six
+    # (two in the write buffer, four in the distributor). Summary beats write
+    # back to back for eight cycles each, and fine beats go two per credit
+    # round trip of column + 6 cycles. The job then runs within the no-fill
+    # bound, which holds the first-match latency of 10 cycles. A read held by
+    # a write gets its store in the next cycle, so each read of the job loses
+    # at most one turn of its slot (two cycles). The margin of eight cycles
+    # holds the credit pulse and the dispatcher's count and send after the
+    # last write (three cycles), and five more so that a one-cycle change in
+    # the fill path does not fail the run.
+    pending = 6
+    drain = {STORE_SUM_B: 8 * pending, STORE_FINE_A: (pending // 2) * (column + 6)}
+    margin = 8
+
+    # Summary B entries 100 to 251, then fine A rows 100 to 227, again and
+    # again. The lane's jobs read neither.
+    for store, packets, rows in ((STORE_SUM_B, 16, 152), (STORE_FINE_A, 5, 128)):
+        if store == STORE_SUM_B:
+            values = [[make_entry(rng.randrange(1024), rng.randrange(ROWS), rng.randint(1, 64)) for _ in range(rows)]
+                      for _ in range(packets)]
+        else:
+            values = [[make_row([rng.getrandbits(16) for _ in range(ROW_COORDS)]) for _ in range(rows)]
+                      for _ in range(packets)]
+        case.packet(lane, store, 100, values[0])
+
+        # Twelve jobs are more than the lane's queue holds, so while the lane
+        # is stopped the other lanes' jobs wait behind them in the dispatcher
+        tag = 0x80 if store == STORE_SUM_B else 0xC0
+        desc = Descriptor(lane, 0, tag, 0, 1, 0, 1)
+        run = case.model.lanes[lane].run(desc)
+        reads = run.coarse_steps + run.fine_steps
+        jobs = [case.job(desc, bound=True, bound_latency=BOUND_LATENCY + drain[store] + 2 * reads + margin)]
+        for number in range(1, 12):
+            jobs.append(case.job(Descriptor(lane, number % PORTS, tag + number, 0, 1, 0, 1)))
+        for number in range(14):
+            other = others[number % len(others)]
+            jobs.append(case.job(Descriptor(other, (other + number) % PORTS, tag + 0x20 + number, 0, 4, 0, 4)))
+
+        for entries in values[1:]:
+            case.packet(lane, store, 100, entries)
+        case.end_before_fill(jobs)
+    case.check_counters()
+
+
 def build_fillorder(root):
     case = Case("fillorder", 31)
     rng = case.rng
@@ -828,9 +890,10 @@ def build_fillorder(root):
                             new_b.entry_start, len(new_b.blocks)),
                  tight=not same)
     case.check_counters()
+    fill_streams(case)
 
     case.same_cycle_pairs = sum(1 for scenario in scenarios if scenario[3])
-    case.cycle_limit = 10000
+    case.cycle_limit = 16000
     case.write(root)
 
 

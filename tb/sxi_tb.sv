@@ -64,6 +64,7 @@ module sxi_tb;
   localparam int J_RETIRED_A    = 168;
   localparam int J_RETIRED_B    = 184;
   localparam int J_BOUND        = 200;
+  localparam int J_END_BEFORE   = 216;
   localparam int J_GAP          = 232;
   localparam int J_LANE_LIMIT   = 240;
   localparam int J_DROP         = 244;
@@ -851,6 +852,13 @@ module sxi_tb;
     lane_open[lane]--;
     done_count++;
     jobs_seen++;
+
+    // Job that must end before a given fill beat
+    if (entry[J_END_BEFORE +: 16] != 0 && fill_ptr >= int'(entry[J_END_BEFORE +: 16])) begin
+      fail($sformatf("job %0d (lane %0d tag %02h) ended after fill beat %0d, accepted in cycle %0d", job, lane,
+                     entry[J_DESC + D_TAG +: 8], entry[J_END_BEFORE +: 16] - 1,
+                     fill_accept[int'(entry[J_END_BEFORE +: 16]) - 1]));
+    end
 
     if (entry[J_BOUND +: 16] != 0 && cycle - job_accept[job] > longint'(entry[J_BOUND +: 16])) begin
       fail($sformatf("job %0d (lane %0d tag %02h) took %0d cycles, bound %0d", job, lane,
