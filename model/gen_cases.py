@@ -792,14 +792,15 @@ def fill_streams(case):
     # (two in the write buffer, four in the distributor). Summary beats write
     # back to back for eight cycles each, and fine beats go two per credit
     # round trip of column + 6 cycles. The job then runs within the no-fill
-    # bound, which holds the first-match latency of 10 cycles. A read held by
-    # a write gets its store in the next cycle, so each read of the job loses
-    # at most one turn of its slot (two cycles). The margin of eight cycles
-    # holds the credit pulse and the dispatcher's count and send after the
-    # last write (three cycles), and five more so that a one-cycle change in
-    # the fill path does not fail the run.
+    # bound, which holds the first-match latency of 10 cycles, and each of its
+    # reads of the streamed store waits at most four turns of its slot (eight
+    # cycles) behind writes. The margin of eight cycles holds the credit pulse
+    # and the dispatcher's count and send after the last write (three
+    # cycles), and five more so that a one-cycle change in the fill path does
+    # not fail the run.
     pending = 6
     drain = {STORE_SUM_B: 8 * pending, STORE_FINE_A: (pending // 2) * (column + 6)}
+    wait = 4 * 2
     margin = 8
 
     # Summary B entries 100 to 251, then fine A rows 100 to 227, again and
@@ -813,15 +814,16 @@ def fill_streams(case):
                       for _ in range(packets)]
         case.packet(lane, store, 100, values[0])
 
-        # Twelve jobs are more than the lane's queue holds, so while the lane
-        # is stopped the other lanes' jobs wait behind them in the dispatcher
+        # Twelve jobs over all four blocks are more than the lane's queue
+        # holds, so while the lane is stopped the other lanes' jobs wait
+        # behind them in the dispatcher
         tag = 0x80 if store == STORE_SUM_B else 0xC0
-        desc = Descriptor(lane, 0, tag, 0, 1, 0, 1)
+        desc = Descriptor(lane, 0, tag, 0, 4, 0, 4)
         run = case.model.lanes[lane].run(desc)
-        reads = run.coarse_steps + run.fine_steps
-        jobs = [case.job(desc, bound=True, bound_latency=BOUND_LATENCY + drain[store] + 2 * reads + margin)]
+        reads = run.coarse_steps if store == STORE_SUM_B else run.fine_steps
+        jobs = [case.job(desc, bound=True, bound_latency=BOUND_LATENCY + drain[store] + wait * reads + margin)]
         for number in range(1, 12):
-            jobs.append(case.job(Descriptor(lane, number % PORTS, tag + number, 0, 1, 0, 1)))
+            jobs.append(case.job(Descriptor(lane, number % PORTS, tag + number, 0, 4, 0, 4)))
         for number in range(14):
             other = others[number % len(others)]
             jobs.append(case.job(Descriptor(other, (other + number) % PORTS, tag + 0x20 + number, 0, 4, 0, 4)))
