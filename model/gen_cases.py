@@ -59,10 +59,10 @@ LANE_WRITE_LAYOUT = 320, {
     "wait_jobs": (288, 16), "gap": (304, 8),
 }
 
-LANE_JOB_LAYOUT = 200, {
+LANE_JOB_LAYOUT = 216, {
     "job": (0, 44), "wait_writes": (48, 16), "wait_jobs": (64, 16), "rec_start": (80, 24),
     "rec_count": (104, 16), "retired_a": (120, 16), "retired_b": (136, 16), "sustained": (152, 1),
-    "gap": (160, 8), "after_job": (168, 16), "bound": (184, 16),
+    "gap": (160, 8), "after_job": (168, 16), "bound": (184, 16), "end_before": (200, 16),
 }
 
 CTL_CORE_RESET = 1
@@ -360,7 +360,7 @@ class LaneCase:
         self.cycle_limit = 40000
         self.check_rate = False
 
-    def write_rows(self, store, rows, skip_chance=0.0, gap=0):
+    def write_rows(self, store, rows, skip_chance=0.0, gap=0, wait_jobs=0):
         fine = store in (STORE_FINE_A, STORE_FINE_B)
         per_beat = 2 if fine else 8
         row_bits = 128 if fine else 32
@@ -384,18 +384,19 @@ class LaneCase:
                 self.model.lanes[self.lane].write(store, row, rows[row])
                 written += 1
                 index += 1
-            wait_jobs = 0
+            settled = wait_jobs
             for row in range(start, start + written):
                 key = (self.lane, store, row)
                 if key in self.last_reader:
-                    wait_jobs = max(wait_jobs, self.last_reader[key] + 1)
-            self.writes.append(dict(data=data, keep=keep, store=store, row=start, wait_jobs=wait_jobs, gap=gap))
+                    settled = max(settled, self.last_reader[key] + 1)
+            self.writes.append(dict(data=data, keep=keep, store=store, row=start, wait_jobs=settled, gap=gap))
 
     def fill(self, fiber, operand, skip_chance=0.0):
         self.write_rows(STORE_FINE_A if operand == 0 else STORE_FINE_B, fiber.rows, skip_chance)
         self.write_rows(STORE_SUM_A if operand == 0 else STORE_SUM_B, fiber.entries, skip_chance)
 
-    def job(self, desc, sustained=False, gap=0, wait_jobs=0, after_job=None, bound=False):
+    def job(self, desc, sustained=False, gap=0, wait_jobs=0, after_job=None, bound=False,
+            bound_latency=BOUND_LATENCY):
         desc.lane = self.lane
         result = self.model.lanes[self.lane].run(desc)
         index = len(self.jobs)
@@ -403,11 +404,16 @@ class LaneCase:
                               rec_count=len(result.records), retired_a=result.retired_a,
                               retired_b=result.retired_b, sustained=int(sustained), gap=gap,
                               wait_jobs=wait_jobs, after_job=0 if after_job is None else after_job + 1,
-                              bound=2 * (result.fine_steps + result.skip_steps) + BOUND_LATENCY if bound else 0))
+                              bound=2 * (result.fine_steps + result.skip_steps) + bound_latency if bound else 0))
         self.records.extend(record.encode() for record in result.records)
         for read in result.reads:
             self.last_reader[read] = index
         return index
+
+    def end_before_write(self, jobs):
+        """The jobs must end before the last write so far is sent."""
+        for index in jobs:
+            self.jobs[index]["end_before"] = len(self.writes)
 
     def write(self, root):
         meta = [0] * META_WORDS
@@ -1461,6 +1467,53 @@ def build_lane_random(root, name, seed, dense):
     case.write(root)
 
 
+def build_lane_stream(root):
+    """Jobs while a long stream of beats goes to the lane, at rows they do not read."""
+    case = LaneCase("lane_stream", 141, 3)
+    rng = case.rng
+    blocks_a, blocks_b = paired_blocks(rng, 4, 2, 12, overlap=0.5)
+    case.fill(Fiber(blocks_a, 0, 0).place(rng), 0)
+    case.fill(Fiber(blocks_b, 0, 40).place(rng), 1)
+
+    # The beats go back to back, so the stream writes a row in every cycle in
+    # which the buffer does not yield. The jobs start once the lead beats are
+    # written. The first runs alone, within the no-fill bound plus four turns
+    # of its slot (eight cycles) for each of its reads of the streamed store,
+    # and seven more then keep both slots and the job queue busy.
+    wait = 4 * 2
+
+    # Summary B entries 100 to 251 twice, then fine A rows 100 to 227 three
+    # times. The fine stream starts once the summary jobs have ended, so that
+    # each stream meets its own jobs.
+    for store, rows, passes in ((STORE_SUM_B, 152, 2), (STORE_FINE_A, 128, 3)):
+        if store == STORE_SUM_B:
+            stream = [make_entry(rng.randrange(1024), rng.randrange(ROWS), rng.randint(1, 64))
+                      for _ in range(passes * rows)]
+            lead = 16
+        else:
+            stream = [make_row([rng.getrandbits(16) for _ in range(ROW_COORDS)]) for _ in range(passes * rows)]
+            lead = 4
+        order = [100 + number % rows for number in range(passes * rows)]
+        case.write_rows(store, dict(zip(order[:lead], stream[:lead])), wait_jobs=len(case.jobs))
+
+        tag = 0x80 if store == STORE_SUM_B else 0xC0
+        desc = Descriptor(0, 0, tag, 0, 4, 0, 4)
+        run = case.model.lanes[case.lane].run(desc)
+        reads = run.coarse_steps if store == STORE_SUM_B else run.fine_steps
+        jobs = [case.job(desc, bound=True, bound_latency=BOUND_LATENCY + wait * reads)]
+        for number in range(1, 8):
+            desc = Descriptor(0, number % PORTS, tag + number, 0, 4, 0, 4)
+            jobs.append(case.job(desc, wait_jobs=jobs[0] + 1))
+
+        # Rest of the first pass, then the others
+        edges = [lead] + list(range(rows, passes * rows + 1, rows))
+        for first, last in zip(edges, edges[1:]):
+            case.write_rows(store, dict(zip(order[first:last], stream[first:last])))
+        case.end_before_write(jobs)
+    case.cycle_limit = 4000
+    case.write(root)
+
+
 def build_throughput_gaps(root, jobs_per_round=8, idle=1):
     """Sustained jobs held back so that every lane idles for idle cycles a round.
 
@@ -1530,6 +1583,7 @@ def main():
     build_lane_workload(root)
     build_lane_random(root, "lane_random", 121, dense=False)
     build_lane_random(root, "lane_dense", 131, dense=True)
+    build_lane_stream(root)
 
 
 if __name__ == "__main__":

@@ -99,4 +99,4 @@ reason = "bits 127:110 of a result beat are zero by the interface specification"
 [[extra_bench]]
 top      = "sxi_lane_tb"
 files    = ["tb/sxi_lane_tb.sv"]
-plusargs = ["+test=lane_workload", "+test=lane_random", "+test=lane_dense"]
+plusargs = ["+test=lane_workload", "+test=lane_random", "+test=lane_dense", "+test=lane_stream"]

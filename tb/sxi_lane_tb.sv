@@ -38,18 +38,19 @@ module sxi_lane_tb;
   localparam int W_GAP       = 304;
 
   // Job entry
-  localparam int JOB_BITS    = 200;
-  localparam int J_JOB       = 0;
-  localparam int J_WAIT_WR   = 48;
-  localparam int J_WAIT_JOBS = 64;
-  localparam int J_REC_START = 80;
-  localparam int J_REC_COUNT = 104;
-  localparam int J_RETIRED_A = 120;
-  localparam int J_RETIRED_B = 136;
-  localparam int J_SUSTAINED = 152;
-  localparam int J_GAP       = 160;
-  localparam int J_AFTER_JOB = 168;
-  localparam int J_BOUND     = 184;
+  localparam int JOB_BITS     = 216;
+  localparam int J_JOB        = 0;
+  localparam int J_WAIT_WR    = 48;
+  localparam int J_WAIT_JOBS  = 64;
+  localparam int J_REC_START  = 80;
+  localparam int J_REC_COUNT  = 104;
+  localparam int J_RETIRED_A  = 120;
+  localparam int J_RETIRED_B  = 136;
+  localparam int J_SUSTAINED  = 152;
+  localparam int J_GAP        = 160;
+  localparam int J_AFTER_JOB  = 168;
+  localparam int J_BOUND      = 184;
+  localparam int J_END_BEFORE = 200;
 
   // Job data fields (desc_data[46:3])
   localparam int JD_PORT     = 0;
@@ -144,6 +145,7 @@ module sxi_lane_tb;
   longint job_sent    [MAX_JOBS];
   int     job_next    [MAX_JOBS];
   int     owner       [256];
+  longint write_sent  [MAX_WRITES];
 
   longint cycle        = 0;
   int     errors       = 0;
@@ -311,6 +313,10 @@ module sxi_lane_tb;
       job_done[job] = 1'b1;
       owner[int'(beat[R_TAG +: 8])] = 0;
       jobs_open--;
+      if (job_mem[job][J_END_BEFORE +: 16] != 0 && write_ptr >= int'(job_mem[job][J_END_BEFORE +: 16])) begin
+        fail($sformatf("job %0d (tag %02h) ended after write %0d, sent in cycle %0d", job, beat[R_TAG +: 8],
+                       job_mem[job][J_END_BEFORE +: 16] - 1, write_sent[int'(job_mem[job][J_END_BEFORE +: 16]) - 1]));
+      end
       if (job_mem[job][J_BOUND +: 16] != 0 && cycle - job_sent[job] > longint'(job_mem[job][J_BOUND +: 16])) begin
         fail($sformatf("job %0d (tag %02h) took %0d cycles, bound %0d", job, beat[R_TAG +: 8], cycle - job_sent[job],
                        job_mem[job][J_BOUND +: 16]));
@@ -363,6 +369,7 @@ module sxi_lane_tb;
           wr_row    = write_entry[W_ROW +: 8];
           wr_keep   = write_entry[W_KEEP +: 8];
           wr_data   = write_entry[W_DATA +: FILL_W];
+          write_sent[write_ptr] = cycle;
           write_credit--;
           write_ptr++;
           write_since = -1;
