@@ -1062,6 +1062,14 @@ Run                     What it shows
                         ``FIGURE fill_limited_coords_per_cycle`` (section 8.2).
 ======================  ==============================================================
 
+The lane testbench (``tb/sxi_lane_tb.sv``) drives one lane with the same kind
+of stimulus. Its runs ``lane_workload``, ``lane_random`` and ``lane_dense``
+check records and the lane's own rate, and ``lane_stream`` streams summary
+beats and then fine beats to rows that eight jobs of each stream do not read.
+Every job must end before its stream's last write, and the first of each
+within its no-fill bound plus 8 cycles for each read of the streamed store
+(section 5.7).
+
 14.2 Bench figures
 ------------------
 
@@ -1194,12 +1202,11 @@ Workload run (9,435 cycles)           4 s          15 MB
 15. RTL freeze
 ==============
 
-The RTL is frozen at commit 5d599f5. Its last change before the freeze came
-from the top's first clock trees (run C4): the clock gates of the port skid
-buffers now take a registered copy of the reset, so that the pin reset of the
-ports reaches flops only. At that commit the top bench passes its 16 runs,
-coverage is at least 90% of lines and branches at both levels, and the
-mutants pass (coverage and mutants run in CI).
+The RTL is frozen at commit 38df207, at which a read held by fill writes gets
+its store within four turns (section 5.7). At that commit the top bench passes
+its 12 runs and the lane bench its 4, coverage is 100% of lines at both levels
+and at least 99% of branches, and the mutants pass (coverage and mutants run
+in CI).
 
 After the freeze, an RTL change needs a reason from a sign-off report, a
 review finding or a failing test, and is recorded in runs/ with that reason
