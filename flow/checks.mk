@@ -45,9 +45,11 @@ xcheck-lane-netlist: $(BUILD)/sxi_lane/synth.v
 # Flat timing
 # -----------------------------------------------------------------------------
 
-# Routed netlists and parasitics of both levels. The script reports a missing
-# file itself, so they are not prerequisites here.
+# Routed netlists and parasitics of both levels, timed at both corners in
+# both modes. The script reports a missing file itself, so they are not
+# prerequisites here. Its log judge is checked on made-up logs first.
 flat-timing:
+	$(FLAT_TIMING) --self-test
 	$(FLAT_TIMING)
 
 flat-timing-estimate: $(BUILD)/sxi_top/$(CHECK_STAGE).odb $(BUILD)/sxi_lane/$(CHECK_STAGE).odb
