@@ -1122,8 +1122,9 @@ Check                                  Covers
 ``signoff run`` at each level          timing in both modes at both corners, gate
                                        simulation from all ones, equivalence, crossings,
                                        power and IR drop, DRC and LVS
-Flat timing script                     setup and hold across the hierarchy, insertion
-                                       delay, skew, slew and capacitance
+Flat timing script                     setup and hold across the hierarchy in both
+                                       modes, insertion delay, skew, slew and
+                                       capacitance
 Scan shift simulation                  all chains of both levels
 Four-state Icarus run                  no control output unknown after reset
 Utilization and floorplan script (CI)  utilization, keep-outs, pin sides, macro
@@ -1151,6 +1152,30 @@ lane inputs with up to 11.2 ps of hold at FF and 37.3 ps of setup at SS
 (run S17, ``runs/s17_s18_views.rst``). The early view, from the lane's
 global route, is timed again in the same way, so that the top's placement,
 tree and global route judge the lane inputs as its ECO and sign-off do.
+
+Flat timing runs one ``sta`` session for each corner and mode, with the
+routed netlists of both levels and the parasitics of the corner, the
+lanes' read after the top's. The sessions check the following.
+
+======  =======  ==============  =========================================
+Corner  Mode     Slack           Other checks
+======  =======  ==============  =========================================
+SS      func     setup and hold  slew, capacitance, insertion delay, skew
+FF      func     hold            slew, capacitance, insertion delay, skew
+SS      shift    setup and hold  slew and capacitance
+FF      shift    hold            slew and capacitance
+======  =======  ==============  =========================================
+
+The ``scan_en`` paths into the lanes and the paths that ``test_mode``
+selects are timed only in ``shift``, because ``func`` holds both pins by
+case analysis. Insertion delay and skew are judged in ``func`` only. Their
+limits serve the balance with the PE clusters at 900 MHz, and ``shift``
+runs the same trees at 100 MHz, where skew shows in the hold slack. The
+script fails when a session misses a limit, stops, lacks an input file or
+leaves out a figure that its log must give. On the placement estimate of
+run S21 a session took 76 to 99 s with ideal clocks and 255 to 290 s with
+propagated clocks, most of the difference being the clock arrivals that
+set the port budgets.
 
 The constraints take their port budgets from procedures that the sign-off
 tool installs, which a chip team may not have. ``make views`` therefore
