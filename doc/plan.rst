@@ -1172,10 +1172,7 @@ case analysis. Insertion delay and skew are judged in ``func`` only. Their
 limits serve the balance with the PE clusters at 900 MHz, and ``shift``
 runs the same trees at 100 MHz, where skew shows in the hold slack. The
 script fails when a session misses a limit, stops, lacks an input file or
-leaves out a figure that its log must give. On the placement estimate of
-run S21 a session took 76 to 99 s with ideal clocks and 255 to 290 s with
-propagated clocks, most of the difference being the clock arrivals that
-set the port budgets.
+leaves out a figure that its log must give.
 
 The constraints take their port budgets from procedures that the sign-off
 tool installs, which a chip team may not have. ``make views`` therefore

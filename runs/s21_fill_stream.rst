@@ -1,0 +1,95 @@
+===========================================================================
+S21: fill writes that starved the coarse stage, and both levels laid again
+===========================================================================
+
+1. Cause
+========
+
+The lane's write buffer wrote one row of its head beat in every cycle, ahead
+of every store read, and the coarse stage stalled whenever either summary
+store was written (``stall = sum_write_busy | ~room``). A summary beat takes
+eight write cycles and the next beat of a stream reaches the two-entry
+buffer before the current one ends, so a stream of summary beats kept a
+summary store written in every cycle. The coarse stage then made no step
+until the stream ended, and through the dispatcher's order the jobs of the
+other lanes waited behind the lane's full job queue. A job whose operands
+were all written before its descriptor was held by beats accepted after it,
+which the interface specification (section 4) does not allow.
+
+On the RTL before the fix (6e060ef) the new top case fails as follows::
+
+    BENCH FAIL cycle 5538: job 16 (lane 3 tag 80) ended after fill beat 580, accepted in cycle 5471
+    BENCH FAIL cycle 5538: job 16 (lane 3 tag 80) took 2346 cycles, bound 114
+
+and the new lane case (``lane_stream``) with 18 errors, its first summary
+job taking 304 cycles and its first fine job 395.
+
+2. Fix
+======
+
+The coarse stage flags a step or take that only a summary write holds
+(``sum_read_wait``), and the lane flags a fine read that a fine write holds
+(``fine_read_wait``). A held read comes back at its slot's next turn, two
+cycles later. The write buffer counts the reads held since its last free
+turn, and from the fourth on it writes nothing in the turn in which the held
+read comes back. A read therefore waits at most four turns (eight cycles)
+behind writes, however long the stream (specification, section 5.7).
+
+Four forms were tried on the bench before the last one was laid out:
+
+========  ==============================================  ==========================
+Commit    Rule                                            Result
+========  ==============================================  ==========================
+4cf6424   skip the write in the cycle after a held read   a lone job in one slot is
+                                                          held at every turn, since
+                                                          the free cycle falls in
+                                                          the other slot's turn
+79e4973   skip the write two cycles after a held read     lane_workload 7.890 over
+                                                          584 cycles: the second
+                                                          region's fill runs on into
+                                                          the measured window
+dda90d0   from the fourth held read, counted since the    a one-cycle gap after every
+          last cycle without a write                      beat of five rows clears the
+                                                          count in the other slot's
+                                                          turn, so one slot can still
+                                                          be held for the whole stream
+38df207   from the fourth held read, counted since the    every run passes
+          last free turn that the buffer gave
+========  ==============================================  ==========================
+
+The bench figures at 38df207:
+
+===============================  =======  =======
+Figure                           Before   After
+===============================  =======  =======
+First match (cycles)             10       10
+Sustained rate, workload         8.000    8.000
+Lane testbench, lane_workload    8.000    8.000 (576 cycles)
+Fill-limited rate, fillrate      0.747    0.731
+===============================  =======  =======
+
+The fill-limited rate falls because summary writes now give way to coarse
+steps that wait behind them in that workload.
+
+3. Tests
+========
+
+The top bench's fillorder run gained long streams of summary beats and of
+fine beats to lane 3, at rows that its jobs do not read, with 12 jobs for
+lane 3 and 14 for the other lanes behind them. Every job must end before the
+stream's last beat is accepted, and the first within a bound derived in the
+generator (114 cycles under the summary stream, 101 under the fine stream).
+On 38df207 the first job took 84 and 51 cycles. The lane bench gained
+``lane_stream`` (bound 60 and 76 cycles, measured 42 and 65).
+
+A fine stream never held a job for long, even before the fix, because a lane
+takes at most two fine beats (four rows) per credit round trip of ``c + 6``
+cycles, and the free cycles of each round trip fall in both slots' turns. The
+fine part of both cases covers the fine path but does not fail on the old RTL.
+
+The mutant check passes at both levels on 38df207. Its draw at the top left
+three survivors in the new logic, each in one lane instance that the streams
+to lane 3 do not reach (``u_lane6`` coarse take flag, ``u_lane5`` fine read
+flag, ``u_lane0`` count bit). The lane's draw left survivor 110 (the count's
+reset inverted), which the top's fillorder run catches and ``lane_stream``
+catches on its own.
