@@ -834,6 +834,74 @@ def fill_streams(case):
     case.check_counters()
 
 
+def summary_rotation(case):
+    """Jobs on every lane while one-beat summary packets take the port in turn."""
+    rng = case.rng
+
+    # Packets for the eight lanes in turn, eight entries each, to summary A
+    # and B entries 100 to 251, which the jobs do not read. A lane gets a
+    # beat every eight cycles and writes it in the next eight, so every
+    # lane's summary stores are written in every cycle while the port runs
+    # at its rate.
+    sent = 0
+
+    def rounds(count):
+        nonlocal sent
+        for _ in range(count):
+            store = STORE_SUM_A if sent % 2 == 0 else STORE_SUM_B
+            start = 100 + 8 * (sent // 2 % 19)
+            for lane in range(LANES):
+                case.packet(lane, store, start,
+                            [make_entry(rng.randrange(1024), rng.randrange(ROWS), rng.randint(1, 64))
+                             for _ in range(8)])
+            sent += 1
+
+    # Bound of a job that meets the rotation, derived as in fill_streams. The
+    # dispatcher holds the job for at most six beats of its lane, eight rows
+    # each. Only three of them can be pending in the rotation, two in the
+    # write buffer and one among the four in the distributor, so the other
+    # three cover the turns that the writes give to held reads of the other
+    # slot. Each summary read of the job waits at most four turns of its slot
+    # (eight cycles) behind writes.
+    pending = 6
+    drain = 8 * pending
+    wait = 4 * 2
+    margin = 8
+
+    def job(desc, wait_jobs=0):
+        run = case.model.lanes[desc.lane].run(desc)
+        return case.job(desc, bound=True, wait_jobs=wait_jobs,
+                        bound_latency=BOUND_LATENCY + drain + wait * run.coarse_steps + margin)
+
+    rounds(4)
+
+    # One job at a time, each to an idle lane while the other lanes have no
+    # reads. Every other lane then keeps its beats on time and the port runs
+    # without a gap, so the held take of the idle slot is the only reason
+    # for a turn without a write in the job's lane.
+    jobs = []
+    for lane in range(LANES):
+        jobs.append(job(Descriptor(lane, lane % PORTS, 0x10 + lane, 0, 4, 0, 4),
+                        wait_jobs=jobs[-1] + 1 if jobs else 0))
+
+    # Then two jobs for every lane, one in each slot
+    alone = len(jobs)
+    for lane in range(LANES):
+        for number in range(2):
+            jobs.append(job(Descriptor(lane, (lane + number + 1) % PORTS, 0x20 + 2 * lane + number, 0, 4, 0, 4),
+                            wait_jobs=jobs[alone - 1] + 1))
+
+    # The rotation outlasts the bounds. The lone jobs follow one another a
+    # cycle after each end, and each later descriptor is taken at most a
+    # drain and a cycle after the one before it.
+    bounds = [case.descs[index]["bound"] for index in jobs]
+    cycles = (sum(bound + 1 for bound in bounds[:alone]) + (len(jobs) - alone - 1) * (drain + 1)
+              + max(bounds[alone:]))
+    rounds(-(-cycles // LANES))
+    case.end_before_fill(jobs)
+    case.check_counters()
+
+
 def build_fillorder(root):
     case = Case("fillorder", 31)
     rng = case.rng
@@ -893,6 +961,7 @@ def build_fillorder(root):
                  tight=not same)
     case.check_counters()
     fill_streams(case)
+    summary_rotation(case)
 
     case.same_cycle_pairs = sum(1 for scenario in scenarios if scenario[3])
     case.cycle_limit = 16000
