@@ -1032,10 +1032,13 @@ Run                     What it shows
                         a beat for another lane that has no write credit. The jobs
                         must see those beats. Then long streams of summary beats and
                         of fine beats to lane 3, at rows that its jobs do not read,
-                        with 12 jobs for lane 3 and 14 for other lanes behind them.
-                        Every job must end before its stream's last beat is
-                        accepted, and lane 3's first job within the bound that the
-                        generator derives from section 5.7.
+                        with 12 jobs for lane 3 and 14 for other lanes behind them,
+                        and a rotation of one-beat summary packets over all eight
+                        lanes at the port rate, with a lone job to each idle lane
+                        and then two jobs per lane. Every job must end before its
+                        stream's last beat is accepted, and the jobs that the
+                        generator bounds within a bound that it derives from
+                        section 5.7.
 ``test=backpressure``   Identical rows (eight matches per step) with the result port
                         held not ready and then released. All records must arrive.
 ``test=portstall``      Port 0 held not ready while each lane runs one job for port 0
