@@ -76,20 +76,34 @@ steps that wait behind them in that workload.
 
 The top bench's fillorder run gained long streams of summary beats and of
 fine beats to lane 3, at rows that its jobs do not read, with 12 jobs for
-lane 3 and 14 for the other lanes behind them. Every job must end before the
-stream's last beat is accepted, and the first within a bound derived in the
-generator (114 cycles under the summary stream, 101 under the fine stream).
-On 38df207 the first job took 84 and 51 cycles. The lane bench gained
-``lane_stream`` (bound 60 and 76 cycles, measured 42 and 65).
+lane 3 and 14 for the other lanes behind them, and then a rotation of
+one-beat summary packets over all eight lanes at the port rate (1,824 beats
+over 1,863 cycles), with a lone job to each idle lane and then two jobs per
+lane. Every job must end before its stream's last beat is accepted, and the
+bounded ones within a bound derived in the generator (114 cycles for lane
+3's first job under the summary stream, 101 under the fine stream, 112 to
+120 in the rotation). On 38df207 lane 3's first jobs took 84 and 51 cycles,
+and the rotation's jobs 43 to 68. The lane bench gained ``lane_stream``
+(bounds 60 and 76 cycles, measured 42 and 65). On 6e060ef the rotation alone
+fails with::
+
+    BENCH FAIL cycle 6360: job 16 (lane 0 tag 10) ended after fill beat 2100, accepted in cycle 6331
 
 A fine stream never held a job for long, even before the fix, because a lane
 takes at most two fine beats (four rows) per credit round trip of ``c + 6``
 cycles, and the free cycles of each round trip fall in both slots' turns. The
-fine part of both cases covers the fine path but does not fail on the old RTL.
+fine parts of both cases cover the fine path but do not fail on the old RTL.
 
-The mutant check passes at both levels on 38df207. Its draw at the top left
-three survivors in the new logic, each in one lane instance that the streams
-to lane 3 do not reach (``u_lane6`` coarse take flag, ``u_lane5`` fine read
-flag, ``u_lane0`` count bit). The lane's draw left survivor 110 (the count's
-reset inverted), which the top's fillorder run catches and ``lane_stream``
-catches on its own.
+The mutant check passes at both levels. On 38df207 with the first lane 3
+streams, the top's draw left three survivors in the new logic, each in a lane
+that those streams do not reach: the idle slot's take flag in ``u_lane6``
+(98), the fine read flag in ``u_lane5`` (99) and bit 1 of the count in
+``u_lane0`` (9). The rotation catches 98 in every lane. Survivor 99 leaves
+fine reads bounded by the credit round trip above (no fine read waited more
+than two turns with it, in a scratch run with monitors), and survivor 9 makes
+the buffer yield from the second held read, so reads wait less. Neither can
+change what a port carries, only the cycle of some beats, and the bench's
+checks are upper bounds, so both stay as survivors. Survivor 110 of the
+lane's draw (the count's reset inverted) is now caught, by the top's
+fillorder run and by ``lane_stream`` on its own. The earlier survivors are
+unchanged (README, open items).
