@@ -84,6 +84,10 @@ T1    b5257c3   sxi_top   clock tree       -24.4      -51.9     -5.3     n/a    
 T2    b5257c3   sxi_top   clock tree       n/a        n/a       n/a      n/a         n/a     FMA and AVX2 masked: equal to T1 through mirroring
 S20   896f528   sxi_lane  global route     +0.5       0         +5.0     0           n/a     no mirroring; 391,363 um; stopped in route
 S20   896f528   sxi_top   clock tree       -111.8     -309.6    -5.1     n/a         n/a     no mirroring; lanes at 464.8 ps; stopped
+S21   38df207   sxi_lane  final, GDS       +2.7       0         +4.2     0           0       34,332 cells; fill-stream fix; signoff PASS with --record
+S21   38df207   sxi_top   global route     -16.5      -16.5     +5.3     0           n/a     one endpoint, res1_data[60]_reg
+S21   38df207   sxi_top   detailed route   n/a        n/a       n/a      0           7       7 left after pass 30 of 30, in the spine
+S21   38df207   sxi_top   ECO              +3.3       0         +1.7     0           n/a     38 swaps before routing; run under way
 ====  ========  ========  ===============  =========  ========  =======  ==========  ======  =========================
 
 \* Run S16 was made on a commit that did not land; its scripts are those
@@ -188,6 +192,10 @@ with its hold miss (s17_s18_views.rst).
   top's tree stage that traced the runs' different figures to
   ``optimize_mirroring``, the top grid's M5 straps kept clear of the
   lanes' side edges, and run S20 without mirroring, as far as it went.
+- s21_fill_stream.rst: the write buffer's writes that starved the coarse
+  stage, the forms of the fix tried on the bench, the new fill-stream tests
+  and their mutants, and run S21 on the fix as far as it went;
+  s21_signoff_lane.txt is the lane's excerpt.
 
 The excerpts from S12 on are written by ``scripts/excerpt.py`` from the
 run's console output; the earlier ones kept the same lines. In all of them

@@ -107,3 +107,50 @@ checks are upper bounds, so both stay as survivors. Survivor 110 of the
 lane's draw (the count's reset inverted) is now caught, by the top's
 fillorder run and by ``lane_stream`` on its own. The earlier survivors are
 unchanged (README, open items).
+
+4. Run S21
+==========
+
+S21 ran ``make -j2 signoff THREADS=4 ROUTE_THREADS=8 RUN=S21`` from an empty
+build folder on 38df207, in a clean clone of its own. Two earlier starts on
+4cf6424 and 79e4973 were stopped in the lane's first stages when those forms
+were found wanting (section 2). The checkout was moved to 4955f7e during the
+lane's ECO; the commits between change the benches, the flat timing script,
+the documents and the pending list, and no stage's inputs.
+
+=========================  =================================================
+Stage                      Figures
+=========================  =================================================
+Lane placement             setup +2.8 ps, hold +13.4 ps
+Lane tree                  setup +1.9 ps, hold +5.1 ps
+Lane global route          setup +0.3 ps, hold +5.0 ps, 391,922 um
+Lane detailed route        13,096, 2,007, 1,390, 52, 8, 8 and 0 violations
+                           after passes 1 to 7
+Lane ECO                   53 threshold swaps, 12 cells new or resized, 22
+                           nets routed clean in the first session
+Lane final                 setup +2.7 ps, hold +4.9 ps; registers 215.7 to
+                           273.6 ps at SS, skew 57.9 ps
+Lane sign-off              record alone failed (fill-limited rate 0.731
+                           against the recorded 0.747); with ``--record``
+                           SIGNOFF PASS, 28 checks, setup +2.707 ps, hold
+                           +4.206 ps, wire 319,982 um
+Top placement              setup +14.8 ps, hold +13.3 ps
+Top tree                   registers 473.9 to 529.4 ps at SS, skew 55.6 ps;
+                           setup +13.3 ps, hold +4.7 ps after repair
+Top global route           setup -16.5 ps at one endpoint
+                           (``res1_data[60]_reg``), hold +5.3 ps, no overflow
+Top detailed route         37,559, 10,934, 9,682 and 2,061 violations after
+                           passes 1 to 4, 106 after pass 15, 7 left after the
+                           30th and last pass allowed
+Top ECO                    before: setup +3.3 ps, hold -7.6 ps on the
+                           route's extraction; 38 threshold swaps gave
+                           setup +3.3 ps, hold +1.7 ps
+=========================  =================================================
+
+The lane's sign-off first ran without ``../shared/lock`` beside the clone,
+so its lock check read N/A; the ``--record`` run had it and passed it.
+
+The top's route left its last violations in one patch of the spine, between
+x = 412 and 419 um and y = 140 and 158 um, on M2 to M5 (shorts, end-of-line
+keep-outs and metal spacing), away from the lanes' edges. The ECO routes the
+signal nets at those markers again (``flow/lib/eco.tcl``).

@@ -24,22 +24,22 @@ figure and the run that measured it (runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `core_clk` setup, lane, SS with OCV | 1.111 ns, slack >= 0 | +2.6 ps routed and extracted (sign-off) | S6 to S19 |
-| `core_clk` setup, top, SS with OCV | 1.111 ns, slack >= 0 | +4.4 ps in sign-off and flat timing | S18 |
-| Hold at SS and FF | slack >= 0 | lane +1.5 ps at FF in both modes; top -4.6 ps at FF in both modes at one endpoint (sign-off and flat timing) | S18 |
-| First match, descriptor to record | at most 10 cycles | 10 | bench, workload; gate-level workload on S19's final netlists |
-| Throughput per lane | 8 coordinates per operand per cycle | 8.000, counted inside its window | bench, workload (B2); gate-level workload on S19's final netlists |
-| Cells per lane (estimate 26,000) | synthesis at most 78,000 | 31,675 (34,608 routed) | R3, S6 |
-| Cells at the top (estimate 16,000) | synthesis at most 48,000 | 29,587 (41,024 routed) | S18 |
+| `core_clk` setup, lane, SS with OCV | 1.111 ns, slack >= 0 | +2.7 ps routed and extracted (sign-off) | S21 |
+| `core_clk` setup, top, SS with OCV | 1.111 ns, slack >= 0 | +1.5 ps in sign-off and flat timing | S19 |
+| Hold at SS and FF | slack >= 0 | lane +4.2 ps in both modes (S21); top -2.8 ps at FF, -1.2 ps at SS and -0.1 ps at TT in both modes at one endpoint (sign-off), -2.8 ps at FF in flat timing, which timed only `func` then (S19) | S21, S19 |
+| First match, descriptor to record | at most 10 cycles | 10 | bench, workload (S21's RTL); gate-level workload on S19's final netlists |
+| Throughput per lane | 8 coordinates per operand per cycle | 8.000, counted inside its window | bench, workload (S21's RTL); gate-level workload on S19's final netlists |
+| Cells per lane (estimate 26,000) | synthesis at most 78,000 | 31,724 (34,332 routed) | S21 |
+| Cells at the top (estimate 16,000) | synthesis at most 48,000 | 29,587 (40,142 routed) | S19 |
 | Instances over both levels (estimate about 225,000) | none | 317,054 routed with the 48 macros, without tap and fill cells; 338,862 with the tap cells; 3,294,987 with fill and decap cells too | S19 |
-| SLVT share | at most 25% of cells | lane 7.0%, top 8.4% (routed) | S18 |
+| SLVT share | at most 25% of cells | lane 6.7% (S21, final cell report); top 8.2% (S19, `scripts/check_slvt.py`) | S21, S19 |
 | Lane outline, utilization | about 1.1:1, 52% | 139.3 x 126.6 um, 53.3% routed | S3 |
 | Top outline | about 2:1, channels at most 12 um | 590.3 x 303.5 um, channels 11.0 um | R3 |
-| Insertion delay | 600 ps | 520.6 ps at most at SS (flat timing) | S18 |
-| Skew | 100 ps | over the flops 89.9 ps at SS, 70.3 ps at FF (108.5 ps at SS with the SRAM clock pins) | S18 |
-| Static IR drop | 1.25% per level | lane 0.32% (sign-off figure); top 1.03% | S18 |
+| Insertion delay | 600 ps | 529.8 ps at most at SS (flat timing) | S19 |
+| Skew | 100 ps | over the flops 95.4 ps at SS, 70.7 ps at FF (120.3 ps at SS with the SRAM clock pins), flat timing | S19 |
+| Static IR drop | 1.25% per level | lane 0.56% on VSS, 0.52% on VDD (S21); top 1.03% (S18) | S21, S18 |
 | Withdrawn macro | in no netlist | absent at both levels | CI, check_withdrawn |
-| Routing, DRC, LVS | clean | both levels: no router violation, LVS trace passes, DRC passes in the windows drawn | S18 |
+| Routing, DRC, LVS | clean | lane: no router violation, LVS trace and DRC in the windows drawn pass (S21); top: the same in S19 | S21, S19 |
 
 Timing figures rest on the SRAM macros' typical-only Liberty with a 10%
 derate, and are estimates.
@@ -54,78 +54,75 @@ and 9.2). Scan, the clock trees and repair add 9% in the lane and 39% at
 the top. In S19's final databases the lane holds 34,608 standard cells,
 2,416 tap cells and 276,067 fill and decap cells, and the top 40,142,
 2,480 and 747,589, beside its eight lanes; over both levels that is
-317,006 standard cells and 48 SRAM macros.
+317,006 standard cells and 48 SRAM macros. These counts are on the RTL before the
+fill-stream fix. S21's lane, on the current RTL, holds 34,332 standard
+cells, 2,416 tap cells and 276,479 fill and decap cells.
 
 ## Status
 
-**Not signed off.** The figures above come from run S18 on commit f273bcc,
-except where the table names an earlier run or the bench. The RTL is frozen
-at 5d599f5 (specification, section 15).
+**Not signed off.** The lane's figures come from run S21 on commit 38df207,
+the top's from run S19 on b5257c3, except where the table names an earlier
+run or the bench. The RTL is frozen at 38df207 (specification, section 15),
+where a read held by fill writes gets its store within four turns
+(specification, section 5.7). That change is in the lane only, so the top
+needs a layout on it; S21 is that layout, and had reached the top's ECO
+when these figures were taken (`runs/s21_fill_stream.rst`).
 
-Closed: the lane gives SIGNOFF PASS (S19, with the die area goal). At the top every check passes except
-slack, and setup, insertion delay, skew, slew, IR drop, SLVT share, routing,
-LVS and DRC in the windows drawn meet their targets. The bench meets the
-latency and throughput targets at both levels, with the throughput counted
-only inside its window (8.000 coordinates per operand per cycle in every
-lane, run B2; `runs/s19_window_hold.rst`).
+Closed: the lane gives SIGNOFF PASS in S21 (28 checks, with the die area
+goal and the lock; setup +2.7 ps, hold +4.2 ps). The bench meets the latency
+and throughput targets at both levels on the RTL of 38df207, and its
+fillorder and lane_stream runs show that a job finishes while a long fill
+stream to its lane goes on. In S19, on the RTL before the fix, every check of
+the top passed except slack.
 
-Open: the top misses hold by 4.6 ps at FF at one endpoint in S18, which
-stands in `signoff/pending`, so its sign-off gives SIGNOFF OPEN. Since S18
-the lane's early view carries the derate, the top repairs hold to 8 ps
-before routing, and a hold stage after the ECO puts routed delay cells on
-paths with no cell to swap. Run S19, `make -j2 signoff` from an empty build
-folder with these changes (06af461, resumed on b5257c3 with the same stage
-inputs), gave SIGNOFF PASS for the lane with the goals included; the top's
-ECO routed clean in its fifth routing session, after two ended with a
-fault at one corner of lane 2, and met setup (+1.5 ps) and hold (+2.1 ps)
-in its own session; the hold stage found nothing to mend. The top's
-figures differed between runs because `optimize_mirroring` visits cells in
-the order of memory addresses (runs T1 and T2); the flow no longer runs it
-(896f528), and the top's grid keeps its M5 straps 1 um clear of the
-lanes' side edges (4d05b06). The closing run, S20, started again from
-an empty build folder on this flow (6531cb3) and is under way.
-The history of the closing runs is in
-runs/README.rst and the run records.
+Open: the top has not been signed off on the current RTL. In S21 its route
+left 7 violations after its 30 passes, in one patch of the spine, which the
+ECO routes again; its ECO met setup (+3.3 ps) and hold (+1.7 ps) with
+threshold swaps before its routing. The top's last sign-off (S19) missed
+hold at one input path in both modes, by 2.8 ps at FF, 1.2 ps at SS and
+0.1 ps at TT, because its ECO, hold and final sessions judged the port
+budget on a clock without wires; they read the constraints again after the
+parasitics since fd2fade, and S21 is the first layout with it. The flow's
+hold stage puts routed delay cells on paths that have no cell to swap
+(since bf363f6). The history of the closing runs is in runs/README.rst and
+the run records.
 
 ## Open items
 
-- Hold at the top: S18 missed by 4.6 ps at one scan hop (listed in
-  `signoff/pending`). In S19 the hold stage ran on a routed top for the
-  first time and found no endpoint under its 2 ps, but the final netlist
-  reads -1.17 ps at FF on the input path from `desc_data[1]`, since the
-  ECO, hold and final sessions read the constraints before the parasitics
-  and so judged the ports' budgets from a clock without wires; they read
-  them again after the parasitics since fd2fade, which has not yet run
-  through a layout.
-- No run has yet gone from an empty build folder to sign-off on the current
-  scripts. S19's top ECO needed five routing sessions at one corner of
-  lane 2, where the grid's strap stood 48 nm from the lane; the grid
-  change that clears it (4d05b06) and the sessions' rerouting of the nets
-  around a lasting marker (5cbe1d5) have not yet run through a layout.
+- The top on the current RTL: the rest of S21 (the top's ECO routing, hold
+  stage, final database, views and sign-off, the flat timing, the
+  gate-level workload and the routed checks) did not run before these
+  figures were taken. `signoff/pending` still holds the top's S19 hold
+  items, one row for each failing item with its corner and figure.
+- Flat timing now times setup at SS and hold at SS and FF in both `func`
+  and `shift` (`scripts/flat_timing.py`), with its sessions' log judge
+  checked on made-up logs. It has run only on S21's placement estimates, not
+  yet on routed databases; S19's flat run timed `func` alone (hold -2.8 ps
+  at FF).
 - Two runs of the top on two machines with equal figures have not been
-  shown. The cause of the differences so far was traced on one machine:
-  `optimize_mirroring` mirrored one tree delay cell differently in a
-  repeat of S19's tree stage (T1), and the C library's FMA and AVX2 paths
-  changed nothing up to there (T2) (`runs/s20_repeat.rst`, section 2).
-  The flow runs no mirroring since 896f528.
-- The gate-level workload passed on S19's final netlists (10 cycles,
-  8.000), and the hand-off SDC, manifest and withdrawn-shape script ran on
-  its final databases (`runs/s20_repeat.rst`); S19's manifests name the
-  run "unnamed", since it was started without `RUN`.
+  shown. The differences so far came from `optimize_mirroring`, which the
+  flow no longer runs (896f528; `runs/s20_repeat.rst`, section 2).
 - DRC is judged in the windows that `signoff` draws (372 of the top's
   1,860, 37 of the lane's 182), not over the whole die. Another draw
   (`--seed 2`) passed on S19's lane; the top's has not been drawn again.
-- The mutant check passes at both levels, and four mutants of its draws
-  survive. Each is functionally equivalent at the ports for well-formed
-  inputs, so no test can catch it. The reasons, and the runs that reach
-  the state in which each would act, are in the mutant record (M1,
-  survivors of the current draws). In the lane they are the record FIFO's
-  reset gate term (`rtl/sxi_record_fifo.sv`, line 108, `rst_n` stuck at 1)
-  and bit 6 of the fine stage's B pointer step (`rtl/sxi_fine.sv`, line
-  545, stuck at 0). At the top they are a record FIFO bank write enable in
-  lane 7 (`rtl/sxi_record_fifo.sv`, line 104, stuck at 1) and the coarse
-  stage's context gate reset term in lane 3 (`rtl/sxi_coarse.sv`, line
-  111, stuck at 1). Sign-off's own proofs of them run out of time.
+- The mutant check passes at both levels, and six mutants of its draws
+  survive. Four are older, functionally equivalent at the ports for
+  well-formed inputs, with the reasons and runs in the mutant record (M1):
+  the record FIFO's reset gate term (`rtl/sxi_record_fifo.sv`, line 108),
+  bit 6 of the fine stage's B pointer step (`rtl/sxi_fine.sv`, line 545),
+  a record FIFO bank write enable in lane 7 (`rtl/sxi_record_fifo.sv`,
+  line 104) and the coarse stage's context gate reset term in lane 3
+  (`rtl/sxi_coarse.sv`, line 111). Two are in the write buffer's count of
+  held reads and change only the cycle of some beats: the fine read flag
+  of lane 5 (`rtl/sxi_lane.sv`, line 223), since a fine stream leaves free
+  turns in every credit round trip, and bit 1 of the count in lane 0
+  (`rtl/sxi_write_buffer.sv`, line 115), which makes reads wait less
+  (`runs/s21_fill_stream.rst`, section 3). Sign-off's own proofs of them
+  run out of time.
+- The fill-limited rate of the fillrate run fell from 0.747 to 0.731 with
+  the fix, since summary writes now give way to coarse steps that wait
+  behind them; `runs/signoff.csv` holds the new lane figure, and the top's
+  record check will read the old one until the top is recorded again.
 
 ## Use
 
