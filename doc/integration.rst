@@ -269,7 +269,7 @@ Figure                                     Measured                    Run
 =========================================  ==========================  ======
 M9 supply pin shapes                       VDD 27, VSS 28              S18
 Block power at the workload activity       258.47 mW                   S18
-Power of one lane                          31.37 mW                    S18
+Power of one lane                          31.31 mW                    S21
 Static drop, top                           1.03% VDD                   S18
 Static drop, top                           0.95% VSS                   S16
 Static drop, lane                          0.30% VDD, 0.32% VSS        S3
@@ -386,16 +386,18 @@ counts below leave out the tap and fill cells, as the SLVT script counts them.
 ==================================  =============  =========  ============  ======
 Count                               Estimate       Synthesis  Routed        Run
 ==================================  =============  =========  ============  ======
-Cells per lane                      26,000         31,675     34,608        S6
-Cells of the top's own              16,000         29,587     41,024        S18
-Cells of both levels                224,000        282,987    317,888       S18
-Instances, with the 48 SRAM macros  about 225,000  283,035    317,936       S18
-Instances, with tap and fill cells                            not measured
+Cells per lane                      26,000         31,724     34,332        S21
+Cells per lane, RTL before the fix  26,000         31,675     34,608        S19
+Cells of the top's own              16,000         29,587     40,142        S19
+Cells of both levels                224,000        282,987    317,006       S19
+Instances, with the 48 SRAM macros  about 225,000  283,035    317,054       S19
+Instances, with tap and fill cells                            3,294,987     S19
 ==================================  =============  =========  ============  ======
 
-The lane figure has stood unchanged from run S6 to run S18. The tap and fill
-cells of the current databases were not counted. The only count on record is
-run S1's lane, which held 273,029 fill cells.
+The rows of S19 were laid out on the RTL before the lane's fill-stream fix,
+and the top has not yet been laid out on the current RTL. In S19's final
+databases the lane holds 2,416 tap cells and 276,067 fill and decap cells,
+and the top 2,480 and 747,589 beside its lanes.
 
 The block is 41% over the estimate. The lane synthesizes 22% above its
 estimate because of the compare array at a width of eight coordinates, which
@@ -410,23 +412,28 @@ synthesis.
 10. Known limits and open items
 ===============================
 
-The block is not signed off. The lane gives SIGNOFF PASS, and the top gives
-SIGNOFF OPEN with one item open. The items below are open.
+The block is not signed off. The lane gives SIGNOFF PASS on the current RTL
+(run S21). The top was last signed off on the RTL before the lane's
+fill-stream fix (run S19) and gave SIGNOFF OPEN on slack alone. The items
+below are open.
 
-- The top misses hold by 4.6 ps at FF in both modes at one endpoint (run S18),
-  a scan hop between two switch buffer flops with no cell between them. The
-  ECO's routed hold round only swaps threshold flavours, and a routed delay
-  cell on the data net is not in the flow yet.
-- Run S18 began from a copy of run S17's stages up to the top's route, not
-  from an empty build folder.
-- The early lane view, which the top's placement, clock tree and routing
-  read, keeps checks without derate. The hand-off views do not include it.
-- The top's figures from the clock tree on differ between machines of the
-  same kind (runs S13, S15 and S17 against S16). The cause is not traced.
+- The top has not completed a layout and sign-off on the current RTL. Run
+  S21 had reached the top's ECO, with setup +3.3 ps and hold +1.7 ps after
+  its threshold swaps and before its routing.
+- In S19 the top missed hold at one input path (``desc_data[1]`` to the
+  dispatcher) in both modes, by 2.8 ps at FF, 1.2 ps at SS and 0.1 ps at
+  TT. The ECO, hold and final sessions now judge the port budgets on the
+  extracted tree, and the hold stage puts routed delay cells on paths that
+  have no cell to swap. Neither has yet been signed off at the top.
+- The top's figures from the clock tree on differed between machines of the
+  same kind (runs S13, S15 and S17 against S16), which was traced to the
+  order in which ``optimize_mirroring`` visits cells. The flow no longer
+  runs it, and equal figures on two machines have not been shown since.
 - DRC is judged in the windows that ``signoff`` draws (372 of the top's
   1,860, 37 of the lane's 182), not over the whole die.
-- Four mutants of the sign-off draws survive at the two levels, and no test
-  that catches them has been written.
+- Six mutants of the sign-off draws survive at the two levels. Four are
+  equivalent at the ports for well-formed inputs, and two change only the
+  cycle in which some beats leave.
 - Every timing figure on a path through an SRAM macro rests on its
   typical-only view, and the IR drop on its analysis power. Both are
   estimates.
