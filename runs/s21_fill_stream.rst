@@ -154,3 +154,25 @@ The top's route left its last violations in one patch of the spine, between
 x = 412 and 419 um and y = 140 and 158 um, on M2 to M5 (shorts, end-of-line
 keep-outs and metal spacing), away from the lanes' edges. The ECO routes the
 signal nets at those markers again (``flow/lib/eco.tcl``).
+
+The top's ECO then routed its 37 nets in sessions. The first two stopped on
+pins without an access point (DRT-1231, on the scan enable pins of
+``u_switch.g_column[2].g_port[0].u_buffer.push_data[61]_reg`` and
+``entry[169]_reg``), whose nets' wires the next session destroyed. The third
+got past pin access and held 27 violations after its passes, in the same
+patch of the spine as the route's last seven, between x = 411 and 419 um and
+y = 140 and 162 um, where that switch buffer's cells stand:
+
+::
+
+      12 violation type: Lef58EolKeepOut
+       7 violation type: Short
+       4 violation type: Metal Spacing
+       2 violation type: Lef58CutSpacingTable
+       2 violation type: Lef58SpacingEndOfLine
+
+The session was stopped there when the session time ran out. The top's hold
+stage, final database, views and sign-off, the flat timing on routed
+databases, the gate-level workload and the routed checks did not run on the
+current RTL. The patch's pin density is the lead for the next layout (the
+route's own passes never cleared it either).

@@ -89,10 +89,13 @@ the run records.
 
 ## Open items
 
-- The top on the current RTL: the rest of S21 (the top's ECO routing, hold
-  stage, final database, views and sign-off, the flat timing, the
-  gate-level workload and the routed checks) did not run before these
-  figures were taken. `signoff/pending` still holds the top's S19 hold
+- The top on the current RTL: S21's route left 7 violations after its 30
+  passes and the ECO's third routing session 27, all in one patch of the
+  spine (x = 411 to 419 um, y = 140 to 162 um) around the cells of one
+  switch buffer, `u_switch.g_column[2].g_port[0].u_buffer`. S21 stopped
+  there, so the top's hold stage, final database, views and sign-off, the
+  flat timing, the gate-level workload and the routed checks did not run
+  on the current RTL. `signoff/pending` still holds the top's S19 hold
   items, one row for each failing item with its corner and figure.
 - Flat timing now times setup at SS and hold at SS and FF in both `func`
   and `shift` (`scripts/flat_timing.py`), with its sessions' log judge
