@@ -147,8 +147,9 @@ Top ECO                    before: setup +3.3 ps, hold -7.6 ps on the
                            setup +3.3 ps, hold +1.7 ps
 =========================  =================================================
 
-The lane's sign-off first ran without ``../shared/lock`` beside the clone,
-so its lock check read N/A; the ``--record`` run had it and passed it.
+The lane's sign-off first ran in a clone that had no copy of the locked
+limits beside it to compare with, so its lock check read N/A; the
+``--record`` run had it and passed the lock check.
 
 The top's route left its last violations in one patch of the spine, between
 x = 412 and 419 um and y = 140 and 158 um, on M2 to M5 (shorts, end-of-line
