@@ -87,7 +87,7 @@ S20   896f528   sxi_top   clock tree       -111.8     -309.6    -5.1     n/a    
 S21   38df207   sxi_lane  final, GDS       +2.7       0         +4.2     0           0       34,332 cells; fill-stream fix; signoff PASS with --record
 S21   38df207   sxi_top   global route     -16.5      -16.5     +5.3     0           n/a     one endpoint, res1_data[60]_reg
 S21   38df207   sxi_top   detailed route   n/a        n/a       n/a      0           7       7 left after pass 30 of 30, in the spine
-S21   38df207   sxi_top   ECO              +3.3       0         +1.7     0           27      38 swaps; session 3 held 27 in the spine; stopped
+S21   38df207   sxi_top   ECO              +3.3       0         +1.7     0           2       38 swaps; 2 left after session 3; stopped in 4
 ====  ========  ========  ===============  =========  ========  =======  ==========  ======  =========================
 
 \* Run S16 was made on a commit that did not land; its scripts are those

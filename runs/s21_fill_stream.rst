@@ -160,9 +160,10 @@ The top's ECO then routed its 37 nets in sessions. The first two stopped on
 pins without an access point (DRT-1231, on the scan enable pins of
 ``u_switch.g_column[2].g_port[0].u_buffer.push_data[61]_reg`` and
 ``entry[169]_reg``), whose nets' wires the next session destroyed. The third
-got past pin access and held 27 violations after its passes, in the same
-patch of the spine as the route's last seven, between x = 411 and 419 um and
-y = 140 and 162 um, where that switch buffer's cells stand:
+got past pin access, held 27 violations through several of its passes in the
+same patch of the spine as the route's last seven, between x = 411 and 419
+um and y = 140 and 162 um, where that switch buffer's cells stand, and ended
+with 2. The markers of its eleventh pass:
 
 ::
 
@@ -172,7 +173,8 @@ y = 140 and 162 um, where that switch buffer's cells stand:
        2 violation type: Lef58CutSpacingTable
        2 violation type: Lef58SpacingEndOfLine
 
-The session was stopped there when the session time ran out. The top's hold
+The fourth session, rerouting the 4 nets at those 2 markers, read 1,828
+violations after its first pass when S21 was stopped. The top's hold
 stage, final database, views and sign-off, the flat timing on routed
 databases, the gate-level workload and the routed checks did not run on the
 current RTL. The patch's pin density is the lead for the next layout (the

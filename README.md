@@ -90,10 +90,11 @@ the run records.
 ## Open items
 
 - The top on the current RTL: S21's route left 7 violations after its 30
-  passes and the ECO's third routing session 27, all in one patch of the
-  spine (x = 411 to 419 um, y = 140 to 162 um) around the cells of one
-  switch buffer, `u_switch.g_column[2].g_port[0].u_buffer`. S21 stopped
-  there, so the top's hold stage, final database, views and sign-off, the
+  passes and the ECO's third routing session 2 (27 in its middle passes),
+  all in one patch of the spine (x = 411 to 419 um, y = 140 to 162 um)
+  around the cells of one switch buffer,
+  `u_switch.g_column[2].g_port[0].u_buffer`. S21 was stopped in the
+  fourth session, so the top's hold stage, final database, views and sign-off, the
   flat timing, the gate-level workload and the routed checks did not run
   on the current RTL. `signoff/pending` still holds the top's S19 hold
   items, one row for each failing item with its corner and figure.
