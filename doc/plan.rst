@@ -1038,7 +1038,13 @@ Run                     What it shows
                         and then two jobs per lane. Every job must end before its
                         stream's last beat is accepted, and the jobs that the
                         generator bounds within a bound that it derives from
-                        section 5.7.
+                        section 5.7. Last, on each lane, a job of 31 skipping coarse
+                        steps meets a summary stream three times. The first, behind
+                        the stream, must take at least 10 cycles per step after its
+                        first. In the others a fine beat opens the stream, and in
+                        the third two fine jobs step as it is written, so the third
+                        must end exactly 4 cycles sooner than the second, because
+                        their two held reads count toward the fourth.
 ``test=backpressure``   Identical rows (eight matches per step) with the result port
                         held not ready and then released. All records must arrive.
 ``test=portstall``      Port 0 held not ready while each lane runs one job for port 0

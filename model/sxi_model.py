@@ -405,6 +405,21 @@ class Intersector:
 
 
 # -----------------------------------------------------------------------------
+# Reads held by fill writes
+# -----------------------------------------------------------------------------
+
+HELD_LIMIT = 4
+
+
+def held_turns(count):
+    """Turns that a read waits behind a fill write in every cycle, when count
+    held reads are counted already. Summary and fine reads count alike, and the
+    buffer writes nothing in the turn in which the fourth held read comes back.
+    """
+    return max(1, HELD_LIMIT - count)
+
+
+# -----------------------------------------------------------------------------
 # Result beats of one job, packed two records a beat
 # -----------------------------------------------------------------------------
 
@@ -436,6 +451,9 @@ def self_check():
     # Value indices count from the job's first entry
     pair = fine_pair([5, 9, 12], [1, 9, 12, 40], 10, 20)
     assert [(r.coord, r.a_index, r.b_index) for r in pair.records] == [(9, 11, 21), (12, 12, 22)]
+
+    # A read waits four turns from an empty count, and fewer after fine holds
+    assert [held_turns(count) for count in range(6)] == [4, 3, 2, 1, 1, 1]
 
     # A job with no match still ends with one last beat
     assert pack_beats([], 0x12, 3) == [make_beat([], 0x12, True, 3)]

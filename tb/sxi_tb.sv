@@ -38,7 +38,7 @@ module sxi_tb;
   localparam logic [31:0] FIGURE_FILL_RATE   = 32'h4;
 
   // Fill entry
-  localparam int FILL_BITS      = 368;
+  localparam int FILL_BITS      = 384;
   localparam int F_DATA         = 0;
   localparam int F_KEEP         = 256;
   localparam int F_DEST         = 288;
@@ -50,9 +50,10 @@ module sxi_tb;
   localparam int F_WAIT_REG     = 336;
   localparam int F_WAIT_CTL     = 352;
   localparam int F_PHASE        = 360;
+  localparam int F_WAIT_DESC    = 368;
 
   // Descriptor entry
-  localparam int DESC_BITS      = 256;
+  localparam int DESC_BITS      = 296;
   localparam int J_DESC         = 0;
   localparam int J_WAIT_FILL    = 64;
   localparam int J_WAIT_REG     = 80;
@@ -72,6 +73,9 @@ module sxi_tb;
   localparam int J_SUSTAINED    = 246;
   localparam int J_FILL_RATE    = 247;
   localparam int J_TIGHT        = 248;
+  localparam int J_LEAST        = 256;
+  localparam int J_REFERENCE    = 272;
+  localparam int J_SOONER       = 288;
 
   // Register entry
   localparam int REG_BITS       = 192;
@@ -269,6 +273,7 @@ module sxi_tb;
 
   job_state_t job_state   [MAX_DESCS];
   longint     job_accept  [MAX_DESCS];
+  longint     job_end     [MAX_DESCS];
   int         job_next    [MAX_DESCS];
   bit         job_matched [MAX_DESCS];
   longint     fill_accept [MAX_FILLS];
@@ -472,6 +477,7 @@ module sxi_tb;
     for (int i = 0; i < MAX_DESCS; i++) begin
       job_state[i]   = JOB_WAITING;
       job_accept[i]  = -1;
+      job_end[i]     = -1;
       job_next[i]    = 0;
       job_matched[i] = 1'b0;
     end
@@ -701,6 +707,7 @@ module sxi_tb;
     logic [FILL_BITS-1:0] entry;
     entry = fill_mem[index];
     return int'(entry[F_PHASE +: 8]) <= core_phase &&
+           desc_ptr >= int'(entry[F_WAIT_DESC +: 16]) &&
            jobs_settled >= int'(entry[F_WAIT_JOBS +: 16]) &&
            reg_done >= int'(entry[F_WAIT_REG +: 16]) &&
            ctl_done >= int'(entry[F_WAIT_CTL +: 8]);
@@ -845,9 +852,14 @@ module sxi_tb;
   task automatic finish_job(input int job);
     logic [DESC_BITS-1:0] entry;
     int lane;
+    int reference;
+    longint took;
+    longint expected;
     entry = desc_mem[job];
     lane  = int'(entry[J_DESC + D_LANE +: 3]);
+    took  = cycle - job_accept[job];
     job_state[job]  = JOB_DONE;
+    job_end[job]    = cycle;
     owner[lane][int'(entry[J_DESC + D_TAG +: 8])] = 0;
     lane_open[lane]--;
     done_count++;
@@ -860,9 +872,30 @@ module sxi_tb;
                      fill_accept[int'(entry[J_END_BEFORE +: 16]) - 1]));
     end
 
-    if (entry[J_BOUND +: 16] != 0 && cycle - job_accept[job] > longint'(entry[J_BOUND +: 16])) begin
+    if (entry[J_BOUND +: 16] != 0 && took > longint'(entry[J_BOUND +: 16])) begin
       fail($sformatf("job %0d (lane %0d tag %02h) took %0d cycles, bound %0d", job, lane,
-                     entry[J_DESC + D_TAG +: 8], cycle - job_accept[job], entry[J_BOUND +: 16]));
+                     entry[J_DESC + D_TAG +: 8], took, entry[J_BOUND +: 16]));
+    end
+
+    // Job that fill writes must hold for a given number of cycles
+    if (took < longint'(entry[J_LEAST +: 16])) begin
+      fail($sformatf("job %0d (lane %0d tag %02h) took %0d cycles, at least %0d expected", job, lane,
+                     entry[J_DESC + D_TAG +: 8], took, entry[J_LEAST +: 16]));
+    end
+
+    // Job that must end a given number of cycles sooner than an earlier one
+    reference = int'(entry[J_REFERENCE +: 16]) - 1;
+    if (reference >= 0) begin
+      if (job_end[reference] < 0) begin
+        fail($sformatf("job %0d (lane %0d tag %02h) ended before its reference job %0d", job, lane,
+                       entry[J_DESC + D_TAG +: 8], reference));
+      end else begin
+        expected = job_end[reference] - job_accept[reference] - longint'(entry[J_SOONER +: 8]);
+        if (took != expected) begin
+          fail($sformatf("job %0d (lane %0d tag %02h) took %0d cycles, expected %0d (job %0d less %0d)", job,
+                         lane, entry[J_DESC + D_TAG +: 8], took, expected, reference, entry[J_SOONER +: 8]));
+        end
+      end
     end
 
     if (entry[J_SUSTAINED]) begin
