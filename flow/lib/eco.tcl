@@ -577,7 +577,8 @@ if {$skip eq ""} {
     puts $file [list [$inst getName] $master]
   }
   close $file
-  set routed [route_in_sessions eco eco]
+  # Supply via stacks at the route's own markers go in the first session
+  set routed [route_in_sessions eco eco [supply_stack_entries $build_dir/reports/route_drc.rpt]]
   if {!$routed} {
     puts "eco: routed repair discarded, the swaps saved above stand"
   } elseif {$eco_routed_hold_margin ne ""} {

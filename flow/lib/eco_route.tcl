@@ -6,7 +6,8 @@
 # ECO_ROUTE_STAGE (eco or hold), which leaves the database to route in
 # STAGE_route_input.odb, the swaps to make again after routing in
 # reports/STAGE_swaps.txt and the nets whose wires go as well in
-# reports/STAGE_blocked_nets.txt (pins, nets or marker areas). Saves ECO_ROUTE_OUTPUT only if the route
+# reports/STAGE_blocked_nets.txt (pins, nets, marker areas or boxes whose
+# supply via stacks go). Saves ECO_ROUTE_OUTPUT only if the route
 # ends without violations, and prints "eco_route: clean" then.
 
 source [file dirname [info script]]/session.tcl
@@ -24,11 +25,52 @@ set file [open $build_dir/reports/${stage}_blocked_nets.txt]
 set entries [split [string trim [read $file]] "\n"]
 close $file
 set destroyed 0
+set stack_shapes 0
 foreach entry $entries {
   if {$entry eq ""} {
     continue
   }
   lassign $entry kind name
+  if {$kind eq "stacks"} {
+    lassign [lrange $entry 1 end] x1 y1 x2 y2
+    set x1 [$block micronsToDbu $x1]
+    set y1 [$block micronsToDbu $y1]
+    set x2 [$block micronsToDbu $x2]
+    set y2 [$block micronsToDbu $y2]
+    set shapes {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box xMin] < $x1 || [$box xMax] > $x2 || [$box yMin] < $y1 || [$box yMax] > $y2} {
+            continue
+          }
+          if {[$box isVia]} {
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+              set via [$box getBlockVia]
+            }
+            set layer [[$via getBottomLayer] getName]
+          } else {
+            set layer [[$box getTechLayer] getName]
+            if {$layer ni {M3 M4}} {
+              continue
+            }
+          }
+          if {$layer in {M2 M3 M4}} {
+            lappend shapes $box
+          }
+        }
+      }
+    }
+    foreach box $shapes {
+      odb::dbSBox_destroy $box
+    }
+    incr stack_shapes [llength $shapes]
+    continue
+  }
   if {$kind eq "area"} {
     # Every signal net whose pins span the marker's box grown by
     # area_margin (um): in the top's S19 ECO, 118 nets around the marker at
@@ -73,6 +115,7 @@ foreach entry $entries {
   }
 }
 puts "eco_route: wires of $destroyed more nets destroyed"
+puts "eco_route: $stack_shapes supply vias and pads of M2 to M5 taken out"
 
 # The first passes route the nets without wires, though over the whole
 # layout; the later ones work around their markers. Six passes left 12

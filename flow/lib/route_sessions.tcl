@@ -19,8 +19,10 @@
 # once a session routes clean, else 0.
 #
 # The sessions resolve the names in STAGE_blocked_nets.txt ("pin NAME",
-# "net NAME" or "area X1 Y1 X2 Y2", a marker's box in um) on their own
-# database, which may hold cells that the caller's does not.
+# "net NAME", "area X1 Y1 X2 Y2", a marker's box in um, or "stacks X1 Y1 X2
+# Y2", a box whose supply via stacks go) on their own database, which may
+# hold cells that the caller's does not.
+
 # Marker boxes of a router report, each as {x1 y1 x2 y2} in um
 proc marker_boxes {path} {
   set boxes {}
@@ -38,6 +40,40 @@ proc marker_boxes {path} {
   return $boxes
 }
 
+# Supply via stacks near the markers that a supply net stands in. The top's
+# route of run S21 kept a spacing fault between VSS and a signal on M3 where
+# the M5 pair at x = 413.1 um drops its stacks to the rails through a
+# cluster of about 50 switch clock gates and their BUFx12 drivers, and each
+# ECO session that routed the nets there again ended with a fault at one of
+# the next stacks of that pair or of the pair 5.4 um east (2 and 5 faults
+# after 20 passes). The stacks of the pair at such a marker go for 2.7 um
+# up and down (five stacks of each supply), which frees their M3 and M4
+# pads. The rails there are fed by the pairs to either side.
+proc supply_stack_entries {path} {
+  set x_margin 1.0
+  set y_margin 2.7
+  set entries {}
+  if {![file exists $path]} {
+    return $entries
+  }
+  set file [open $path]
+  set supply 0
+  set number {(-?[0-9.]+)}
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set supply [regexp {net:(VDD|VSS)(\s|$)} $sources]
+    } elseif {$supply && [regexp "bbox = \\($number, $number\\) - \\($number, $number\\)" $line -> x1 y1 x2 y2]} {
+      set entry [list stacks {*}[lmap value [list [expr {$x1 - $x_margin}] [expr {$y1 - $y_margin}] \
+        [expr {$x2 + $x_margin}] [expr {$y2 + $y_margin}]] {format %.3f $value}]]
+      if {$entry ni $entries} {
+        lappend entries $entry
+      }
+    }
+  }
+  close $file
+  return $entries
+}
+
 # The blocked entries, one to a line, for the next session
 proc save_blocked {path blocked} {
   set file [open $path w]
@@ -45,11 +81,10 @@ proc save_blocked {path blocked} {
   close $file
 }
 
-proc route_in_sessions {stage output} {
+proc route_in_sessions {stage output {blocked {}}} {
   set build_dir $::build_dir
   set blocked_file $build_dir/reports/${stage}_blocked_nets.txt
-  close [open $blocked_file w]
-  set blocked {}
+  save_blocked $blocked_file $blocked
   set attempts 5
   for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     set log $build_dir/logs/${stage}_route_$attempt.log
@@ -75,9 +110,15 @@ proc route_in_sessions {stage output} {
           lappend marked [list net $name]
         }
       }
-      if {[llength $marked]} {
-        lappend blocked {*}$marked
-        puts "$stage: route attempt $attempt left $left violations, [llength $marked] nets at them to route again"
+      set stacks {}
+      foreach entry [supply_stack_entries $build_dir/reports/${stage}_drc.rpt] {
+        if {$entry ni $blocked} {
+          lappend stacks $entry
+        }
+      }
+      if {[llength $marked] || [llength $stacks]} {
+        lappend blocked {*}$marked {*}$stacks
+        puts "$stage: route attempt $attempt left $left violations, [llength $marked] nets at them to route again, supply via stacks out in [llength $stacks] boxes"
         save_blocked $blocked_file $blocked
         continue
       }
