@@ -347,11 +347,13 @@ which holds two beats. The buffer writes at most one row per cycle, in
 ascending row order. A summary write goes ahead of the coarse read of its
 cycle, and a fine write ahead of the fine read. A held read is made again in
 the next turn of its slot, two cycles later. The buffer counts the reads held
-since the store was last free of writes, and from the fourth on it writes
-nothing in the turn in which the held read comes back. A read therefore waits
-at most four turns (eight cycles) behind writes, however long the stream of
-beats, while a short burst of writes keeps its priority. When the last row of
-a beat is written, its entry frees and the lane pulses ``wr_credit``.
+since it last left a turn free, and from the fourth on it writes nothing in the
+turn in which the held read comes back. A gap in the stream does not clear the
+count, because such a gap can fall in the other slot's turns every time. A read
+therefore waits at most four turns (eight cycles) behind writes, however long
+the stream of beats, while a short burst of writes keeps its priority. When the
+last row of a beat is written, its entry frees and the lane pulses
+``wr_credit``.
 
 6. Top units
 ============
