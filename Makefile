@@ -273,6 +273,7 @@ inputs_eco       = $(call session,$1,final) $(BUILD)/$1/route.odb flow/lib/eco.t
                    flow/lib/markers.tcl flow/lib/slew.tcl \
                    $(wildcard flow/$1/eco.tcl)
 inputs_hold      = $(call session,$1,final) $(BUILD)/$1/eco.odb flow/lib/hold.tcl flow/lib/eco_hold.tcl \
+                   flow/lib/slew_move.tcl flow/lib/slew.tcl \
                    flow/lib/eco_route.tcl flow/lib/route_sessions.tcl flow/lib/markers.tcl \
                    flow/lib/vt_swap.tcl $(wildcard flow/$1/eco.tcl)
 inputs_final     = $(call session,$1,final) $(BUILD)/$1/hold.odb flow/lib/final.tcl flow/lib/port_names.tcl

@@ -48,6 +48,23 @@ set round 0
 if {$eco_routed_hold_margin eq ""} {
   puts "hold: no routed hold margin at this level, the ECO's database stands"
 } else {
+  # Buffers over the slew limit near their driver go to their loads first
+  # (slew_move.tcl). Only the levels that repair hold on routed wires run
+  # this, since a level whose ECO database stands is passed on unchanged.
+  set log $build_dir/logs/hold_slew_move.log
+  exec bash -c "set -o pipefail; \
+    [info nameofexecutable] -no_init -no_splash -exit -threads $threads \
+    $root/flow/lib/slew_move.tcl 2>&1 | tee $log" >@ stdout
+  set file [open $log]
+  set text [read $file]
+  close $file
+  if {![regexp {slew_move: (\d+) buffers moved} $text -> moved]} {
+    error "hold: the slew move did not finish (logs/hold_slew_move.log)"
+  }
+  if {$moved && ![route_in_sessions hold hold_work]} {
+    error "hold: the moved buffers did not route clean"
+  }
+
   for {set round 1} {$round <= $hold_rounds} {incr round} {
     hold_session extract
     set text [hold_session delay]
