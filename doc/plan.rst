@@ -861,6 +861,12 @@ The table gives the top's straps. Each pitch holds one VDD and one VSS strap.
 M8 stands at half the pitch of M9 because it carries each lane's current
 along the lane to the M9 straps, and it carries no signal.
 
+In the spine, pairs of M5 straps at a 5.4 um pitch drop via stacks to the M2
+rails in every row. Where the router is left with a fault against such a
+stack, the ECO takes out the stacks of that pair for 2.7 um above and below
+the fault, so that their M3 and M4 pads free the tracks, and the rails there
+are fed by the pairs to either side.
+
 =====  ============  ===========  =============
 Layer  Width (um)    Pitch (um)   Direction
 =====  ============  ===========  =============

@@ -51,6 +51,7 @@ if {$eco_routed_hold_margin eq ""} {
   # Buffers over the slew limit near their driver go to their loads first
   # (slew_move.tcl). Only the levels that repair hold on routed wires run
   # this, since a level whose ECO database stands is passed on unchanged.
+  hold_session extract
   set log $build_dir/logs/hold_slew_move.log
   exec bash -c "set -o pipefail; \
     [info nameofexecutable] -no_init -no_splash -exit -threads $threads \

@@ -7,7 +7,7 @@
 # the BUFx10, driving the 13 loads that lay 34 um away on average. Its routed
 # net of 230 um gave 97 ps of wire delay and 343 ps of slew at its far loads
 # (limit 320), and setup -65.0 ps at SS, where the route had given +3.3 ps.
-# This session starts from the ECO's database with its wires extracted. A
+# This session starts from the ECO's database and its extracted wires. A
 # buffer with a load over the slew limit that stands nearer the driver of its
 # input than the centre of its loads is moved to that centre, with every
 # other cell locked, and the wires of both its nets go. The result is left
@@ -23,10 +23,9 @@ set clock_tree_built 1
 open_stage $stage
 set block [ord::get_db_block]
 
-# Routed parasitics
-define_process_corner -ext_model_index 0 rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $spef
+# Routed parasitics, extracted in a session of their own (eco_hold.tcl).
+# Extracted here, they stayed in the database, whose route then started
+# from no wires at all.
 foreach corner $corners {
   read_spef -corner $corner $spef
 }
