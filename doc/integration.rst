@@ -128,20 +128,20 @@ top's ECO reports, and the lane tree, which is timed from the lane's own pin.
 ====================================================  ======  ==================  ==========
 Figure                                                Corner  Measured            Run
 ====================================================  ======  ==================  ==========
-Insertion, block pin to the latest flop               SS      520.6 ps            S18
-Insertion, block pin to the latest flop               FF      362.9 ps            S16
-Top registers, from the block pin                     SS      430.6 to 482.1 ps   S18
-Lane tree, from the lane pin to a register or macro   SS      204.5 to 263.8 ps   S3
-Skew over the flops                                   SS      89.9 ps             S18
-Skew over the flops                                   FF      70.3 ps             S18
-Skew over the flops and the SRAM clock pins           SS      108.5 ps            S18
-Earliest SRAM clock pin, from the block pin           SS      405.6 ps            S16
+Insertion, block pin to the latest flop               SS      540.5 ps            S21
+Insertion, block pin to the latest flop               FF      370.4 ps            S21
+Top registers, from the block pin, before the ECO     SS      427.4 to 506.4 ps   S21
+Lane tree, from the lane pin to a register or macro   SS      215.7 to 273.6 ps   S21
+Skew over the flops                                   SS      113.1 ps            S21
+Skew over the flops                                   FF      87.5 ps            S21
+Skew over the flops and the SRAM clock pins           SS      116.5 ps            S21
+Earliest SRAM clock pin, from the block pin           SS      423.9 ps            S21
 Mean over the top registers (port budget reference)   SS      454.1 ps            S15
 ``reg_clk`` insertion and skew                        any     not measured
 ====================================================  ======  ==================  ==========
 
-The insertion at FF and the earliest SRAM clock pin were not recorded in run
-S18. ``reg_clk`` has no insertion target.
+The skew of S21 misses its limit (section 10). ``reg_clk`` has no insertion
+target.
 
 3.3 Balance with the PE clusters
 --------------------------------
@@ -270,8 +270,7 @@ Figure                                     Measured                    Run
 M9 supply pin shapes                       VDD 27, VSS 28              S18
 Block power at the workload activity       258.47 mW                   S18
 Power of one lane                          31.31 mW                    S21
-Static drop, top                           1.03% VDD                   S18
-Static drop, top                           0.95% VSS                   S16
+Static drop, top                           1.03% VDD, 0.95% VSS        S21
 Static drop, lane                          0.30% VDD, 0.32% VSS        S3
 =========================================  ==========================  ======
 
@@ -387,17 +386,14 @@ counts below leave out the tap and fill cells, as the SLVT script counts them.
 Count                               Estimate       Synthesis  Routed        Run
 ==================================  =============  =========  ============  ======
 Cells per lane                      26,000         31,724     34,332        S21
-Cells per lane, RTL before the fix  26,000         31,675     34,608        S19
-Cells of the top's own              16,000         29,587     40,142        S19
-Cells of both levels                224,000        282,987    317,006       S19
-Instances, with the 48 SRAM macros  about 225,000  283,035    317,054       S19
-Instances, with tap and fill cells                            3,294,987     S19
+Cells of the top's own              16,000         29,587     40,705        S21
+Cells of both levels                224,000        283,379    315,361       S21
+Instances, with the 48 SRAM macros  about 225,000  283,427    315,409       S21
+Instances, with tap and fill cells                            3,294,409     S21
 ==================================  =============  =========  ============  ======
 
-The rows of S19 were laid out on the RTL before the lane's fill-stream fix,
-and the top has not yet been laid out on the current RTL. In S19's final
-databases the lane holds 2,416 tap cells and 276,067 fill and decap cells,
-and the top 2,480 and 747,589 beside its lanes.
+In S21's final databases the lane holds 2,416 tap cells and 276,479 fill and
+decap cells, and the top 2,480 and 745,360 beside its lanes.
 
 The block is 41% over the estimate. The lane synthesizes 22% above its
 estimate because of the compare array at a width of eight coordinates, which
@@ -412,28 +408,25 @@ synthesis.
 10. Known limits and open items
 ===============================
 
-The block is not signed off. The lane gives SIGNOFF PASS on the current RTL
-(run S21). The top was last signed off on the RTL before the lane's
-fill-stream fix (run S19) and gave SIGNOFF OPEN on slack alone. The items
-below are open.
+The block is not signed off. On the current RTL (run S21) the lane gives
+SIGNOFF PASS, and the top passes every check but slack (setup) and clocks
+(slew). The items below are open.
 
-- The top has not completed a layout and sign-off on the current RTL. Run
-  S21 had reached the top's ECO, with setup +3.3 ps and hold +1.7 ps after
-  its threshold swaps and before its routing.
-- In S19 the top missed hold at one input path (``desc_data[1]`` to the
-  dispatcher) in both modes, by 2.8 ps at FF, 1.2 ps at SS and 0.1 ps at
-  TT. The ECO, hold and final sessions now judge the port budgets on the
-  extracted tree, and the hold stage puts routed delay cells on paths that
-  have no cell to swap. Neither has yet been signed off at the top.
+- The top misses setup by 32.8 ps at SS in ``func`` at 7 endpoints of
+  ``res3_data``, on a path through a buffer that the ECO's slew repair put
+  in series on a long spine net.
+- The top's clock slew reads 70.6 ps at TT (limit 60) at 5 register clock
+  pins on one twin of the ECO's leaf splits, and flat timing reads skew
+  113.1 ps over the flops at SS (limit 100), from two other split switch
+  leaves. Hold is met in both modes at every corner (+2.1 ps at FF).
 - The top's figures from the clock tree on differed between machines of the
   same kind (runs S13, S15 and S17 against S16), which was traced to the
   order in which ``optimize_mirroring`` visits cells. The flow no longer
   runs it, and equal figures on two machines have not been shown since.
 - DRC is judged in the windows that ``signoff`` draws (372 of the top's
   1,860, 37 of the lane's 182), not over the whole die.
-- Six mutants of the sign-off draws survive at the two levels. Four are
-  equivalent at the ports for well-formed inputs, and two change only the
-  cycle in which some beats leave.
+- Three mutants of the sign-off draws survive at the two levels, all
+  equivalent at the ports for well-formed inputs.
 - Every timing figure on a path through an SRAM macro rests on its
   typical-only view, and the IR drop on its analysis power. Both are
   estimates.

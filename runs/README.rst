@@ -88,6 +88,8 @@ S21   38df207   sxi_lane  final, GDS       +2.7       0         +4.2     0      
 S21   38df207   sxi_top   global route     -16.5      -16.5     +5.3     0           n/a     one endpoint, res1_data[60]_reg
 S21   38df207   sxi_top   detailed route   n/a        n/a       n/a      0           7       7 left after pass 30 of 30, in the spine
 S21   38df207   sxi_top   ECO              +3.3       0         +1.7     0           2       38 swaps; 2 left after session 3; stopped in 4
+S21   cb7c7a6   sxi_top   ECO, routed      -65.0      -579.6    -16.7    0           0       stacks out at the fault; clean in session 3
+S21   a31b76d   sxi_top   final, sign-off  -32.8      -68.3     +2.1     0           0       buffer moved; clock slew 70.6 ps; skew 113.1 ps
 ====  ========  ========  ===============  =========  ========  =======  ==========  ======  =========================
 
 \* Run S16 was made on a commit that did not land; its scripts are those
@@ -194,8 +196,10 @@ with its hold miss (s17_s18_views.rst).
   lanes' side edges, and run S20 without mirroring, as far as it went.
 - s21_fill_stream.rst: the write buffer's writes that starved the coarse
   stage, the forms of the fix tried on the bench, the new fill-stream tests
-  and their mutants, and run S21 on the fix as far as it went;
-  s21_signoff_lane.txt is the lane's excerpt.
+  and their mutants, and run S21 on the fix, with the supply via stacks
+  taken out at the ECO's routing faults and the slew repair buffer moved,
+  to the top's sign-off; s21_signoff_lane.txt and s21_signoff_top.txt are
+  the excerpts, and images/top_final_s21.png the top's layout picture.
 
 The excerpts from S12 on are written by ``scripts/excerpt.py`` from the
 run's console output; the earlier ones kept the same lines. In all of them

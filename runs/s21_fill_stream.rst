@@ -98,15 +98,30 @@ The mutant check passes at both levels. On 38df207 with the first lane 3
 streams, the top's draw left three survivors in the new logic, each in a lane
 that those streams do not reach: the idle slot's take flag in ``u_lane6``
 (98), the fine read flag in ``u_lane5`` (99) and bit 1 of the count in
-``u_lane0`` (9). The rotation catches 98 in every lane. Survivor 99 leaves
-fine reads bounded by the credit round trip above (no fine read waited more
-than two turns with it, in a scratch run with monitors), and survivor 9 makes
-the buffer yield from the second held read, so reads wait less. Neither can
-change what a port carries, only the cycle of some beats, and the bench's
-checks are upper bounds, so both stay as survivors. Survivor 110 of the
-lane's draw (the count's reset inverted) is now caught, by the top's
-fillorder run and by ``lane_stream`` on its own. The earlier survivors are
-unchanged (README, open items).
+``u_lane0`` (9). The rotation catches 98 in every lane. Survivors 99 and 9
+change only the cycle of some beats, and the bench's stream checks were upper
+bounds, so the fillorder run gained a last part on every lane (be1d8ac). A
+job of 31 coarse steps that all skip meets a summary stream three times. The
+first, behind the stream, must take at least 10 cycles per step after its
+first, because each later read is held four turns and goes in the free turn
+that clears the count. In the second and third a fine beat opens the stream,
+and in the third two fine jobs step as it is written, so their two held fine
+reads count toward the fourth and the third job must end exactly 4 cycles
+sooner than the second. On a scratch copy of the RTL with each mutation made
+by hand:
+
+::
+
+    BENCH FAIL cycle 12039: job 92 (lane 0 tag f0) took 218 cycles, at least 304 expected
+    BENCH FAIL cycle 21207: job 121 (lane 5 tag f4) took 260 cycles, expected 256 (job 118 less 4)
+
+With the new part, the top's mutant check (``signoff run --only
+design,bench,coverage,mutants`` on be1d8ac) caught 30 of the first draw with
+1 equivalent, and 19 of the control draw with 1 equivalent and one survivor,
+110, the record FIFO's bank write enable in lane 7, which is an older one
+(README, open items). In the lane's own draw, the count's reset inverted
+(its survivor 110 before the lane streams) is caught by the top's fillorder
+run and by ``lane_stream`` on its own.
 
 4. Run S21
 ==========
@@ -173,9 +188,84 @@ with 2. The markers of its eleventh pass:
        2 violation type: Lef58CutSpacingTable
        2 violation type: Lef58SpacingEndOfLine
 
-The fourth session, rerouting the 4 nets at those 2 markers, read 1,828
-violations after its first pass when S21 was stopped. The top's hold
-stage, final database, views and sign-off, the flat timing on routed
-databases, the gate-level workload and the routed checks did not run on the
-current RTL. The patch's pin density is the lead for the next layout (the
-route's own passes never cleared it either).
+S21 was stopped in its fourth session. Run by hand on the same input at the
+same thread count, that session ended with 5 violations after 20 passes, at
+the same stacks (VSS against a signal on M3 at x = 413.05 um, y = 153.36
+um, and end-of-line faults on M2 beside it). The patch holds about 50
+switch clock gates (``u_icg_clone*``) and their BUFx12 drivers in 5 by 6
+um, and the M5 pair at x = 413.1 um drops a via stack to the rails in every
+row through it. The ECO now takes out the supply via stacks of the pair at
+a fault against a supply for 2.7 um up and down, 82 vias and pads here
+(cb7c7a6). The checkout moved to cb7c7a6 and the ECO ran again from its
+start: its first two sessions stopped at the same two scan enable pins, and
+the third routed clean in 16 passes (1,683, 439, 268 and 146 violations
+after the first four, 6 after the fifteenth).
+
+The ECO's routed repair then read setup -65.0 ps at SS (TNS -579.6 ps) on
+its extraction, against +3.3 ps before it, on every failing path through one
+buffer of its slew repair:
+
+::
+
+    max_length34502/Y (BUFx16f_ASAP7_75t_R)   13 loads    19.1 ps slew
+    place27128/A (BUFx2_ASAP7_75t_SL)          96.8 ps wire, 293.7 ps slew
+    res3_data[102]_reg/D                       slack -65.0 (VIOLATED)
+
+The route had left 322 ps of slew (limit 320) at the far loads of a BUFx10
+net with 25 loads, and the resizer's repair placed its BUFx16f 7 um from the
+BUFx10, driving the 13 loads that lay 34 um off on average over 230 um of
+routed wire (343 ps at the farthest). The hold stage now moves such a
+buffer to the centre of its loads before its rounds and routes its two nets
+again (62db54d, a31b76d). The first form extracted in the same session, and
+the database it left for routing carried the extraction (150 MB against
+112 MB); its routing session started from no wires and stopped, so the
+move reads the SPEF of a session of its own. On a31b76d the move took
+``max_length34502`` to (423.95, 150.39) um and routed clean in the second
+session (the first stopped at the scan enable pin of
+``u_switch.g_column[2].g_port[0].u_buffer.entry[385]_reg``). Setup read
+-32.8 ps (TNS -68.4 ps): the slew at the far loads fell to 94 to 129 ps,
+but the buffer stands in series on the path, and its input now crosses the
+40 um that its output crossed before.
+
+The rest of the make ran on a31b76d. The hold stage added 2 and then 1
+delay cells in its rounds (each round routed clean, the first in its second
+session after another scan enable pin without access), and a third round
+found none. The final stage and sign-off read:
+
+=========================  =================================================
+Figure                     Top, S21 on a31b76d
+=========================  =================================================
+Setup, SS, ``func``        -32.8 ps, 7 endpoints, TNS -68.3 ps (sign-off and
+                           flat timing); ``shift`` +267.2 ps
+Hold                       +2.1 ps at FF, +7.3 ps at SS, both modes
+                           (sign-off and flat timing)
+Clock slew, TT             70.6 ps (limit 60) at 5 register clock pins, all
+                           on ``eco_clock_twin_4``
+Insertion and skew         540.5 ps at SS, 370.4 ps at FF; skew over the
+                           flops 113.1 ps at SS, 87.5 ps at FF (flat)
+Cells                      40,705 standard, 2,480 tap, 745,360 fill
+Static IR drop             1.03% on VDD, 0.95% on VSS
+SLVT share                 8.4% (``scripts/check_slvt.py``)
+Gate-level workload        BENCH PASS, first match 10 cycles, 8.000
+                           coordinates per cycle, on both levels' final
+                           netlists (315,409 cells)
+Routed checks              floorplan, SLVT and scan shift pass at both levels
+=========================  =================================================
+
+The top's sign-off read SIGNOFF FAIL with 27 checks passed and slack, clocks and
+record failed (`runs/s21_signoff_top.txt`). Its slack check also asked to
+remove the six hold rows of S19 from the pending list, under which nothing
+fails now. Block power at the workload activity read 258.11 mW and the
+routed wire 837,280 um.
+
+The clock slew comes from the ECO's split of
+``clknet_2_0__leaf_clock_spine_3_out_regs`` (82.7 ps at its sinks). The
+split halves a leaf at the median of its wider spread, here x, and the twin
+took 5 sinks from y = 128 to 175 um. The skew comes from two other splits,
+of the leaves of ``g_column[0].g_port[2]`` entries 2 and 3, whose 12 latest
+flops read 537 to 540.5 ps against 506.4 ps for the latest register before
+the ECO. Those leaves start at clock gates in the cluster at the centre of
+the spine, far from their flops, the same cluster that the router could not
+clear. The next layout should keep the switch's clock gates near their
+flops, and the slew repair should size the driver up or drive the far loads
+in parallel, judged on the routed wires.

@@ -25,21 +25,21 @@ figure and the run that measured it (runs/README.rst).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | `core_clk` setup, lane, SS with OCV | 1.111 ns, slack >= 0 | +2.7 ps routed and extracted (sign-off) | S21 |
-| `core_clk` setup, top, SS with OCV | 1.111 ns, slack >= 0 | +1.5 ps in sign-off and flat timing | S19 |
-| Hold at SS and FF | slack >= 0 | lane +4.2 ps in both modes (S21); top -2.8 ps at FF, -1.2 ps at SS and -0.1 ps at TT in both modes at one endpoint (sign-off), -2.8 ps at FF in flat timing, which timed only `func` then (S19) | S21, S19 |
-| First match, descriptor to record | at most 10 cycles | 10 | bench, workload (S21's RTL); gate-level workload on S19's final netlists |
-| Throughput per lane | 8 coordinates per operand per cycle | 8.000, counted inside its window | bench, workload (S21's RTL); gate-level workload on S19's final netlists |
+| `core_clk` setup, top, SS with OCV | 1.111 ns, slack >= 0 | -32.8 ps at 7 endpoints in `func` (sign-off and flat timing); `shift` +267.2 ps | S21 |
+| Hold at SS and FF | slack >= 0 | lane +4.2 ps in both modes; top +2.1 ps at FF and +7.3 ps at SS in both modes (sign-off and flat timing) | S21 |
+| First match, descriptor to record | at most 10 cycles | 10 | bench, workload and gate-level workload on S21's final netlists |
+| Throughput per lane | 8 coordinates per operand per cycle | 8.000, counted inside its window | bench, workload and gate-level workload on S21's final netlists |
 | Cells per lane (estimate 26,000) | synthesis at most 78,000 | 31,724 (34,332 routed) | S21 |
-| Cells at the top (estimate 16,000) | synthesis at most 48,000 | 29,587 (40,142 routed) | S19 |
-| Instances over both levels (estimate about 225,000) | none | 317,054 routed with the 48 macros, without tap and fill cells; 338,862 with the tap cells; 3,294,987 with fill and decap cells too | S19 |
-| SLVT share | at most 25% of cells | lane 6.7% (S21, final cell report); top 8.2% (S19, `scripts/check_slvt.py`) | S21, S19 |
+| Cells at the top (estimate 16,000) | synthesis at most 48,000 | 29,587 (40,705 routed) | S21 |
+| Instances over both levels (estimate about 225,000) | none | 315,409 routed with the 48 macros, without tap and fill cells; 337,217 with the tap cells; 3,294,409 with fill and decap cells too | S21 |
+| SLVT share | at most 25% of cells | lane 6.7%, top 8.4% (`scripts/check_slvt.py`) | S21 |
 | Lane outline, utilization | about 1.1:1, 52% | 139.3 x 126.6 um, 53.3% routed | S3 |
 | Top outline | about 2:1, channels at most 12 um | 590.3 x 303.5 um, channels 11.0 um | R3 |
-| Insertion delay | 600 ps | 529.8 ps at most at SS (flat timing) | S19 |
-| Skew | 100 ps | over the flops 95.4 ps at SS, 70.7 ps at FF (120.3 ps at SS with the SRAM clock pins), flat timing | S19 |
-| Static IR drop | 1.25% per level | lane 0.56% on VSS, 0.52% on VDD (S21); top 1.03% (S18) | S21, S18 |
+| Insertion delay | 600 ps | 540.5 ps at most at SS (flat timing) | S21 |
+| Skew | 100 ps | over the flops 113.1 ps at SS, 87.5 ps at FF (116.5 ps at SS with the SRAM clock pins), flat timing | S21 |
+| Static IR drop | 1.25% per level | lane 0.56% on VSS, 0.52% on VDD; top 1.03% on VDD, 0.95% on VSS | S21 |
 | Withdrawn macro | in no netlist | absent at both levels | CI, check_withdrawn |
-| Routing, DRC, LVS | clean | lane: no router violation, LVS trace and DRC in the windows drawn pass (S21); top: the same in S19 | S21, S19 |
+| Routing, DRC, LVS | clean | no router violation, LVS trace and DRC in the windows drawn pass at both levels | S21 |
 
 Timing figures rest on the SRAM macros' typical-only Liberty with a 10%
 derate, and are estimates.
@@ -60,73 +60,76 @@ cells, 2,416 tap cells and 276,479 fill and decap cells.
 
 ## Status
 
-**Not signed off.** The lane's figures come from run S21 on commit 38df207,
-the top's from run S19 on b5257c3, except where the table names an earlier
-run or the bench. The RTL is frozen at 38df207 (specification, section 15),
-where a read held by fill writes gets its store within four turns
-(specification, section 5.7). That change is in the lane only, so the top
-needs a layout on it; S21 is that layout, and had reached the top's ECO
-when these figures were taken (`runs/s21_fill_stream.rst`).
+**Not signed off.** All figures come from run S21 on the RTL of 38df207 and
+the flow of a31b76d, except where the table names the bench. The RTL is
+frozen at 38df207 (specification, section 15), where a read held by fill
+writes gets its store within four turns (specification, section 5.7). The
+run record is `runs/s21_fill_stream.rst`.
 
-Closed: the lane gives SIGNOFF PASS in S21 (28 checks, with the die area
-goal and the lock; setup +2.7 ps, hold +4.2 ps). The bench meets the latency
-and throughput targets at both levels on the RTL of 38df207, and its
-fillorder and lane_stream runs show that a job finishes while a long fill
-stream to its lane goes on. In S19, on the RTL before the fix, every check of
-the top passed except slack.
+Closed: the lane gives SIGNOFF PASS (29 checks, with the die area goal, the
+lock and the record; setup +2.7 ps, hold +4.2 ps). The bench meets the
+latency and throughput targets at both levels, also on the final netlists,
+and its fillorder and lane_stream runs show that a job finishes while a long
+fill stream to its lane goes on. The top meets hold in both modes at every
+corner (+2.1 ps at FF), its route and routed ECO end without a router
+violation, and its checks of routing, DRC, LVS, power, IR and electrical
+pass.
 
-Open: the top has not been signed off on the current RTL. In S21 its route
-left 7 violations after its 30 passes, in one patch of the spine, which the
-ECO routes again; its ECO met setup (+3.3 ps) and hold (+1.7 ps) with
-threshold swaps before its routing. The top's last sign-off (S19) missed
-hold at one input path in both modes, by 2.8 ps at FF, 1.2 ps at SS and
-0.1 ps at TT, because its ECO, hold and final sessions judged the port
-budget on a clock without wires; they read the constraints again after the
-parasitics since fd2fade, and S21 is the first layout with it. The flow's
-hold stage puts routed delay cells on paths that have no cell to swap
-(since bf363f6). The history of the closing runs is in runs/README.rst and
-the run records.
+Open: the top misses setup by 32.8 ps at SS in `func` at 7 endpoints, and
+clock slew at TT (70.6 ps against 60) at 5 register clock pins, and flat
+timing reads skew 113.1 ps over the flops against 100. Each comes from a
+repair of the ECO on long nets in the spine: its slew repair put a buffer in
+series on the path (`max_length34502`), and its clock leaf splits gave one
+twin sinks 47 um apart and left two switch leaves 15 ps later than the
+rest. `signoff/pending` holds one row for each failing item. The ECO's
+routing now takes out the supply via stacks around a router fault against a
+supply (cb7c7a6), which let it route clean through the cluster of switch
+clock gates at x = 413 um, and the hold stage moves a slew repair buffer
+that stands beside its driver to its loads (62db54d), which took setup from
+-65.0 to -32.8 ps. The history of the closing runs is in runs/README.rst
+and the run records.
 
 ## Open items
 
-- The top on the current RTL: S21's route left 7 violations after its 30
-  passes and the ECO's third routing session 2 (27 in its middle passes),
-  all in one patch of the spine (x = 411 to 419 um, y = 140 to 162 um)
-  around the cells of one switch buffer,
-  `u_switch.g_column[2].g_port[0].u_buffer`. S21 was stopped in the
-  fourth session, so the top's hold stage, final database, views and sign-off, the
-  flat timing, the gate-level workload and the routed checks did not run
-  on the current RTL. `signoff/pending` still holds the top's S19 hold
-  items, one row for each failing item with its corner and figure.
-- Flat timing now times setup at SS and hold at SS and FF in both `func`
-  and `shift` (`scripts/flat_timing.py`), with its sessions' log judge
-  checked on made-up logs. It has run only on S21's placement estimates, not
-  yet on routed databases; S19's flat run timed `func` alone (hold -2.8 ps
-  at FF).
+- Top setup, `func` at SS: -32.8 ps at 7 endpoints (-68.3 ps in all), from
+  `u_switch.column[0]_reg` to `res3_data[102]_reg`, in sign-off and flat
+  timing. The route gave +3.3 ps there. The ECO's slew repair of a BUFx10
+  net with 25 loads put a BUFx16f in series 7 um from the BUFx10, and the
+  routed result read -65.0 ps; the hold stage's move of that buffer to its
+  loads gave -32.8 ps. The repair should size the driver up, or drive the
+  far loads from a twin in parallel, and be judged on the routed wires.
+- Top clock slew at TT: 70.6 ps (limit 60) at 5 register clock pins, all on
+  one twin of the ECO's leaf splits (`eco_clock_twin_4`), which halves a
+  leaf along its wider spread and here gave the twin sinks 47 um apart
+  across it.
+- Top skew in flat timing: 113.1 ps over the flops at SS (limit 100). The
+  latest 12 flops, at 537 to 540.5 ps, hang on two switch leaves that the
+  ECO split (`eco_clock_twin_0` and `1`); before the ECO the registers
+  spanned 427.4 to 506.4 ps. The split leaves and the routing hotspot share
+  a cause: about 50 switch clock gates (`u_icg_clone*`) and their BUFx12
+  drivers stand in 5 by 6 um at the centre of the spine, far from their
+  flops. Keeping those gates near their flops is the lead for the next
+  layout.
+- The top's record check fails on three items: the fill-limited rate (0.731
+  against 0.747, moved by the fill-stream fix), the setup slack above, and
+  7 more endpoints under the listed exceptions (12,364 against 12,357),
+  which have not been traced to the cells that the ECO and the hold stage
+  added since the recorded run.
 - Two runs of the top on two machines with equal figures have not been
   shown. The differences so far came from `optimize_mirroring`, which the
   flow no longer runs (896f528; `runs/s20_repeat.rst`, section 2).
 - DRC is judged in the windows that `signoff` draws (372 of the top's
   1,860, 37 of the lane's 182), not over the whole die. Another draw
   (`--seed 2`) passed on S19's lane; the top's has not been drawn again.
-- The mutant check passes at both levels, and six mutants of its draws
-  survive. Four are older, functionally equivalent at the ports for
-  well-formed inputs, with the reasons and runs in the mutant record (M1):
-  the record FIFO's reset gate term (`rtl/sxi_record_fifo.sv`, line 108),
-  bit 6 of the fine stage's B pointer step (`rtl/sxi_fine.sv`, line 545),
-  a record FIFO bank write enable in lane 7 (`rtl/sxi_record_fifo.sv`,
-  line 104) and the coarse stage's context gate reset term in lane 3
-  (`rtl/sxi_coarse.sv`, line 111). Two are in the write buffer's count of
-  held reads and change only the cycle of some beats: the fine read flag
-  of lane 5 (`rtl/sxi_lane.sv`, line 223), since a fine stream leaves free
-  turns in every credit round trip, and bit 1 of the count in lane 0
-  (`rtl/sxi_write_buffer.sv`, line 115), which makes reads wait less
-  (`runs/s21_fill_stream.rst`, section 3). Sign-off's own proofs of them
-  run out of time.
-- The fill-limited rate of the fillrate run fell from 0.747 to 0.731 with
-  the fix, since summary writes now give way to coarse steps that wait
-  behind them; `runs/signoff.csv` holds the new lane figure, and the top's
-  record check will read the old one until the top is recorded again.
+- The mutant check passes at both levels, and three mutants of its draws
+  survive, all functionally equivalent at the ports for well-formed inputs,
+  with the reasons and runs in the mutant record (M1): the record FIFO's
+  reset gate term (`rtl/sxi_record_fifo.sv`, line 108) and bit 6 of the
+  fine stage's B pointer step (`rtl/sxi_fine.sv`, line 545) in the lane's
+  draw, and a record FIFO bank write enable in lane 7
+  (`rtl/sxi_record_fifo.sv`, line 104) in the top's. The two survivors in
+  the write buffer's count of held reads are now caught by the last part
+  of the fillorder run (`runs/s21_fill_stream.rst`, section 3).
 
 ## Use
 
