@@ -268,7 +268,7 @@ analysis values of 2.5 mW per 256x64 macro and 1.5 mW per 256x32 macro.
 Figure                                     Measured                    Run
 =========================================  ==========================  ======
 M9 supply pin shapes                       VDD 27, VSS 28              S18
-Block power at the workload activity       258.47 mW                   S18
+Block power at the workload activity       258.11 mW                   S21
 Power of one lane                          31.31 mW                    S21
 Static drop, top                           1.03% VDD, 0.95% VSS        S21
 Static drop, lane                          0.30% VDD, 0.32% VSS        S3
