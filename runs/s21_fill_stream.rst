@@ -269,3 +269,11 @@ the spine, far from their flops, the same cluster that the router could not
 clear. The next layout should keep the switch's clock gates near their
 flops, and the slew repair should size the driver up or drive the far loads
 in parallel, judged on the routed wires.
+
+With the pending list of df787dc, ``signoff run signoff/sxi_top.toml --only
+slack,clocks,record`` on the same build read OPEN for slack and clocks, with
+each failing item under its row. Its record check read only the figures of
+those two checks, so it judged the setup row alone and reported the fill
+rate and exception rows as having nothing under them. The whole sign-off
+fails on those two items (``runs/s21_signoff_top.txt``), so the rows stand
+until the top is recorded again.
