@@ -24,10 +24,71 @@ source [file dirname [info script]]/route_sessions.tcl
 
 # A leaf clock net whose register clock pins see more slew than
 # eco_clock_slew (ps, at the slowest corner loaded) is split: a twin of its
-# buffer, fed from the same net, takes the half of the sinks that lies
-# further from the buffer, and sits at their centre. The top's run S5 read 68.2 ps at SS and 63.6 ps at
-# TT (limit 60, at TT) at the far sinks of one BUFx12 with 12 flops spread
-# over 25 um by 24 um; the wire, not the buffer, made that slew.
+# buffer, fed from the same net, takes the group of sinks whose centre lies
+# further from the buffer. The top's run S5 read 68.2 ps at SS and 63.6 ps
+# at TT (limit 60, at TT) at the far sinks of one BUFx12 with 12 flops
+# spread over 25 um by 24 um; the wire, not the buffer, made that slew.
+#
+# The sinks are parted into two groups by location in both directions
+# (split_points). The twin stands between the buffer and the far group's
+# centre, where its input wire and its longest wire to a sink are about
+# equal. Split at the median of the wider side alone, a twin of run S21 got
+# sinks 47 um apart across the other side (70.6 ps at TT); placed at its
+# group's centre, 21 um from the net that feeds it, another took a routed
+# input branch of about 23 fF, which made every other leaf of its clock
+# gate 20 ps later.
+
+# Two groups of points {key x y}: split at the median of the wider side,
+# then a few rounds of each point to the nearer centre (Manhattan)
+proc split_points {points} {
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 1]
+    lappend ys [lindex $point 2]
+  }
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                   ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set points [lsort -real -index $axis $points]
+  set half [expr {[llength $points] / 2}]
+  set groups [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]]
+  for {set round 0} {$round < 6} {incr round} {
+    set centres {}
+    foreach group $groups {
+      lappend centres [points_centre $group]
+    }
+    set next [list {} {}]
+    foreach point $points {
+      set best 0
+      set best_distance ""
+      foreach index {0 1} {
+        lassign [lindex $centres $index] cx cy
+        set distance [expr {abs([lindex $point 1] - $cx) + abs([lindex $point 2] - $cy)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      lset next $best [concat [lindex $next $best] [list $point]]
+    }
+    if {![llength [lindex $next 0]] || ![llength [lindex $next 1]] || $next eq $groups} {
+      break
+    }
+    set groups $next
+  }
+  return $groups
+}
+
+proc points_centre {points} {
+  set cx 0.0
+  set cy 0.0
+  foreach point $points {
+    set cx [expr {$cx + [lindex $point 1]}]
+    set cy [expr {$cy + [lindex $point 2]}]
+  }
+  return [list [expr {$cx / [llength $points]}] [expr {$cy / [llength $points]}]]
+}
+
 proc split_clock_nets {limit} {
   set block [ord::get_db_block]
   set split {}
@@ -84,40 +145,31 @@ proc split_clock_nets {limit} {
       }
     }
     lassign [$driver getAvgXY] ok dx dy
-    # Split across the wider spread of the sinks at its median; the half
-    # whose centre lies further from the buffer moves to the twin.
     set points {}
-    set xs {}
-    set ys {}
     foreach iterm $sinks {
       lassign [$iterm getAvgXY] ok x y
       lappend points [list $iterm $x $y]
-      lappend xs $x
-      lappend ys $y
     }
-    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
-                     ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
-    set points [lsort -real -index $axis $points]
-    set half [expr {[llength $points] / 2}]
-    set groups [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]]
     set far ""
     set far_distance -1
-    foreach group $groups {
-      set cx 0.0
-      set cy 0.0
-      foreach point $group {
-        set cx [expr {$cx + [lindex $point 1]}]
-        set cy [expr {$cy + [lindex $point 2]}]
-      }
-      set cx [expr {$cx / [llength $group]}]
-      set cy [expr {$cy / [llength $group]}]
+    foreach group [split_points $points] {
+      lassign [points_centre $group] cx cy
       set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
       if {$distance > $far_distance} {
         set far $group
         set far_distance $distance
-        set centre [list [expr {int($cx)}] [expr {int($cy)}]]
+        set far_centre [list $cx $cy]
       }
     }
+    # The twin goes from the buffer towards the group's centre until its
+    # input wire is as long as its longest wire to a sink.
+    lassign $far_centre cx cy
+    set radius 0.0
+    foreach point $far {
+      set radius [expr {max($radius, abs([lindex $point 1] - $cx) + abs([lindex $point 2] - $cy))}]
+    }
+    set step [expr {$far_distance > 0 ? min(1.0, 0.5 + $radius / (2.0 * $far_distance)) : 1.0}]
+    set centre [list [expr {int($dx + $step * ($cx - $dx))}] [expr {int($dy + $step * ($cy - $dy))}]]
     while {[$block findInst eco_clock_twin_$index] ne "NULL"} {
       incr index
     }
@@ -343,9 +395,12 @@ puts "eco: $electrical_misses pins over their slew or capacitance limit"
 set eco_clock_slew 0
 # A level that names a hold margin (ps) here gets a hold round of swaps on
 # the routed repair's extracted wires (eco_hold.tcl), and may name another
-# for paths that end at a hardened block's pin.
+# for paths that end at a hardened block's pin. The same round first swaps
+# for setup up to eco_routed_setup_margin (ps, the level's setup_margin
+# unless it names one).
 set eco_routed_hold_margin ""
 set eco_routed_block_hold_margin ""
+set eco_routed_setup_margin $setup_margin
 set eco_block_clock_delay {}
 # Slew and capacitance repair in the routed repair, unless a level turns it
 # off (eco_slew_repair 0).
@@ -585,7 +640,7 @@ if {$skip eq ""} {
     foreach phase {extract swap} {
       set log $build_dir/logs/eco_hold_$phase.log
       exec bash -c "set -o pipefail; ECO_HOLD_PHASE=$phase ECO_HOLD_MARGIN=$eco_routed_hold_margin \
-        ECO_HOLD_BLOCK_MARGIN=$eco_routed_block_hold_margin \
+        ECO_HOLD_BLOCK_MARGIN=$eco_routed_block_hold_margin ECO_SETUP_MARGIN=$eco_routed_setup_margin \
         [info nameofexecutable] -no_init -no_splash -exit -threads $threads \
         $root/flow/lib/eco_hold.tcl 2>&1 | tee $log" >@ stdout
       set file [open $log]

@@ -13,9 +13,14 @@
 # STAGE_routed.spef. Extraction drops the router's patches from the open
 # database, so that session writes no database.
 #
-# ECO_HOLD_PHASE=swap opens the saved stage again with those parasitics and
-# slows, on each path whose hold slack is under ECO_HOLD_MARGIN (ps, the
-# level's eco_routed_hold_margin; ECO_HOLD_BLOCK_MARGIN, its
+# ECO_HOLD_PHASE=swap opens the saved stage again with those parasitics. It
+# first makes every data cell of each path whose setup slack is under
+# ECO_SETUP_MARGIN (ps, the level's eco_routed_setup_margin, else its
+# setup_margin) one threshold flavour faster, for up to four rounds, since
+# the ECO's own setup swaps are timed before its routed repair: on the top
+# of run S21 that repair read -65.0 ps at SS once routed. It then slows, on
+# each path whose hold slack is under ECO_HOLD_MARGIN (ps, the level's
+# eco_routed_hold_margin; ECO_HOLD_BLOCK_MARGIN, its
 # eco_routed_block_hold_margin, for paths that end at a hardened block),
 # the data cell with the most setup slack by one threshold flavour, as long
 # as that slack exceeds eco_hold_setup_floor. A swap keeps every pin and
@@ -131,6 +136,7 @@ set stage  [expr {[info exists ::env(ECO_HOLD_STAGE)] ? $::env(ECO_HOLD_STAGE) :
 set margin $::env(ECO_HOLD_MARGIN)
 set block_margin [expr {[info exists ::env(ECO_HOLD_BLOCK_MARGIN)] ? $::env(ECO_HOLD_BLOCK_MARGIN) : ""}]
 set hold_delay_cell [expr {[info exists ::env(ECO_HOLD_DELAY_CELL)] ? $::env(ECO_HOLD_DELAY_CELL) : ""}]
+set setup_target [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : $setup_margin}]
 set spef $build_dir/${stage}_routed.spef
 set corners $repair_corners
 set clock_tree_built 1
@@ -149,11 +155,17 @@ switch -- $phase {
     # Port budgets from the extracted tree (eco.tcl)
     read_constraints
     set_propagated_clock [all_clocks]
-    report_timing_summary eco_routed
+    report_timing_summary ${stage}_routed
+    # Setup first, in the functional mode, so that the hold round can still
+    # slow what the setup round left with room
+    set swaps [swap_for_setup $setup_target 4]
+    puts "eco_hold: $swaps threshold voltage swaps for setup"
     # Scan shift paths as in the ECO's first round (eco.tcl)
     unset_case_analysis [get_ports scan_en]
     set_input_delay {*}$core -min -10 [get_ports scan_en]
-    set swaps [swap_for_hold $margin $eco_hold_setup_floor 6 $block_margin]
+    set hold_swaps [swap_for_hold $margin $eco_hold_setup_floor 6 $block_margin]
+    puts "eco_hold: $hold_swaps threshold voltage swaps for hold"
+    incr swaps $hold_swaps
     puts "eco_hold: $swaps threshold voltage swaps"
     set_case_analysis 0 [get_ports scan_en]
     report_timing_summary eco_hold

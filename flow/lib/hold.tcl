@@ -9,8 +9,10 @@
 # database, extracts it, and puts a delay cell ahead of every endpoint that
 # is still under the level's routed hold margin (eco_hold.tcl, phase
 # delay). The cells are routed in the ECO's own routing sessions, and the
-# result is extracted and timed again, for up to hold_rounds rounds. A
-# level without a routed hold margin passes the ECO's database on as it is.
+# result is extracted and timed again, for up to hold_rounds rounds. A last
+# round of threshold voltage swaps for setup and hold (eco_hold.tcl, phase
+# swap) follows on the wires as they then stand. A level without a routed
+# hold margin passes the ECO's database on as it is.
 
 source [file dirname [info script]]/session.tcl
 source [file dirname [info script]]/markers.tcl
@@ -18,6 +20,7 @@ source [file dirname [info script]]/route_sessions.tcl
 
 set eco_routed_hold_margin ""
 set eco_routed_block_hold_margin ""
+set eco_routed_setup_margin $setup_margin
 if {[file exists $root/flow/$level/eco.tcl]} {
   source $root/flow/$level/eco.tcl
 }
@@ -31,7 +34,7 @@ proc hold_session {phase} {
   set log $::build_dir/logs/hold_${phase}_$::round.log
   exec bash -c "set -o pipefail; ECO_HOLD_STAGE=hold_work ECO_HOLD_PHASE=$phase \
     ECO_HOLD_MARGIN=$::eco_routed_hold_margin ECO_HOLD_BLOCK_MARGIN=$::eco_routed_block_hold_margin \
-    ECO_HOLD_DELAY_CELL=$::hold_delay_cell \
+    ECO_SETUP_MARGIN=$::eco_routed_setup_margin ECO_HOLD_DELAY_CELL=$::hold_delay_cell \
     [info nameofexecutable] -no_init -no_splash -exit -threads $::threads \
     $::root/flow/lib/eco_hold.tcl 2>&1 | tee $log" >@ stdout
   set file [open $log]
@@ -83,6 +86,16 @@ if {$eco_routed_hold_margin eq ""} {
   if {$round > $hold_rounds} {
     puts "hold: endpoints still under the margin after $hold_rounds rounds"
   }
+  # The ECO's round of swaps once more, on the wires as they now stand: the
+  # moved buffers and the delay cells change setup and hold on their nets,
+  # and a swap needs no routing.
+  set round swap
+  hold_session extract
+  set text [hold_session swap]
+  if {![regexp {eco_hold: (\d+) threshold voltage swaps\n} $text -> swaps]} {
+    error "hold: no count of threshold voltage swaps in the last round"
+  }
+  puts "hold: last round, $swaps threshold voltage swaps"
   file delete $build_dir/hold_work_routed.spef $build_dir/hold_route_input.odb
 }
 file rename -force $build_dir/hold_work.odb $build_dir/hold.odb

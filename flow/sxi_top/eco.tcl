@@ -53,3 +53,8 @@ set eco_routed_hold_margin 2
 # the derate since (flow/lib/view_derate.tcl), and these paths are held to
 # the level's margin.
 set eco_routed_block_hold_margin 2
+
+# The same rounds first swap for setup, on the extracted wires, to this
+# slack (ps). The routed figures equalled sign-off's in run S21 (setup
+# -32.8 ps, hold +2.1 ps); 2 ps is kept in hand as for hold.
+set eco_routed_setup_margin 2
