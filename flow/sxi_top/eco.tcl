@@ -3,10 +3,14 @@
 # =============================================================================
 
 # Leaf clock nets whose sinks see more than this slew at SS (ps) are split
-# in the ECO. The limit is 60 ps at TT; the top's run S5 read 68.2 ps at SS
-# for 63.6 ps at TT at its worst sink, so 58 ps at SS leaves about 5 ps at
-# TT. The lane keeps its tree as routed: it meets the limit (run S6).
-set eco_clock_slew 58
+# in the ECO. The limit is 60 ps at TT, and TT reads 0.93 to 0.94 of SS at
+# the worst sink (68.2 ps at SS for 63.6 ps at TT in run S5, 75.1 for 70.6
+# in run S21), so 62 ps at SS stands for about 58 ps at TT. A split is not
+# free: its new wires cross the switch's crowded routing, and in run S21
+# one on a leaf at 58.7 ps, under the limit at TT, made its clock gate's
+# other leaves 20 ps later. The lane keeps its tree as routed: it meets
+# the limit (run S6).
+set eco_clock_slew 62
 
 # Buffer chains that may stand ahead of each lane's clock pin. The ECO takes
 # the one whose delay at SS brings the lane's flops closest to the middle of
