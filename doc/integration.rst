@@ -14,8 +14,8 @@ resets are specified in the SXI interface specification, and the design and
 floorplan in the SXI sparse-index intersector specification.
 
 Measured figures are taken from the runs recorded in ``runs/`` and name the
-run that measured them. The block is not signed off (section 10), and the
-figures will be replaced by those of the closing run.
+run that measured them. Both levels give SIGNOFF PASS in run S22; section 10
+lists the limits of the figures and the items still open.
 
 1.1 Outline
 -----------
@@ -128,20 +128,19 @@ top's ECO reports, and the lane tree, which is timed from the lane's own pin.
 ====================================================  ======  ==================  ==========
 Figure                                                Corner  Measured            Run
 ====================================================  ======  ==================  ==========
-Insertion, block pin to the latest flop               SS      540.5 ps            S21
-Insertion, block pin to the latest flop               FF      370.4 ps            S21
-Top registers, from the block pin, before the ECO     SS      427.4 to 506.4 ps   S21
+Insertion, block pin to the latest flop               SS      521.5 ps            S22
+Insertion, block pin to the latest flop               FF      359.4 ps            S22
+Top registers, from the block pin, before the ECO     SS      427.4 to 506.4 ps   S22
 Lane tree, from the lane pin to a register or macro   SS      215.7 to 273.6 ps   S21
-Skew over the flops                                   SS      113.1 ps            S21
-Skew over the flops                                   FF      87.5 ps            S21
-Skew over the flops and the SRAM clock pins           SS      116.5 ps            S21
-Earliest SRAM clock pin, from the block pin           SS      423.9 ps            S21
+Skew over the flops                                   SS      94.1 ps             S22
+Skew over the flops                                   FF      76.4 ps             S22
+Skew over the flops and the SRAM clock pins           SS      97.5 ps             S22
+Earliest SRAM clock pin, from the block pin           SS      424.0 ps            S22
 Mean over the top registers (port budget reference)   SS      454.1 ps            S15
 ``reg_clk`` insertion and skew                        any     not measured
 ====================================================  ======  ==================  ==========
 
-The skew of S21 misses its limit (section 10). ``reg_clk`` has no insertion
-target.
+``reg_clk`` has no insertion target.
 
 3.3 Balance with the PE clusters
 --------------------------------
@@ -268,9 +267,9 @@ analysis values of 2.5 mW per 256x64 macro and 1.5 mW per 256x32 macro.
 Figure                                     Measured                    Run
 =========================================  ==========================  ======
 M9 supply pin shapes                       VDD 27, VSS 28              S18
-Block power at the workload activity       258.11 mW                   S21
+Block power at the workload activity       258.12 mW                   S22
 Power of one lane                          31.31 mW                    S21
-Static drop, top                           1.03% VDD, 0.95% VSS        S21
+Static drop, top                           1.03% VDD, 0.95% VSS        S22
 Static drop, lane                          0.30% VDD, 0.32% VSS        S3
 =========================================  ==========================  ======
 
@@ -386,14 +385,15 @@ counts below leave out the tap and fill cells, as the SLVT script counts them.
 Count                               Estimate       Synthesis  Routed        Run
 ==================================  =============  =========  ============  ======
 Cells per lane                      26,000         31,724     34,332        S21
-Cells of the top's own              16,000         29,587     40,705        S21
-Cells of both levels                224,000        283,379    315,361       S21
-Instances, with the 48 SRAM macros  about 225,000  283,427    315,409       S21
-Instances, with tap and fill cells                            3,294,409     S21
+Cells of the top's own              16,000         29,587     40,702        S22
+Cells of both levels                224,000        283,379    315,358       S22
+Instances, with the 48 SRAM macros  about 225,000  283,427    315,406       S22
+Instances, with tap and fill cells                            3,294,423     S22
 ==================================  =============  =========  ============  ======
 
-In S21's final databases the lane holds 2,416 tap cells and 276,479 fill and
-decap cells, and the top 2,480 and 745,360 beside its lanes.
+In S22's final databases the lane holds 2,416 tap cells and 276,479 fill and
+decap cells, and the top 2,480 and 745,377 beside its lanes. The lane of S22
+is that of S21: its ECO ran again with the same result.
 
 The block is 41% over the estimate. The lane synthesizes 22% above its
 estimate because of the compare array at a width of eight coordinates, which
@@ -408,23 +408,25 @@ synthesis.
 10. Known limits and open items
 ===============================
 
-The block is not signed off. On the current RTL (run S21) the lane gives
-SIGNOFF PASS, and the top passes every check but slack (setup) and clocks
-(slew). The items below are open.
+Both levels give SIGNOFF PASS on the current RTL (run S22, the top recorded
+again in the same build). Hold is met in both modes at every corner (+2.4 ps
+at FF and TT, +3.9 ps at SS). The items below are open or are limits of the
+figures.
 
-- The top misses setup by 32.8 ps at SS in ``func`` at 7 endpoints of
-  ``res3_data``, on a path through a buffer that the ECO's slew repair put
-  in series on a long spine net.
-- The top's clock slew reads 70.6 ps at TT (limit 60) at 5 register clock
-  pins on one twin of the ECO's leaf splits, and flat timing reads skew
-  113.1 ps over the flops at SS (limit 100), from two other split switch
-  leaves. Hold is met in both modes at every corner (+2.1 ps at FF).
+- The switch's cloned clock gates and their first buffers stand in a few um
+  at the centre of the spine, where the sinks of many gates overlap. The
+  routing there is crowded: the top's detailed route takes about two hours,
+  and each routing of the ECO and the hold stage stopped in its first one or
+  two sessions at a switch flop's scan enable pin without access (DRT-1231)
+  before a later session routed clean. The ECO's clock leaf splits are
+  therefore kept to leaves over the slew limit.
 - The top's figures from the clock tree on differed between machines of the
   same kind (runs S13, S15 and S17 against S16), which was traced to the
   order in which ``optimize_mirroring`` visits cells. The flow no longer
   runs it, and equal figures on two machines have not been shown since.
 - DRC is judged in the windows that ``signoff`` draws (372 of the top's
-  1,860, 37 of the lane's 182), not over the whole die.
+  1,860, 37 of the lane's 182), not over the whole die. A second
+  draw passed at both levels on S22's layouts.
 - Three mutants of the sign-off draws survive at the two levels, all
   equivalent at the ports for well-formed inputs.
 - Every timing figure on a path through an SRAM macro rests on its

@@ -817,7 +817,7 @@ figure.
 The 600 ps insertion delay and the 100 ps skew are shared as below. The
 budgets were set before the trees were built; the measured column gives the
 routed trees at SS, from each level's own pin (run S3), and the flat timing
-with the parasitics joined across the lanes' edges (run S18; the figures
+with the parasitics joined across the lanes' edges (run S22; the figures
 of S8 and earlier left the wire into each lane out).
 
 ================================================  ==========  ================  ==========================
@@ -825,14 +825,14 @@ Segment                                           Delay (ps)  Skew (ps)         
 ================================================  ==========  ================  ==========================
 Block pin to a lane clock pin (about 400 um)      300         30 between lanes  not separately extracted
 Lane clock pin to a lane register or macro        250         40 within a lane  204.5 to 263.8, routed (S3)
-Top registers against the mean lane arrival       (balanced)  30                430.6 to 482.1 from the
+Top registers against the mean lane arrival       (balanced)  30                427.4 to 506.4 from the
                                                                                 block pin, at the ECO
-                                                                                (S18)
+                                                                                (S22)
 Margin                                            50
-Total                                             600         100               flat: 520.6 at most,
-                                                                                skew 89.9 over the
-                                                                                flops, 108.5 with SRAM
-                                                                                clocks (S18)
+Total                                             600         100               flat: 521.5 at most,
+                                                                                skew 94.1 over the
+                                                                                flops, 97.5 with SRAM
+                                                                                clocks (S22)
 ================================================  ==========  ================  ==========================
 
 Both trees use SLVT buffers (``BUFx12_ASAP7_75t_SL``, and ``BUFx24`` for the
@@ -842,6 +842,18 @@ and its registers split by location, until every group is compact; each gate
 stands at the centre of its group (run C4). The top's delay buffers then
 balance the spine registers against the lanes' registers in three passes, by
 column, by gate and by leaf.
+
+The routed top's ECO splits a leaf net whose register clock pins see more
+than 62 ps of slew at SS, about 58 ps at TT against the limit of 60. Its
+sinks are parted into two groups by location in both directions, and a
+twin of the leaf buffer, fed from the same net, takes the group further
+from the buffer. The twin stands between the buffer and that group's
+centre, where its input wire is as long as its longest wire to a sink. In
+S22 this split three leaves and left 56.3 ps at TT at the worst pin. Each
+split costs new wires in the switch's crowded routing: in S21, with the
+split at 58 ps and the twin at its group's centre, the twin's routed input
+made the other leaves of its clock gate 20 ps later and the skew over the
+flops 113.1 ps.
 
 ``reg_clk`` also enters at the south edge and runs up the centre channel to the
 reg side of the bridge at the spine centre. It has no insertion-delay target.
@@ -995,6 +1007,13 @@ ECO hold round, threshold swaps     2 ps    timed on the ECO's own extracted wir
 Hold stage, delay cells             2 ps    paths with no data cell to swap, such as a
                                             scan hop from one flop straight to the next
 ==================================  ======  ==============================================
+
+Setup is also repaired on the extracted wires. The ECO's first swaps and
+its buffering are timed on the route stage's parasitics, so its routed
+round of swaps, and a last round at the end of the hold stage, first make
+every data cell of a path under 2 ps of setup slack one threshold flavour
+faster. In S22 that round took the routed repair from -18.8 ps to +8.0 ps
+with 31 cells.
 
 The hold stage starts from the ECO's database. It extracts the layout,
 puts a ``BUFx2_ASAP7_75t_R`` ahead of every endpoint still under 2 ps at

@@ -90,6 +90,9 @@ S21   38df207   sxi_top   detailed route   n/a        n/a       n/a      0      
 S21   38df207   sxi_top   ECO              +3.3       0         +1.7     0           2       38 swaps; 2 left after session 3; stopped in 4
 S21   cb7c7a6   sxi_top   ECO, routed      -65.0      -579.6    -16.7    0           0       stacks out at the fault; clean in session 3
 S21   a31b76d   sxi_top   final, sign-off  -32.8      -68.3     +2.1     0           0       buffer moved; clock slew 70.6 ps; skew 113.1 ps
+S22   d8b3bd6   sxi_lane  final, sign-off  +2.7       0         +4.2     0           0       ECO again, same result; signoff PASS
+S22   d8b3bd6   sxi_top   ECO, routed      +8.0       0         -3.1     0           0       3 splits in 2-D; 31 routed setup swaps
+S22   d8b3bd6   sxi_top   final, sign-off  +8.0       0         +2.4     0           0       slew 56.3 ps; skew 94.1 ps; SIGNOFF PASS
 ====  ========  ========  ===============  =========  ========  =======  ==========  ======  =========================
 
 \* Run S16 was made on a commit that did not land; its scripts are those
@@ -200,6 +203,13 @@ with its hold miss (s17_s18_views.rst).
   taken out at the ECO's routing faults and the slew repair buffer moved,
   to the top's sign-off; s21_signoff_lane.txt and s21_signoff_top.txt are
   the excerpts, and images/top_final_s21.png the top's layout picture.
+- s22_eco_splits.rst: the causes of S21's three misses at the top, the
+  ECO's clock splits in both directions and its routed setup swaps, and
+  run S22 from the top's ECO to SIGNOFF PASS at both levels, with the top
+  recorded again; s22_signoff_lane.txt, s22_signoff_top_open.txt,
+  s22_signoff_top_record.txt and s22_signoff_top.txt are the excerpts, and
+  images/top_final_s22.png, top_final_cells_s22.png and
+  top_final_signals_s22.png the top's layout pictures.
 
 The excerpts from S12 on are written by ``scripts/excerpt.py`` from the
 run's console output; the earlier ones kept the same lines. In all of them
